@@ -1,0 +1,152 @@
+Outcrop-SCH design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second reading of the plan and the
+requirements added the cases N1 to N3. Each finding below was fixed in the
+plan or the specification, and each names the testbench run or flow run that
+covers it. A run named ``+test=NAME`` is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - An in-place writer that also reads its destination (``x5 = x5 + 1``)
+       cleared the register's ready bit at D1 and then waited at the shelf
+       head for its own tag. An older shelf reader of that register
+       deadlocked the same way.
+     - Ready and reserved bits per register. The shelf-bound writer sets
+       reserved at D1 and clears ready only when granted. D1 readers need
+       ready and not reserved, shelf heads read ready alone.
+     - ``+test=hazard``
+   * - R2
+     - serious
+     - A queue-bound consumer in D1 during its producer's broadcast read the
+       scoreboard before the set and was written not ready, and the tag never
+       came again. A consumer in the same group as its producer read a stale
+       ready bit and issued early.
+     - D1 ORs a match against the six tags of its own cycle into each
+       captured source and clears a source that an earlier placed slot of the
+       group writes.
+     - ``+test=wakeup``
+   * - R3
+     - serious
+     - A three-cycle multiply and a one-cycle micro-op granted two cycles
+       apart on one port fell due on one tag bus in one cycle, and one tag
+       was lost.
+     - Result-slot reservations per port. A candidate whose latency lands on
+       a taken slot does not request.
+     - ``+test=latency``
+   * - R4
+     - serious
+     - Two in-place writes of one register in one group, held as a whole
+       group, deadlocked because the first was never placed.
+     - D1 places slots in order up to the first held one and keeps the rest.
+       The remaining cost, a dispatch stop until the earlier write's tag, is
+       stated in the plan.
+     - ``+test=hazard``
+   * - R5
+     - serious
+     - An eight-entry head window with a registered refill settled at 2.67
+       issues a cycle after one stall, and the shelf filled.
+     - A twelve-entry window, four issuing and eight in flight.
+     - ``+test=full``
+   * - R6
+     - moderate
+     - In-order issue of micro-ops mixed only over long windows reached 2.67 a
+       cycle, under the 3.6 target.
+     - The sustained run is defined per group (two ALU, one load/store, one
+       branch or multiply, random order, half predicted). ALU micro-ops
+       alternate between the ALU ports.
+     - ``+test=sustained``, figure ``sustained_issue_rate``
+   * - R7
+     - serious
+     - A waiting queue entry with its fine clock gate closed got no clock edge
+       during a reset and left reset still valid.
+     - The synchronized reset is ORed into every clock-gate enable.
+     - ``+test=reset``, gate-level runs from random starts
+   * - R8
+     - serious
+     - ``rst_n`` fell mid-cycle with a group on the bus, and a registered
+       ``disp_ready`` stayed high to the next edge, so rename counted the group
+       as accepted while D0 was in reset.
+     - ``disp_ready`` and ``iss_valid`` pass one gate with the synchronized
+       reset, which asserts asynchronously.
+     - ``+test=reset``
+   * - R9
+     - serious
+     - The registered flush reached the issue-port register one edge late,
+       and a D1 group in the cycle after the flush cleared a ready bit after
+       the flush had set it.
+     - ``flush_valid`` clears the issue-port valid registers directly. D1
+       places nothing in the cycle after the flush, and the flush's set wins.
+     - ``+test=flush``
+   * - R10
+     - serious
+     - With the block idle and its gates closed, a load hit or a flush was
+       never registered, and the next reader hung.
+     - The load-hit, flush and commit input registers, the scoreboard, the
+       pointers and the packet decode are on the free clock.
+     - ``+test=idle``; the clock-gated share is still measured against 90%
+   * - R11
+     - minor
+     - A shelf-enable packet in mid-group applied to the whole group sent an
+       in-place micro-op ahead of it to the queue.
+     - A packet takes effect from the slot after it.
+     - ``+test=config``
+   * - R12
+     - minor
+     - A packet with ALU port mask 00 left ALU micro-ops no port, and entries
+       bound to a port masked later waited forever.
+     - A packet with mask 00 is ignored, and a masked port still issues what
+       is bound to it.
+     - ``+test=config``
+   * - R13
+     - minor
+     - The loop budget was optimistic, and the D1 tag match added fan-out.
+     - The loop budget was recomputed with about 60 ps left at LVT.
+     - placed timing at the slow corner, run record of the first placed run
+   * - R14
+     - minor
+     - The load-hit registers could not sit on the south edge between ports 1
+       and 2, where the payload macros are.
+     - They sit just north of the payload band.
+     - floorplan check of placed positions
+   * - R15
+     - minor
+     - The kit's ``fakeregfile_32x46`` model does not parse and ORs each write
+       into the row, so a reused ROB ID read old data ORed with new.
+     - The project has its own model of the macro.
+     - ``+test=wrap``
+   * - N1
+     - serious
+     - After a flush with nothing in flight the commit head kept the flushed
+       branch's ID. Rename restarted its IDs, an older queue reader then had a
+       larger age than a younger in-place writer, and the writer passed it.
+     - ``commit_rob_id`` is the next ID to be allocated when nothing is in
+       flight, and the core sends it with the flush.
+     - ``+test=flush``
+   * - N2
+     - moderate
+     - The plan did not say whether a group transferred in the cycle after the
+       flush was kept, so rename could lose accepted micro-ops or the block
+       could issue wrong-path ones.
+     - Every micro-op transferred up to and including the cycle after the
+       flush is dropped, and rename sends the correct path from the cycle after
+       that.
+     - ``+test=flush``
+   * - N3
+     - serious
+     - A flush dropped an accepted packet that enabled the shelf, so rename
+       renamed in place while the block sent those micro-ops to the queue,
+       which has no check against older readers.
+     - Configuration packets are exempt from the flush and take effect in
+       order.
+     - ``+test=flush``, ``+test=config``
