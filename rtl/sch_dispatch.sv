@@ -1,0 +1,319 @@
+// Dispatch stages D0 and D1
+module sch_dispatch (
+  input  logic             clk,
+  input  logic             dispatch_clk,
+  input  logic             scan_en,
+  input  logic             reset_n,
+  input  logic             flush,
+
+  // Rename bus
+  input  logic [3:0]       disp_valid,
+  input  logic [383:0]     disp_uop,
+  output logic             ready,
+  output logic             busy,
+
+  // Broadcast tags
+  input  logic [5:0]       broadcast_valid,
+  input  logic [5:0][6:0]  broadcast_tag,
+
+  // Scoreboard reads and writes
+  output logic [7:0][6:0]  source_tag,
+  input  logic [7:0]       source_ready,
+  output logic [3:0][6:0]  dest_tag,
+  input  logic [3:0]       dest_free,
+  output logic [3:0]       queue_dest_valid,
+  output logic [3:0]       shelf_dest_valid,
+
+  // Queue writes, in placement order
+  input  logic [3:0]       queue_free_above,
+  output logic [3:0]       queue_write_valid,
+  output logic [3:0][36:0] queue_write_word,
+  output logic [3:0][1:0]  queue_write_ready,
+
+  // Shelf writes, in placement order
+  input  logic [3:0]       shelf_free_above,
+  output logic [3:0]       shelf_write_valid,
+  output logic [3:0][36:0] shelf_write_word,
+
+  // Payload writes, by slot
+  output logic [3:0]       payload_write_valid,
+  output logic [3:0][1:0]  payload_write_port,
+  output logic [3:0][6:0]  payload_write_rob_id,
+  output logic [3:0][45:0] payload_write_data
+);
+
+  // Configuration after reset
+  localparam logic [1:0] ALU_MASK_RESET = 2'b11;
+
+  logic             head_q;
+  logic [1:0]       count_q;
+  logic             shelf_enable_q;
+  logic             override_q;
+  logic [1:0]       alu_mask_q;
+  logic             toggle_q;
+  logic [3:0]       slot_valid_q [2];
+  logic [1:0]       dropped_q;
+  logic [383:0]     entry_data [2];
+
+  logic             transfer;
+  logic [1:0]       write;
+  logic             active;
+  logic             leave;
+  logic [1:0]       count_next;
+  logic [383:0]     group;
+  logic [3:0]       present;
+  logic [3:0]       packet;
+  logic [3:0]       packet_apply;
+  logic [3:0]       micro;
+  logic [3:0]       alu;
+  logic [3:0]       writes;
+  logic [3:0]       packet_shelf_enable;
+  logic [3:0]       packet_override;
+  logic [3:0][1:0]  packet_alu_mask;
+  logic [3:0]       to_shelf;
+  logic [3:0]       to_queue;
+  logic [3:0]       ok;
+  logic [3:0]       placed;
+  logic [3:0][95:0] field;
+  logic [3:0][1:0]  port;
+  logic [3:0][36:0] word;
+  logic [3:0][1:0]  ready_bits;
+  logic [3:0][1:0]  queue_before;
+  logic [3:0][1:0]  shelf_before;
+  logic [3:0]       dest_taken;
+  logic [3:0]       slot_shelf_enable;
+  logic [3:0]       slot_override;
+  logic [3:0][1:0]  slot_alu_mask;
+  logic [3:0]       slot_toggle;
+  logic             kept_shelf_enable;
+  logic             kept_override;
+  logic [1:0]       kept_alu_mask;
+
+  // Accept a group while D0 has room
+  assign transfer = ready & (|disp_valid);
+  assign write[0] = transfer & ((count_q == 2'd0) ? ~head_q : head_q);
+  assign write[1] = transfer & ((count_q == 2'd0) ? head_q : ~head_q);
+  assign busy = (count_q != 2'd0) | transfer;
+
+  // Hold two groups in D0
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [383:0] data_q;
+
+    sch_clock_gate u_entry_gate (
+      .clk_in  (dispatch_clk),
+      .enable  (write[entry] | ~reset_n),
+      .scan_en (scan_en),
+      .clk_out (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= disp_uop;
+    end
+
+    assign entry_data[entry] = data_q;
+
+    // Clear placed slots, and drop micro-ops but not packets on a flush
+    always_ff @(posedge dispatch_clk) begin
+      if (write[entry]) begin
+        slot_valid_q[entry] <= disp_valid;
+        dropped_q[entry] <= flush;
+      end else begin
+        if (head_q == 1'(entry)) begin
+          slot_valid_q[entry] <= slot_valid_q[entry] & ~placed;
+        end
+        dropped_q[entry] <= dropped_q[entry] | flush;
+      end
+    end
+  end
+
+  // Work on the oldest group
+  assign active = (count_q != 2'd0) & ~flush;
+  assign group = entry_data[head_q];
+  assign present = (count_q != 2'd0) ? slot_valid_q[head_q] : 4'd0;
+
+  // Decode the slots
+  for (genvar slot = 0; slot < 4; slot++) begin : g_decode
+    assign field[slot] = group[96*slot +: 96];
+    assign packet[slot] = present[slot] & field[slot][0];
+    assign packet_apply[slot] = packet[slot] & ~(|field[slot][95:83]) & (|field[slot][4:3]);
+    assign micro[slot] = present[slot] & ~field[slot][0] & ~dropped_q[head_q];
+    assign alu[slot] = micro[slot] & (field[slot][3:2] == 2'd0);
+    assign writes[slot] = micro[slot] & field[slot][20];
+    assign packet_shelf_enable[slot] = field[slot][1];
+    assign packet_override[slot] = field[slot][2];
+    assign packet_alu_mask[slot] = field[slot][4:3];
+    assign dest_tag[slot] = field[slot][19:13];
+  end
+
+  // Find the configuration in effect at each slot
+  always_comb begin
+    logic       shelf_enable;
+    logic       override;
+    logic [1:0] alu_mask;
+    logic       toggle;
+    shelf_enable = shelf_enable_q;
+    override = override_q;
+    alu_mask = alu_mask_q;
+    toggle = toggle_q;
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_shelf_enable[slot] = shelf_enable;
+      slot_override[slot] = override;
+      slot_alu_mask[slot] = alu_mask;
+      slot_toggle[slot] = toggle;
+      if (packet_apply[slot]) begin
+        shelf_enable = packet_shelf_enable[slot];
+        override = packet_override[slot];
+        alu_mask = packet_alu_mask[slot];
+      end
+      toggle = toggle ^ alu[slot];
+    end
+  end
+
+  // Steer and bind ports
+  for (genvar slot = 0; slot < 4; slot++) begin : g_steer
+    assign to_shelf[slot] = micro[slot] & slot_shelf_enable[slot] & (field[slot][1] | slot_override[slot]);
+    assign to_queue[slot] = micro[slot] & ~to_shelf[slot];
+
+    always_comb begin
+      if (field[slot][3:2] == 2'd1) begin
+        port[slot] = 2'd2;
+      end else if (field[slot][3]) begin
+        port[slot] = 2'd3;
+      end else if (slot_alu_mask[slot] == 2'b01) begin
+        port[slot] = 2'd0;
+      end else if (slot_alu_mask[slot] == 2'b10) begin
+        port[slot] = 2'd1;
+      end else begin
+        port[slot] = {1'b0, slot_toggle[slot]};
+      end
+    end
+
+    // Pack the tag word, keeping the bus positions of ROB ID, destination and sources
+    assign word[slot] = {field[slot][36:6], field[slot][3:2], field[slot][5:4], port[slot]};
+  end
+
+  // Count earlier micro-ops and earlier destinations
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      queue_before[slot] = '0;
+      shelf_before[slot] = '0;
+      dest_taken[slot] = 1'b0;
+      for (int earlier = 0; earlier < slot; earlier++) begin
+        queue_before[slot] = queue_before[slot] + 2'(to_queue[earlier]);
+        shelf_before[slot] = shelf_before[slot] + 2'(to_shelf[earlier]);
+        dest_taken[slot] = dest_taken[slot] | (writes[earlier] & (dest_tag[earlier] == dest_tag[slot]));
+      end
+    end
+  end
+
+  // Capture source readiness for the queue
+  for (genvar slot = 0; slot < 4; slot++) begin : g_source
+    for (genvar source = 0; source < 2; source++) begin : g_operand
+      logic [6:0] tag;
+      logic       tag_valid;
+      logic       match;
+      logic       taken;
+
+      assign tag = field[slot][21 + 8*source +: 7];
+      assign tag_valid = field[slot][28 + 8*source];
+      assign source_tag[2*slot+source] = tag;
+
+      always_comb begin
+        match = 1'b0;
+        for (int index = 0; index < 6; index++) begin
+          match = match | (broadcast_valid[index] & (broadcast_tag[index] == tag));
+        end
+        taken = 1'b0;
+        for (int earlier = 0; earlier < slot; earlier++) begin
+          taken = taken | (writes[earlier] & (dest_tag[earlier] == tag));
+        end
+      end
+
+      assign ready_bits[slot][source] = ~tag_valid | (~taken & (source_ready[2*slot+source] | match));
+    end
+  end
+
+  // Place in order up to the first slot that cannot be placed
+  for (genvar slot = 0; slot < 4; slot++) begin : g_place
+    logic queue_ok;
+    logic shelf_ok;
+
+    assign queue_ok = queue_free_above[queue_before[slot]];
+    assign shelf_ok = shelf_free_above[shelf_before[slot]] & (~field[slot][20] | (dest_free[slot] & ~dest_taken[slot]));
+    assign ok[slot] = ~micro[slot] | (to_shelf[slot] ? shelf_ok : queue_ok);
+    assign placed[slot] = active & present[slot] & (&ok[slot:0]);
+  end
+
+  assign leave = active & (&ok);
+
+  // Order the queue and shelf writes by placement. The data do not wait for the placement, only the valid bits do.
+  always_comb begin
+    queue_write_valid = '0;
+    queue_write_word = '0;
+    queue_write_ready = '0;
+    shelf_write_valid = '0;
+    shelf_write_word = '0;
+    for (int rank = 0; rank < 4; rank++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (to_queue[slot] && queue_before[slot] == 2'(rank)) begin
+          queue_write_valid[rank] = placed[slot];
+          queue_write_word[rank] = word[slot];
+          queue_write_ready[rank] = ready_bits[slot];
+        end
+        if (to_shelf[slot] && shelf_before[slot] == 2'(rank)) begin
+          shelf_write_valid[rank] = placed[slot];
+          shelf_write_word[rank] = word[slot];
+        end
+      end
+    end
+  end
+
+  // Write the scoreboard and the payload
+  for (genvar slot = 0; slot < 4; slot++) begin : g_write
+    assign queue_dest_valid[slot] = placed[slot] & to_queue[slot] & field[slot][20];
+    assign shelf_dest_valid[slot] = placed[slot] & to_shelf[slot] & field[slot][20];
+    assign payload_write_valid[slot] = placed[slot] & micro[slot];
+    assign payload_write_port[slot] = port[slot];
+    assign payload_write_rob_id[slot] = field[slot][12:6];
+    assign payload_write_data[slot] = field[slot][82:37];
+  end
+
+  // Keep the configuration of the last placed packet
+  always_comb begin
+    kept_shelf_enable = shelf_enable_q;
+    kept_override = override_q;
+    kept_alu_mask = alu_mask_q;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (placed[slot] && packet_apply[slot]) begin
+        kept_shelf_enable = packet_shelf_enable[slot];
+        kept_override = packet_override[slot];
+        kept_alu_mask = packet_alu_mask[slot];
+      end
+    end
+  end
+
+  // Advance D0 and register the configuration
+  assign count_next = count_q + 2'(transfer) - 2'(leave);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_q <= 1'b0;
+      count_q <= 2'd0;
+      ready <= 1'b1;
+      shelf_enable_q <= 1'b1;
+      override_q <= 1'b0;
+      alu_mask_q <= ALU_MASK_RESET;
+      toggle_q <= 1'b0;
+    end else begin
+      head_q <= head_q ^ leave;
+      count_q <= count_next;
+      ready <= count_next != 2'd2;
+      shelf_enable_q <= kept_shelf_enable;
+      override_q <= kept_override;
+      alu_mask_q <= kept_alu_mask;
+      toggle_q <= toggle_q ^ (^(alu & placed));
+    end
+  end
+
+endmodule

@@ -1,0 +1,45 @@
+// Register file macro wrapper
+module sch_ram_32x46 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        scan_en,
+  output logic [45:0] rdata_out,
+  input  logic [4:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic [45:0] wdata_in,
+  input  logic [4:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [45:0] wmask_in
+);
+
+  logic read_clk;
+  logic write_clk;
+
+  // Clock the macro only when it is used
+  sch_clock_gate u_read_gate (
+    .clk_in  (rclk),
+    .enable  (ren_in),
+    .scan_en (scan_en),
+    .clk_out (read_clk)
+  );
+
+  sch_clock_gate u_write_gate (
+    .clk_in  (wclk),
+    .enable  (wen_in),
+    .scan_en (scan_en),
+    .clk_out (write_clk)
+  );
+
+  fakeregfile_32x46 u_macro (
+    .rdata_out (rdata_out),
+    .raddr_in  (raddr_in),
+    .ren_in    (ren_in),
+    .wdata_in  (wdata_in),
+    .waddr_in  (waddr_in),
+    .wen_in    (wen_in),
+    .wmask_in  (wmask_in),
+    .rclk      (read_clk),
+    .wclk      (write_clk)
+  );
+
+endmodule
