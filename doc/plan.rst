@@ -196,3 +196,227 @@ scan flop has an asynchronous reset). ``disp_ready`` and ``iss_valid`` pass one
 gate with the synchronized reset after their registers, so they fall as soon
 as ``rst_n`` falls and no port accepts a transfer while the logic behind it is
 in reset. The synchronizer flops are on no scan chain.
+
+Timing
+------
+
+Modes and corners
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - mode
+     - period
+     - setting
+   * - ``func``
+     - 1066.7 ps
+     - ``scan_en`` held at 0 by case analysis
+   * - ``shift``
+     - 10 ns
+     - ``scan_en`` held at 1, every scan flop on its scan input and every clock
+       gate open
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners, with 5% on-chip variation on cells and nets, early and late.
+The macros have a typical view only, so their cell delays carry 10%. The
+clock uncertainty is 32 ps for setup and 8 ps for hold in both modes. Every
+port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the block's registers. In
+``func`` they are the requirements' figures. The scan ports come from the
+chip's test controller across the execution cluster and get the cluster's
+figures. In ``shift`` each interface keeps the share of the period that it has
+in ``func``, rounded to a whole nanosecond: 430 ps of 1066.7 ps is 40%, so 4 ns
+of 10 ns, and 530 ps is 50%, so 5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - ports
+     - dir
+     - ``func`` max
+     - ``shift`` max
+     - min
+     - edge
+   * - ``disp_valid``, ``disp_uop``
+     - in
+     - 430 ps
+     - 4 ns
+     - 0
+     - north
+   * - ``disp_ready``
+     - out
+     - 430 ps
+     - 4 ns
+     - 0
+     - north
+   * - ``lhit_valid``, ``lhit_tag``, ``flush_valid``, ``commit_valid``,
+       ``commit_rob_id``
+     - in
+     - 530 ps
+     - 5 ns
+     - 0
+     - south, west
+   * - ``iss_valid``, ``iss_uop``
+     - out
+     - 430 ps
+     - 4 ns
+     - 0
+     - south
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 530 ps
+     - 5 ns
+     - 0
+     - east
+   * - ``scan_out``
+     - out
+     - 430 ps
+     - 4 ns
+     - 0
+     - east
+
+Every input is registered near its edge before any logic, with two
+exceptions. ``flush_valid`` also clears the issue-port valid registers
+directly, which leaves it about 500 ps after its 530 ps budget and the
+setup time, across the block from the west pins to the south channels. The
+``disp_valid`` bits also enable the D0 clock gates, so that the rename bus
+clocks nothing while no group is sent. Every output comes from a register,
+through at most the reset gate.
+
+Exceptions
+~~~~~~~~~~
+
+``rst_n`` is asynchronous at the port. Its paths to the synchronizer and to
+the reset gates on ``disp_ready`` and ``iss_valid`` are bounded by a maximum
+delay of one functional period, measured without clock latency, and have no
+hold check, since the synchronizer protects the release. There is no other
+false or multicycle path.
+
+The loop
+~~~~~~~~
+
+The wakeup-select loop sets the period. It starts at the registered port
+tags, fans them out to 64 queue, 8 shelf-head and 8 D1 source slots,
+compares, forms the requests with the result-slot mask, selects the oldest
+requester by the age matrix, arbitrates between queue and shelf, muxes the
+granted destination and registers it as the next tag. The estimate below is
+for LVT at the slow corner. The same chain in SLVT gains about 150 ps, so the
+loop is where the SLVT share goes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part
+     - ps
+   * - period
+     - 1067
+   * - setup uncertainty
+     - -32
+   * - 5% derate on the data path and the non-common clock path
+     - -65
+   * - clock to Q and setup of a scan flop
+     - -102
+   * - left for the loop
+     - 868
+   * - tag fan-out to 80 source slots
+     - 105
+   * - compare and ready
+     - 161
+   * - request, result-slot mask and age-matrix select of 32
+     - 260
+   * - shelf arbitration
+     - 50
+   * - granted destination mux of 32
+     - 130
+   * - wires across the queue
+     - 100
+   * - sum
+     - 806
+
+Select to issue port
+~~~~~~~~~~~~~~~~~~~~
+
+A grant in cycle n is registered in IS2 at the end of n. In n+1 the
+registered ROB ID crosses about 60 um to the port's four banks and must meet
+the macro's 50 ps setup, which uses well under half a cycle. In n+2 the
+bank's data leaves the macro 218 ps after the edge (240 ps with the 10%
+derate of a typical-only view), passes a four-way select and about 20 um to
+the issue-port register, again under half a cycle. The port register is
+loaded at the end of n+2 and drives the port in n+3, three cycles after
+select for every bank. The requirements allow four. The fourth is kept in
+reserve for the farthest bank, and no further stage can be added, because
+the core's load-to-use timing fixes the latency.
+
+Verification
+------------
+
+The reference model, ``model/sch_model.py``, is written from *Outcrop-SCH
+interface* and is cycle-accurate at the ports. ``model/gen_cases.py`` runs it
+in a closed loop with a model of rename, the ROB and the execution cluster
+and writes one case file per run into ``tests/cases``. Each line of a case
+file holds one cycle's inputs and the expected outputs. The testbench
+replays the inputs, compares every output in every cycle in which it is
+defined, and checks that every micro-op that the model selects reaches its
+issue port exactly three cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - content
+   * - ``sustained``
+     - the sustained run below, also the power workload
+   * - ``idle``
+     - traffic, then 600 idle cycles with a load hit and a flush arriving
+   * - ``backtoback``
+     - dependent one-cycle micro-ops queue to queue, queue to shelf, shelf to
+       queue and shelf to shelf, on every bank and port
+   * - ``hazard``
+     - in-place writers reading their own destination, older shelf and queue
+       readers, two in-place writes of one register in one group
+   * - ``wakeup``
+     - consumers in D1 during a port tag, a delayed tag and a load-hit tag,
+       producer and consumer in one group
+   * - ``latency``
+     - mixed latencies on ports 0, 1 and 3
+   * - ``flush``
+     - flushes with every stage occupied, groups on the bus in f and f+1,
+       packets at the flush, rename restarting after it
+   * - ``reset``
+     - reset falling mid-cycle with a group on the bus, with the queue
+       waiting or full, and a transfer in the first cycle after reset
+   * - ``config``
+     - packets in every slot, mask changes with bound entries waiting, mask
+       00 and reserved-bit packets, shelf disabled, override
+   * - ``full``
+     - queue-full backpressure and shelf-only throughput from the banks
+   * - ``wrap``
+     - ROB ID wrap with 128 micro-ops in flight, every payload row rewritten
+   * - ``random``
+     - constrained-random traffic with dependencies, packets and flushes
+
+Sustained issue rate
+~~~~~~~~~~~~~~~~~~~~
+
+The sustained run sends independent micro-ops. Each group holds two ALU
+micro-ops, one load/store and one branch or multiply, in random slot order,
+with the prediction bit set on a random half. Branches are conditional and
+write no register, so they broadcast nothing. Before the RTL existed, the
+reference model gave 4.000 micro-ops a cycle over 2,680 cycles, and the
+testbench measures the same on the RTL. The requirement is 3.6.
+
+The rate depends on port 3. If branch-and-link micro-ops (latency 1) are
+mixed with three-cycle multiplies there, the result-slot reservation holds a
+one-cycle micro-op for two cycles behind each multiply, and the model gives
+about 3.53. A workload with many branch-and-link micro-ops next to
+multiplies therefore issues below 3.6, and that is a known limit of one
+result tag per port.
