@@ -47,6 +47,8 @@ module outcrop_sch #(
   logic             select_busy;
   logic             payload_busy;
 
+  logic [3:0]       port_tag_next_valid;
+  logic [3:0][6:0]  port_tag_next;
   logic [5:0]       broadcast_valid;
   logic [5:0][6:0]  broadcast_tag;
   logic [3:0]       slot1_taken;
@@ -80,7 +82,7 @@ module outcrop_sch #(
   logic [7:0][6:0]  head_source_tag;
   logic [7:0]       head_source_ready;
   logic [3:0]       hazard;
-  logic [3:0]       shelf_port;
+  logic [3:0]       head_ready;
   logic [3:0]       head_issue;
   logic [3:0]       grant_clear_valid;
   logic [3:0][6:0]  grant_clear_tag;
@@ -88,6 +90,7 @@ module outcrop_sch #(
   logic [3:0]       candidate_valid;
   logic [3:0]       candidate_older;
   logic [3:0][36:0] candidate_word;
+  logic [3:0][2:0]  candidate_latency;
   logic [3:0]       queue_grant;
   logic [3:0]       grant;
   logic [3:0]       is2_valid;
@@ -207,84 +210,92 @@ module outcrop_sch #(
   sch_queue #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_queue (
-    .clk             (queue_clk),
-    .scan_en         (scan_en),
-    .reset_n         (reset_n),
-    .flush           (flush_q),
-    .write_valid     (queue_write_valid),
-    .write_word      (queue_write_word),
-    .write_ready     (queue_write_ready),
-    .free_above      (queue_free_above),
-    .broadcast_valid (broadcast_valid),
-    .broadcast_tag   (broadcast_tag),
-    .slot1_taken     (slot1_taken),
-    .slot2_taken     (slot2_taken),
-    .commit_head     (commit_head_q),
-    .fill_target     (fill_target),
-    .fill_word       (fill_word),
-    .bypass_target   (bypass_target),
-    .bypass_word     (shelf_write_word),
-    .head_select     (head_select),
-    .head_rob_id     (head_rob_id),
-    .hazard          (hazard),
-    .candidate_valid (candidate_valid),
-    .candidate_older (candidate_older),
-    .candidate_word  (candidate_word),
-    .queue_grant     (queue_grant),
-    .busy            (queue_busy)
+    .clk                 (queue_clk),
+    .scan_en             (scan_en),
+    .reset_n             (reset_n),
+    .flush               (flush_q),
+    .write_valid         (queue_write_valid),
+    .write_word          (queue_write_word),
+    .write_ready         (queue_write_ready),
+    .free_above          (queue_free_above),
+    .port_tag_next_valid (port_tag_next_valid),
+    .port_tag_next       (port_tag_next),
+    .load_hit_valid      (lhit_valid),
+    .load_hit_tag        (lhit_tag),
+    .slot1_taken         (slot1_taken),
+    .slot2_taken         (slot2_taken),
+    .commit_head         (commit_head_q),
+    .fill_target         (fill_target),
+    .fill_word           (fill_word),
+    .bypass_target       (bypass_target),
+    .bypass_word         (shelf_write_word),
+    .head_select         (head_select),
+    .head_rob_id         (head_rob_id),
+    .hazard              (hazard),
+    .candidate_valid     (candidate_valid),
+    .candidate_older     (candidate_older),
+    .candidate_word      (candidate_word),
+    .candidate_latency   (candidate_latency),
+    .queue_grant         (queue_grant),
+    .busy                (queue_busy)
   );
 
   sch_shelf u_shelf (
-    .clk               (clk),
-    .shelf_clk         (shelf_clk),
-    .scan_en           (scan_en),
-    .reset_n           (reset_n),
-    .flush             (flush_q),
-    .write_valid       (shelf_write_valid),
-    .write_word        (shelf_write_word),
-    .free_above        (shelf_free_above),
-    .broadcast_valid   (broadcast_valid),
-    .broadcast_tag     (broadcast_tag),
-    .slot1_taken       (slot1_taken),
-    .slot2_taken       (slot2_taken),
-    .fill_target       (fill_target),
-    .fill_word         (fill_word),
-    .bypass_target     (bypass_target),
-    .head_select       (head_select),
-    .head_word         (head_word),
-    .head_rob_id       (head_rob_id),
-    .head_source_tag   (head_source_tag),
-    .head_source_ready (head_source_ready),
-    .hazard            (hazard),
-    .shelf_port        (shelf_port),
-    .head_issue        (head_issue),
-    .grant_clear_valid (grant_clear_valid),
-    .grant_clear_tag   (grant_clear_tag),
-    .busy              (shelf_busy)
+    .clk                 (clk),
+    .shelf_clk           (shelf_clk),
+    .scan_en             (scan_en),
+    .reset_n             (reset_n),
+    .flush               (flush_q),
+    .write_valid         (shelf_write_valid),
+    .write_word          (shelf_write_word),
+    .free_above          (shelf_free_above),
+    .port_tag_next_valid (port_tag_next_valid),
+    .port_tag_next       (port_tag_next),
+    .load_hit_valid      (lhit_valid),
+    .load_hit_tag        (lhit_tag),
+    .slot1_taken         (slot1_taken),
+    .slot2_taken         (slot2_taken),
+    .fill_target         (fill_target),
+    .fill_word           (fill_word),
+    .bypass_target       (bypass_target),
+    .head_select         (head_select),
+    .head_word           (head_word),
+    .head_rob_id         (head_rob_id),
+    .head_source_tag     (head_source_tag),
+    .head_source_ready   (head_source_ready),
+    .hazard              (hazard),
+    .head_ready          (head_ready),
+    .head_issue          (head_issue),
+    .grant_clear_valid   (grant_clear_valid),
+    .grant_clear_tag     (grant_clear_tag),
+    .busy                (shelf_busy)
   );
 
   sch_select u_select (
-    .clk             (issue_clk),
-    .scan_en         (scan_en),
-    .reset_n         (reset_n),
-    .flush           (flush_q),
-    .load_hit_valid  (load_hit_valid_q),
-    .load_hit_tag    (load_hit_tag_q),
-    .broadcast_valid (broadcast_valid),
-    .broadcast_tag   (broadcast_tag),
-    .slot1_taken     (slot1_taken),
-    .slot2_taken     (slot2_taken),
-    .candidate_valid (candidate_valid),
-    .candidate_older (candidate_older),
-    .candidate_word  (candidate_word),
-    .queue_grant     (queue_grant),
-    .shelf_port      (shelf_port),
-    .head_issue      (head_issue),
-    .head_word       (head_word),
-    .grant           (grant),
-    .is2_valid       (is2_valid),
-    .is2_tags        (is2_tags),
-    .busy            (select_busy)
+    .clk                 (issue_clk),
+    .scan_en             (scan_en),
+    .reset_n             (reset_n),
+    .flush               (flush_q),
+    .load_hit_valid      (load_hit_valid_q),
+    .load_hit_tag        (load_hit_tag_q),
+    .broadcast_valid     (broadcast_valid),
+    .broadcast_tag       (broadcast_tag),
+    .port_tag_next_valid (port_tag_next_valid),
+    .port_tag_next       (port_tag_next),
+    .slot1_taken         (slot1_taken),
+    .slot2_taken         (slot2_taken),
+    .candidate_valid     (candidate_valid),
+    .candidate_older     (candidate_older),
+    .candidate_word      (candidate_word),
+    .candidate_latency   (candidate_latency),
+    .queue_grant         (queue_grant),
+    .head_ready          (head_ready),
+    .head_issue          (head_issue),
+    .head_word           (head_word),
+    .grant               (grant),
+    .is2_valid           (is2_valid),
+    .is2_tags            (is2_tags),
+    .busy                (select_busy)
   );
 
   sch_payload u_payload (

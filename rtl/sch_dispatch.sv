@@ -45,22 +45,29 @@ module sch_dispatch (
   // Configuration after reset
   localparam logic [1:0] ALU_MASK_RESET = 2'b11;
 
-  logic             head_q;
-  logic [1:0]       count_q;
+  logic             group_full_q;
+  logic             skid_full_q;
   logic             shelf_enable_q;
   logic             override_q;
   logic [1:0]       alu_mask_q;
   logic             toggle_q;
-  logic [3:0]       slot_valid_q [2];
-  logic [1:0]       dropped_q;
-  logic [383:0]     entry_data [2];
+  logic [3:0]       group_valid_q;
+  logic             group_dropped_q;
+  logic [3:0]       skid_valid_q;
+  logic             skid_dropped_q;
+  logic [383:0]     group_q;
+  logic [383:0]     skid_q;
 
   logic             transfer;
-  logic [1:0]       write;
   logic             active;
   logic             leave;
-  logic [1:0]       count_next;
-  logic [383:0]     group;
+  logic             group_free;
+  logic             load_group;
+  logic             load_skid;
+  logic             group_full_next;
+  logic             skid_full_next;
+  logic             group_clk;
+  logic             skid_clk;
   logic [3:0]       present;
   logic [3:0]       packet;
   logic [3:0]       packet_apply;
@@ -91,53 +98,65 @@ module sch_dispatch (
 
   // Accept a group while D0 has room
   assign transfer = ready & (|disp_valid);
-  assign write[0] = transfer & ((count_q == 2'd0) ? ~head_q : head_q);
-  assign write[1] = transfer & ((count_q == 2'd0) ? head_q : ~head_q);
-  assign busy = (count_q != 2'd0) | transfer;
+  assign busy = group_full_q | transfer;
 
-  // Hold two groups in D0
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    logic         entry_clk;
-    logic [383:0] data_q;
+  // Keep the oldest group in its own register and the next one in a skid register,
+  // so that D1 reads its group without a select
+  assign group_free = ~group_full_q | leave;
+  assign load_group = group_free & (skid_full_q | transfer);
+  assign load_skid = transfer & ~(group_free & ~skid_full_q);
+  assign group_full_next = ~group_free | skid_full_q | transfer;
+  assign skid_full_next = group_free ? (skid_full_q & transfer) : (skid_full_q | transfer);
 
-    sch_clock_gate u_entry_gate (
-      .clk_in  (dispatch_clk),
-      .enable  (write[entry] | ~reset_n),
-      .scan_en (scan_en),
-      .clk_out (entry_clk)
-    );
+  sch_clock_gate u_group_gate (
+    .clk_in  (dispatch_clk),
+    .enable  (load_group | ~reset_n),
+    .scan_en (scan_en),
+    .clk_out (group_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      data_q <= disp_uop;
+  sch_clock_gate u_skid_gate (
+    .clk_in  (dispatch_clk),
+    .enable  (load_skid | ~reset_n),
+    .scan_en (scan_en),
+    .clk_out (skid_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_q <= skid_full_q ? skid_q : disp_uop;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= disp_uop;
+  end
+
+  // Clear placed slots, and drop micro-ops but not packets on a flush
+  always_ff @(posedge dispatch_clk) begin
+    if (load_group) begin
+      group_valid_q <= skid_full_q ? skid_valid_q : disp_valid;
+      group_dropped_q <= (skid_full_q & skid_dropped_q) | flush;
+    end else begin
+      group_valid_q <= group_valid_q & ~placed;
+      group_dropped_q <= group_dropped_q | flush;
     end
-
-    assign entry_data[entry] = data_q;
-
-    // Clear placed slots, and drop micro-ops but not packets on a flush
-    always_ff @(posedge dispatch_clk) begin
-      if (write[entry]) begin
-        slot_valid_q[entry] <= disp_valid;
-        dropped_q[entry] <= flush;
-      end else begin
-        if (head_q == 1'(entry)) begin
-          slot_valid_q[entry] <= slot_valid_q[entry] & ~placed;
-        end
-        dropped_q[entry] <= dropped_q[entry] | flush;
-      end
+    if (load_skid) begin
+      skid_valid_q <= disp_valid;
+      skid_dropped_q <= flush;
+    end else begin
+      skid_dropped_q <= skid_dropped_q | flush;
     end
   end
 
   // Work on the oldest group
-  assign active = (count_q != 2'd0) & ~flush;
-  assign group = entry_data[head_q];
-  assign present = (count_q != 2'd0) ? slot_valid_q[head_q] : 4'd0;
+  assign active = group_full_q & ~flush;
+  assign present = group_valid_q & {4{group_full_q}};
 
   // Decode the slots
   for (genvar slot = 0; slot < 4; slot++) begin : g_decode
-    assign field[slot] = group[96*slot +: 96];
+    assign field[slot] = group_q[96*slot +: 96];
     assign packet[slot] = present[slot] & field[slot][0];
     assign packet_apply[slot] = packet[slot] & ~(|field[slot][95:83]) & (|field[slot][4:3]);
-    assign micro[slot] = present[slot] & ~field[slot][0] & ~dropped_q[head_q];
+    assign micro[slot] = present[slot] & ~field[slot][0] & ~group_dropped_q;
     assign alu[slot] = micro[slot] & (field[slot][3:2] == 2'd0);
     assign writes[slot] = micro[slot] & field[slot][20];
     assign packet_shelf_enable[slot] = field[slot][1];
@@ -294,21 +313,19 @@ module sch_dispatch (
   end
 
   // Advance D0 and register the configuration
-  assign count_next = count_q + 2'(transfer) - 2'(leave);
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head_q <= 1'b0;
-      count_q <= 2'd0;
+      group_full_q <= 1'b0;
+      skid_full_q <= 1'b0;
       ready <= 1'b1;
       shelf_enable_q <= 1'b1;
       override_q <= 1'b0;
       alu_mask_q <= ALU_MASK_RESET;
       toggle_q <= 1'b0;
     end else begin
-      head_q <= head_q ^ leave;
-      count_q <= count_next;
-      ready <= count_next != 2'd2;
+      group_full_q <= group_full_next;
+      skid_full_q <= skid_full_next;
+      ready <= ~(group_full_next & skid_full_next);
       shelf_enable_q <= kept_shelf_enable;
       override_q <= kept_override;
       alu_mask_q <= kept_alu_mask;

@@ -13,9 +13,11 @@ module sch_queue #(
   input  logic [3:0][1:0]        write_ready,
   output logic [3:0]             free_above,
 
-  // Broadcast tags and result slots
-  input  logic [5:0]             broadcast_valid,
-  input  logic [5:0][6:0]        broadcast_tag,
+  // Next broadcast tags and result slots
+  input  logic [3:0]             port_tag_next_valid,
+  input  logic [3:0][6:0]        port_tag_next,
+  input  logic [1:0]             load_hit_valid,
+  input  logic [1:0][6:0]        load_hit_tag,
   input  logic [3:0]             slot1_taken,
   input  logic [3:0]             slot2_taken,
 
@@ -33,6 +35,7 @@ module sch_queue #(
   output logic [3:0]             candidate_valid,
   output logic [3:0]             candidate_older,
   output logic [3:0][36:0]       candidate_word,
+  output logic [3:0][2:0]        candidate_latency,
   input  logic [3:0]             queue_grant,
   output logic                   busy
 );
@@ -52,9 +55,12 @@ module sch_queue #(
   localparam int WINDOW = 12;
 
   logic [QUEUE_DEPTH-1:0] valid_q;
+  logic [5:0]             broadcast_valid;
+  logic [5:0][6:0]        broadcast_tag;
   logic [QUEUE_DEPTH-1:0] ready1_q;
   logic [QUEUE_DEPTH-1:0] ready2_q;
   logic [36:0]            word [QUEUE_DEPTH];
+  logic [2:0]             latency_code [QUEUE_DEPTH];
 
   logic [QUEUE_DEPTH-1:0] allocate;
   logic [QUEUE_DEPTH-1:0] granted;
@@ -74,6 +80,20 @@ module sch_queue #(
   logic [6:0]             head_age;
   logic [3:0][6:0]        fill_age;
   logic                   age_clk;
+
+  // Keep a copy of the broadcast tags on this unit's clock. It is clocked in every cycle
+  // whose tags can matter here, and it takes the loop's fan-out off the scoreboard's copy.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      broadcast_valid <= '0;
+    end else begin
+      broadcast_valid <= {load_hit_valid, port_tag_next_valid & ~{4{flush}}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    broadcast_tag <= {load_hit_tag, port_tag_next};
+  end
 
   // Add two free counts, saturating at four
   function automatic logic [2:0] saturate_sum(input logic [2:0] first, input logic [2:0] second);
@@ -174,6 +194,7 @@ module sch_queue #(
 
     // Request when ready and the result slot is free
     assign slot_free = ~((latency == 2'd1) & slot1_taken[port]) & ~((latency == 2'd2) & slot2_taken[port]);
+    assign latency_code[entry] = {latency == 2'd3, latency == 2'd2, latency == 2'd1};
     assign request[entry] = valid_q[entry] & (ready1_q[entry] | match1[entry]) & (ready2_q[entry] | match2[entry]) & slot_free;
 
     for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_port
@@ -254,8 +275,10 @@ module sch_queue #(
 
     always_comb begin
       candidate_word[issue_port] = '0;
+      candidate_latency[issue_port] = '0;
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         candidate_word[issue_port] = candidate_word[issue_port] | ({37{oldest[issue_port][entry]}} & word[entry]);
+        candidate_latency[issue_port] = candidate_latency[issue_port] | ({3{oldest[issue_port][entry]}} & latency_code[entry]);
       end
     end
   end

@@ -9,9 +9,11 @@ module sch_select (
   input  logic [1:0]       load_hit_valid,
   input  logic [1:0][6:0]  load_hit_tag,
 
-  // Broadcast tags and result slots
+  // Broadcast tags, their next values for the copies in the queue and the shelf, and result slots
   output logic [5:0]       broadcast_valid,
   output logic [5:0][6:0]  broadcast_tag,
+  output logic [3:0]       port_tag_next_valid,
+  output logic [3:0][6:0]  port_tag_next,
   output logic [3:0]       slot1_taken,
   output logic [3:0]       slot2_taken,
 
@@ -19,12 +21,13 @@ module sch_select (
   input  logic [3:0]       candidate_valid,
   input  logic [3:0]       candidate_older,
   input  logic [3:0][36:0] candidate_word,
+  input  logic [3:0][2:0]  candidate_latency,
   output logic [3:0]       queue_grant,
 
   // Shelf heads
-  output logic [3:0]       shelf_port,
-  input  logic [3:0]       head_issue,
+  input  logic [3:0]       head_ready,
   input  logic [3:0][36:0] head_word,
+  output logic [3:0]       head_issue,
 
   // Issue stage two
   output logic [3:0]       grant,
@@ -44,6 +47,8 @@ module sch_select (
   localparam int SOURCE2_LSB = 29;
 
   logic [3:0]       shelf_grant;
+  logic [3:0][2:0]  head_code;
+  logic [3:0][3:0]  head_port;
   logic [3:0]       stage0_valid_q;
   logic [3:0][6:0]  stage0_tag_q;
   logic [3:0]       stage1_taken_q;
@@ -53,28 +58,48 @@ module sch_select (
   logic [3:0]       stage2_valid_q;
   logic [3:0][6:0]  stage2_tag_q;
 
+  // Decode the latency and the port of each head
+  for (genvar head = 0; head < 4; head++) begin : g_head_code
+    logic [1:0] head_delay;
+    logic [3:0] ports_so_far;
+
+    assign head_delay = head_word[head][LATENCY_LSB +: 2];
+    assign head_code[head] = {head_delay == 2'd3, head_delay == 2'd2, head_delay == 2'd1};
+    assign head_port[head] = 4'd1 << head_word[head][PORT_LSB +: 2];
+
+    // Issue a ready head when the ports of heads 0 to this one all go to the shelf
+    always_comb begin
+      ports_so_far = '0;
+      for (int earlier = 0; earlier <= head; earlier++) begin
+        ports_so_far = ports_so_far | head_port[earlier];
+      end
+    end
+
+    assign head_issue[head] = head_ready[head] & ~|(ports_so_far & candidate_older);
+  end
+
   for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_port
     logic [3:0]  head_on_port;
     logic [36:0] head_choice;
     logic [36:0] granted_word;
-    logic [1:0]  latency;
+    logic [2:0]  head_latency;
+    logic [2:0]  latency;
     logic [6:0]  dest;
     logic        dest_valid;
-    logic        stage_clk;
+    logic        is2_clk;
     logic [29:0] tags_q;
-
-    // Go to the shelf unless an older queue entry requests the port
-    assign shelf_port[issue_port] = ~candidate_older[issue_port];
 
     // Pick the issuing head bound to this port
     for (genvar head = 0; head < 4; head++) begin : g_head
-      assign head_on_port[head] = head_issue[head] & (head_word[head][PORT_LSB +: 2] == 2'(issue_port));
+      assign head_on_port[head] = head_issue[head] & head_port[head][issue_port];
     end
 
     always_comb begin
       head_choice = '0;
+      head_latency = '0;
       for (int head = 0; head < 4; head++) begin
         head_choice = head_choice | ({37{head_on_port[head]}} & head_word[head]);
+        head_latency = head_latency | ({3{head_on_port[head]}} & head_code[head]);
       end
     end
 
@@ -84,7 +109,8 @@ module sch_select (
     assign grant[issue_port] = shelf_grant[issue_port] | candidate_valid[issue_port];
     assign granted_word = shelf_grant[issue_port] ? head_choice : candidate_word[issue_port];
 
-    assign latency = granted_word[LATENCY_LSB +: 2];
+    // Decode the latency before the grant, one bit per delay stage
+    assign latency = shelf_grant[issue_port] ? head_latency : ({3{candidate_valid[issue_port]}} & candidate_latency[issue_port]);
     assign dest = granted_word[DEST_LSB +: 7];
     assign dest_valid = granted_word[DEST_VALID];
 
@@ -97,17 +123,20 @@ module sch_select (
         stage2_taken_q[issue_port] <= 1'b0;
         stage2_valid_q[issue_port] <= 1'b0;
       end else begin
-        stage0_valid_q[issue_port] <= (grant[issue_port] && latency == 2'd1) ? dest_valid : stage1_valid_q[issue_port];
-        stage1_taken_q[issue_port] <= (grant[issue_port] && latency == 2'd2) || stage2_taken_q[issue_port];
-        stage1_valid_q[issue_port] <= (grant[issue_port] && latency == 2'd2) ? dest_valid : stage2_valid_q[issue_port];
-        stage2_taken_q[issue_port] <= grant[issue_port] && latency == 2'd3;
-        stage2_valid_q[issue_port] <= grant[issue_port] && latency == 2'd3 && dest_valid;
+        stage0_valid_q[issue_port] <= port_tag_next_valid[issue_port];
+        stage1_taken_q[issue_port] <= latency[1] | stage2_taken_q[issue_port];
+        stage1_valid_q[issue_port] <= latency[1] ? dest_valid : stage2_valid_q[issue_port];
+        stage2_taken_q[issue_port] <= latency[2];
+        stage2_valid_q[issue_port] <= latency[2] & dest_valid;
       end
     end
 
+    assign port_tag_next_valid[issue_port] = latency[0] ? dest_valid : stage1_valid_q[issue_port];
+    assign port_tag_next[issue_port] = latency[0] ? dest : stage1_tag_q[issue_port];
+
     always_ff @(posedge clk) begin
-      stage0_tag_q[issue_port] <= (grant[issue_port] && latency == 2'd1) ? dest : stage1_tag_q[issue_port];
-      stage1_tag_q[issue_port] <= (grant[issue_port] && latency == 2'd2) ? dest : stage2_tag_q[issue_port];
+      stage0_tag_q[issue_port] <= port_tag_next[issue_port];
+      stage1_tag_q[issue_port] <= latency[1] ? dest : stage2_tag_q[issue_port];
       stage2_tag_q[issue_port] <= dest;
     end
 
@@ -120,14 +149,14 @@ module sch_select (
       end
     end
 
-    sch_clock_gate u_stage_gate (
+    sch_clock_gate u_is2_gate (
       .clk_in  (clk),
       .enable  (grant[issue_port] | ~reset_n),
       .scan_en (scan_en),
-      .clk_out (stage_clk)
+      .clk_out (is2_clk)
     );
 
-    always_ff @(posedge stage_clk) begin
+    always_ff @(posedge is2_clk) begin
       tags_q <= {granted_word[CLASS_LSB +: 2], granted_word[SOURCE2_LSB +: 7], granted_word[SOURCE1_LSB +: 7], dest, granted_word[ROB_LSB +: 7]};
     end
 

@@ -11,9 +11,11 @@ module sch_shelf (
   input  logic [3:0][36:0]    write_word,
   output logic [3:0]          free_above,
 
-  // Broadcast tags and result slots
-  input  logic [5:0]          broadcast_valid,
-  input  logic [5:0][6:0]     broadcast_tag,
+  // Next broadcast tags and result slots
+  input  logic [3:0]          port_tag_next_valid,
+  input  logic [3:0][6:0]     port_tag_next,
+  input  logic [1:0]          load_hit_valid,
+  input  logic [1:0][6:0]     load_hit_tag,
   input  logic [3:0]          slot1_taken,
   input  logic [3:0]          slot2_taken,
 
@@ -27,8 +29,8 @@ module sch_shelf (
   output logic [7:0][6:0]     head_source_tag,
   input  logic [7:0]          head_source_ready,
   input  logic [3:0]          hazard,
-  input  logic [3:0]          shelf_port,
-  output logic [3:0]          head_issue,
+  output logic [3:0]          head_ready,
+  input  logic [3:0]          head_issue,
 
   // Scoreboard clears for issued writers
   output logic [3:0]          grant_clear_valid,
@@ -51,6 +53,8 @@ module sch_shelf (
   localparam int WINDOW = 12;
 
   logic [7:0]              head_q;
+  logic [5:0]              broadcast_valid;
+  logic [5:0][6:0]         broadcast_tag;
   logic [7:0]              tail_q;
   logic [7:0]              fetch_q;
   logic [WINDOW-1:0]       head_select_q;
@@ -77,11 +81,26 @@ module sch_shelf (
   logic [3:0][45:0]        read_data;
   logic [3:0]              head_present;
   logic [3:0]              may_issue;
-  logic [3:0][3:0]         port_used;
   logic [3:0]              head_writes;
   logic [3:0][6:0]         head_dest;
   logic [3:0][1:0]         head_port;
   logic [WINDOW-1:0]       issued_slot;
+  logic [WINDOW-1:0]       slot_match1;
+  logic [WINDOW-1:0]       slot_match2;
+
+  // Keep a copy of the broadcast tags on this unit's clock. It is clocked in every cycle
+  // whose tags can matter here, and it takes the loop's fan-out off the scoreboard's copy.
+  always_ff @(posedge shelf_clk) begin
+    if (!reset_n) begin
+      broadcast_valid <= '0;
+    end else begin
+      broadcast_valid <= {load_hit_valid, port_tag_next_valid & ~{4{flush}}};
+    end
+  end
+
+  always_ff @(posedge shelf_clk) begin
+    broadcast_tag <= {load_hit_tag, port_tag_next};
+  end
 
   // Add to a window slot index, modulo twelve
   function automatic logic [3:0] add_slot(input logic [3:0] slot, input logic [3:0] amount);
@@ -93,16 +112,6 @@ module sch_shelf (
   // Find the bank row an offset past a pointer
   function automatic logic [4:0] bank_row(input logic [6:0] position, input logic [1:0] offset);
     return 5'((position + 7'(offset)) >> 2);
-  endfunction
-
-  // Collect the ports of heads 0 to a given head
-  function automatic logic [3:0] port_mask(input logic [3:0][3:0] used, input int last);
-    logic [3:0] mask;
-    mask = '0;
-    for (int head = 0; head <= last; head++) begin
-      mask = mask | used[head];
-    end
-    return mask;
   endfunction
 
   // Measure occupancy from the pointers
@@ -207,6 +216,8 @@ module sch_shelf (
     logic        slot_clk;
     logic [36:0] word_q;
     logic [3:0]  selected;
+    logic        source1_match;
+    logic        source2_match;
 
     for (genvar index = 0; index < 4; index++) begin : g_hit
       assign fill_hit[index] = fill_valid_q[index] & (fill_slot_q[index] == 4'(slot));
@@ -236,6 +247,19 @@ module sch_shelf (
     end
 
     assign slot_word[slot] = word_q;
+
+    // Compare the sources with the broadcast tags before the head select
+    always_comb begin
+      source1_match = 1'b0;
+      source2_match = 1'b0;
+      for (int tag = 0; tag < 6; tag++) begin
+        source1_match = source1_match | (broadcast_valid[tag] & (broadcast_tag[tag] == word_q[SOURCE1_LSB +: 7]));
+        source2_match = source2_match | (broadcast_valid[tag] & (broadcast_tag[tag] == word_q[SOURCE2_LSB +: 7]));
+      end
+    end
+
+    assign slot_match1[slot] = source1_match;
+    assign slot_match2[slot] = source2_match;
 
     always_ff @(posedge shelf_clk) begin
       if (!reset_n || flush) begin
@@ -295,14 +319,11 @@ module sch_shelf (
     assign head_source_tag[2*head] = source1;
     assign head_source_tag[2*head+1] = source2;
 
-    // Compare sources with the broadcast tags and with earlier heads
+    assign match1 = |(head_select[head] & slot_match1);
+    assign match2 = |(head_select[head] & slot_match2);
+
+    // Compare sources with the destinations of earlier heads
     always_comb begin
-      match1 = 1'b0;
-      match2 = 1'b0;
-      for (int tag = 0; tag < 6; tag++) begin
-        match1 = match1 | (broadcast_valid[tag] & (broadcast_tag[tag] == source1));
-        match2 = match2 | (broadcast_valid[tag] & (broadcast_tag[tag] == source2));
-      end
       taken1 = 1'b0;
       taken2 = 1'b0;
       port_taken = 1'b0;
@@ -317,10 +338,9 @@ module sch_shelf (
     assign source2_ok = ~word[SOURCE2_VALID] | ((head_source_ready[2*head+1] | match2) & ~taken2);
     assign slot_free = ~((latency == 2'd1) & slot1_taken[port]) & ~((latency == 2'd2) & slot2_taken[port]);
     assign may_issue[head] = head_present[head] & source1_ok & source2_ok & ~(word[DEST_VALID] & hazard[head]) & ~port_taken & slot_free;
-    assign port_used[head] = 4'd1 << port;
 
-    // Issue in order, checking the late queue-versus-shelf choice of every port used last
-    assign head_issue[head] = (&may_issue[head:0]) & ~|(port_mask(port_used, head) & ~shelf_port);
+    // Issue in order; the select adds the choice between queue and shelf for each port
+    assign head_ready[head] = &may_issue[head:0];
 
     assign grant_clear_valid[head] = head_issue[head] & word[DEST_VALID];
     assign grant_clear_tag[head] = word[DEST_LSB +: 7];
