@@ -26,8 +26,12 @@ rm -rf "$out/reset_bad"
 mkdir -p "$out/reset_bad"
 cp -r rtl "$out/reset_bad/rtl"
 sed -i -f tests/cases/reset_sim_bad.sed "$out/reset_bad/rtl/sch_dispatch.sv"
+if cmp -s rtl/sch_dispatch.sv "$out/reset_bad/rtl/sch_dispatch.sv"; then
+  echo "ci: tests/cases/reset_sim_bad.sed no longer changes sch_dispatch.sv"
+  exit 1
+fi
 if RTL_DIR="$out/reset_bad/rtl" scripts/reset_sim.sh >"$out/reset_bad.log" 2>&1; then
-  echo "ci: the reset simulation passed a copy without the D0 count reset"
+  echo "ci: the reset simulation passed a copy without the D0 occupancy reset"
   exit 1
 fi
 echo "ci: the reset simulation fails on the broken copy, as it should"

@@ -1,2 +1,3 @@
-# Drop the reset of the D0 group count, so disp_ready leaves reset unknown
-/count_q <= 2.d0;/d
+# Drop the reset of the D0 occupancy, so disp_ready leaves reset unknown
+/group_full_q <= 1.b0;/d
+/skid_full_q <= 1.b0;/d
