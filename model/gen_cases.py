@@ -16,6 +16,7 @@ from sch_model import (  # noqa: E402
     CLASS_MEMORY,
     CLASS_MULTIPLY,
     PORTS,
+    QUEUE_DEPTH,
     REGISTERS,
     ROB_IDS,
     SLOTS,
@@ -1065,12 +1066,16 @@ def run_reset():
     for _ in range(40):
         bench.add(traffic.group())
     configs = [Config(override=True), Config(shelf_enable=False, mask=0b10), Config(mask=0b01), Config(mask=0b10)]
-    for length, readers, entries, on_bus in ((3, 4, 10, True), (1, 4, 10, True), (5, 4, 10, True), (2, 10, 32, False)):
+    for length, readers, entries, on_bus in ((3, 4, 10, True), (1, 4, 10, True), (5, 4, 10, True), (2, 10, QUEUE_DEPTH, False)):
         bench.add(Group([load(50, [1], predicted=True, hit_delay=300)]))
         bench.add(Group([load(60, [2], hit_delay=120)]))
+        # arm the reset with a full queue before its readers, since a full queue stops the packet behind them
+        if not on_bus:
+            bench.add(Group([configs.pop(0)]), arm(length, entries, on_bus))
         for _ in range(readers):
             bench.add(Group([alu(None, [60]) for _ in range(3)] + [traffic.instruction()]))
-        bench.add(Group([configs.pop(0)]), arm(length, entries, on_bus))
+        if on_bus:
+            bench.add(Group([configs.pop(0)]), arm(length, entries, on_bus))
         for _ in range(50):
             bench.add(traffic.group())
         bench.add(Group([alu(70, [50]), alu(71, [60]), alu(72, [3]), alu(73, [4])]))

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-QUEUE_DEPTH = 32
+QUEUE_DEPTH = 24
 SHELF_DEPTH = 128
 WINDOW_DEPTH = 12
 REGISTERS = 128
