@@ -332,7 +332,7 @@ A slot is placed as follows.
 
 Free entries are counted at the start of the cycle, so an entry freed by an
 issue in the same cycle is not used. The queue has ``QUEUE_DEPTH`` entries
-(24, sized from the cell count; 24 to 40 are accepted) and the shelf 128.
+(25, sized from the cell count; 24 to 40 are accepted) and the shelf 128.
 
 Port binding happens at placement. Load/store micro-ops bind to port 2,
 branch and multiply to port 3. An ALU micro-op binds to port 0 when only port

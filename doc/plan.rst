@@ -164,9 +164,9 @@ Units
 The queue depth is the parameter ``QUEUE_DEPTH`` of ``sch_queue`` and
 ``outcrop_sch``. It moves the size more than anything else and leaves the
 peak rate unchanged. The block was planned at 32 and about 50,000 logic
-cells. The first synthesis gave 58,300 logic cells at 32 and 48,899 at 24, so
-the depth is 24, the setting nearest the planned size within the accepted 24
-to 40.
+cells. Synthesis gave 58,330 logic cells at 32, 53,495 at 28, 50,319 at 25
+and 48,899 at 24, so the depth is 25, the setting nearest the planned size
+within the accepted 24 to 40.
 
 Clocking
 --------
@@ -307,7 +307,7 @@ The loop
 ~~~~~~~~
 
 The wakeup-select loop sets the period. It starts at the registered port
-tags, fans them out to 48 queue, 8 shelf-head and 8 D1 source slots,
+tags, fans them out to 50 queue, 8 shelf-head and 8 D1 source slots,
 compares, forms the requests with the result-slot mask, selects the oldest
 requester by the age matrix, arbitrates between queue and shelf, muxes the
 granted destination and registers it as the next tag. The estimate below is
@@ -334,11 +334,11 @@ chain in SLVT gains about 150 ps, so the loop is where the SLVT share goes.
      - 105
    * - compare and ready
      - 161
-   * - request, result-slot mask and age-matrix select of 24 to 32
+   * - request, result-slot mask and age-matrix select of 32
      - 260
    * - shelf arbitration
      - 50
-   * - granted destination mux of 24 to 32
+   * - granted destination mux of 32
      - 130
    * - wires across the queue
      - 100

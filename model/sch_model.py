@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-QUEUE_DEPTH = 24
+QUEUE_DEPTH = 25
 SHELF_DEPTH = 128
 WINDOW_DEPTH = 12
 REGISTERS = 128

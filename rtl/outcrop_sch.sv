@@ -1,6 +1,6 @@
 // Outcrop-SCH micro-op scheduler
 module outcrop_sch #(
-  parameter int QUEUE_DEPTH = 24
+  parameter int QUEUE_DEPTH = 25
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Issue queue
 module sch_queue #(
-  parameter int QUEUE_DEPTH = 24
+  parameter int QUEUE_DEPTH = 25
 ) (
   input  logic                   clk,
   input  logic                   scan_en,

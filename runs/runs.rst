@@ -1,0 +1,91 @@
+Runs
+====
+
+Slack is setup slack at the slow corner in ps, with 5% OCV and 32 ps of
+uncertainty. Area is the standard-cell and macro area from the stage's own
+report. A dash means the stage did not measure it. "Working tree" marks a run on
+RTL that was being edited and was not committed as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 12 10 12 8 9 8 12
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+   * - synth-stock
+     - first RTL, depth 32
+     - synthesis
+     - -676
+     - -
+     - -
+     - -
+     - -
+     - 8,530
+   * - synth-noabc
+     - working tree, depth 32
+     - synthesis
+     - +102
+     - -
+     - -
+     - -
+     - -
+     - 10,034
+   * - place-1
+     - working tree, depth 32
+     - global placement
+     - -264.0
+     - -266,660
+     - -
+     - -
+     - -
+     - -
+   * - ci-trial
+     - working tree, depth 32
+     - global placement
+     - -313.4
+     - -158,557
+     - -
+     - -
+     - -
+     - 10,880
+   * - synth-depth24
+     - 2e734fe, depth 24
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,610
+   * - synth-depth25
+     - 2e734fe, depth 25
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,793
+   * - synth-depth28
+     - 2e734fe, depth 28
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9,320
+
+Records:
+
+- ``r01_first_synthesis.rst``: stock and ``-noabc`` synthesis, cell counts
+- ``r02_first_placement.rst``: placed timing and the worst paths
+- ``r03_queue_depth.rst``: the queue depth from the cell count
+- ``r04_verification.rst``: testbench, coverage and mutants

@@ -2,7 +2,7 @@
 
 Outcrop-SCH is the shelf-and-queue micro-op scheduler of one out-of-order
 core: four micro-ops a cycle in from rename, an in-order shelf of 128 and an
-out-of-order queue of 32 with a one-cycle wakeup-select loop, and four issue
+out-of-order queue of 25 with a one-cycle wakeup-select loop, and four issue
 ports fed from sixteen payload macros. It is one flat ASAP7 block,
 `outcrop_sch`, at 937.5 MHz with 20 `fakeregfile_32x46` macros.
 
@@ -25,7 +25,7 @@ whole sign-off run are not done yet. The figures below come from commit
 | bench, coverage, mutants | pass, 90% lines and branches, 26/30 and 14/20 | pass | signoff `--only design,bench,coverage,mutants` | met |
 | four-state reset | no control output unknown | pass | `scripts/reset_sim.sh` | met |
 | clock | 937.5 MHz, SS, 5% OCV, 32 ps | -264 ps at global placement, ideal clocks, no repair | runs/r02_first_placement.rst | open |
-| logic cells | about 50,000 (QUEUE_DEPTH 24 to 40) | 58,300 at QUEUE_DEPTH 32 | runs/r01_first_synthesis.rst | open |
+| logic cells | about 50,000 (QUEUE_DEPTH 24 to 40) | 50,319 at QUEUE_DEPTH 25 (58,330 at 32) | runs/r03_queue_depth.rst | met |
 | outline | 1.6:1 at 48% | 188.73 x 117.99 um core, 47.98% | floorplan log, `make check-floorplan` | met at floorplan |
 | scan | eight chains within 10% | stitched after placement | `make check-floorplan` | see runs |
 | SLVT share | at most 32% of cells | not measured | | open |
