@@ -14,7 +14,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place check-floorplan ci layout-picture
+.PHONY: synth floorplan place check-floorplan ci layout-picture check-shares
 
 synth:
 	$(ORFS) synth
@@ -37,6 +37,10 @@ check-floorplan:
 # the flow through global placement with its checks, and the early sign-off
 ci:
 	scripts/ci.sh
+
+# Clock-gated and SLVT shares of the synthesized netlist
+check-shares:
+	python3 scripts/netlist_shares.py $(RESULTS)/1_2_yosys.v
 
 # Layout picture of the placed block
 layout-picture:
