@@ -17,6 +17,29 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan ports in functional mode, from the chip's test controller across the cluster
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.430]
+
+# shift mode: each interface keeps its functional share of the period
+[[timing.port]]
+name = ["disp_*", "iss_*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["lhit_*", "flush_*", "commit_*", "scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 # project's own model: the kit's does not parse and ORs writes
 [[macro]]
 name = "fakeregfile_32x46"

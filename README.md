@@ -26,10 +26,10 @@ whole sign-off run are not done yet. The figures below come from commit
 | four-state reset | no control output unknown | pass | `scripts/reset_sim.sh` | met |
 | clock | 937.5 MHz, SS, 5% OCV, 32 ps | -264 ps at global placement, ideal clocks, no repair | runs/r02_first_placement.rst | open |
 | logic cells | about 50,000 (QUEUE_DEPTH 24 to 40) | 50,319 at QUEUE_DEPTH 25 (58,330 at 32) | runs/r03_queue_depth.rst | met |
-| outline | 1.6:1 at 48% | 188.73 x 117.99 um core, 47.98% | floorplan log, `make check-floorplan` | met at floorplan |
-| scan | eight chains within 10% | stitched after placement | `make check-floorplan` | see runs |
-| SLVT share | at most 32% of cells | not measured | | open |
-| clock-gated flops | at least 90% | not measured on the netlist | | open |
+| outline | 1.6:1 at 48% | core 177.714 x 110.970 um (die 182.034 x 115.290), 48.04% | floorplan log of the CI run, `make check-floorplan` | met at floorplan, not frozen |
+| scan | eight chains within 10% | eight chains stitched after placement | `make check-floorplan` | met at placement; shift not simulated |
+| SLVT share | at most 32% of cells | 21.0% after synthesis, before repair | `make check-shares`, run synth-depth25 | open until routed |
+| clock-gated flops | at least 90% | 91.6% after synthesis | `make check-shares`, run synth-depth25 | met at synthesis |
 | idle power | at most 15% of full load | not measured | | open |
 | static IR drop | 3% per rail | not measured | | open |
 | routing, DRC, LVS | clean | not run | | open |
