@@ -16,15 +16,17 @@ north-east.
 
 Not signed off. The RTL, reference model, testbench, constraints and the
 flow through global placement are in place. Clock tree, routing, GDS and the
-whole sign-off run are not done yet. The figures below come from commit
-`FIGURE_COMMIT` and the runs named in `runs/`.
+whole sign-off run are not done yet. The figures below come from the runs
+named in `runs/`, on the commits that `runs/runs.rst` gives, up to commit
+`1b98687`. CI (`make ci`) takes about 45 minutes, mostly synthesis and
+timing-driven global placement, over the 20-minute aim.
 
 | target | requirement | measured | where | state |
 |---|---|---|---|---|
 | sustained issue rate | at least 3.6 | 4.000 (model 4.000) | `+test=sustained`, signoff bench | met |
 | bench, coverage, mutants | pass, 90% lines and branches, 26/30 and 14/20 | pass | signoff `--only design,bench,coverage,mutants` | met |
 | four-state reset | no control output unknown | pass | `scripts/reset_sim.sh` | met |
-| clock | 937.5 MHz, SS, 5% OCV, 32 ps | -264 ps at global placement, ideal clocks, no repair | runs/r02_first_placement.rst | open |
+| clock | 937.5 MHz, SS, 5% OCV, 32 ps; placed WNS about -53 ps for this milestone | -264 and -313 ps at global placement (depth 32, ideal clocks) | runs/r02_first_placement.rst | open |
 | logic cells | about 50,000 (QUEUE_DEPTH 24 to 40) | 50,319 at QUEUE_DEPTH 25 (58,330 at 32) | runs/r03_queue_depth.rst | met |
 | outline | 1.6:1 at 48% | core 177.714 x 110.970 um (die 182.034 x 115.290), 48.04% | floorplan log of the CI run, `make check-floorplan` | met at floorplan, not frozen |
 | scan | eight chains within 10% | eight chains stitched after placement | `make check-floorplan` | met at placement; shift not simulated |
