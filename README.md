@@ -8,9 +8,9 @@ ports fed from sixteen payload macros. It is one flat ASAP7 block,
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture is the placed block from the CI flow (global placement, power
-grid shown): payload macros along the south edge, shelf tag banks at the
-north-east.
+The picture is the placed block of the ci-trial run (depth 32, global
+placement, power grid shown; `make layout-picture`): payload macros along
+the south edge, shelf tag banks at the north-east.
 
 ## Status
 
