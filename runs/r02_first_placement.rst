@@ -43,13 +43,20 @@ wire to one compare across the queue. After the compare, 21 gate levels
 form the ready bits, the request with the result-slot mask, the age
 select, the queue/shelf arbitration and the next port tag.
 
-In the CI run of the depth-25 netlist, timing-driven global placement
-repairs as it goes (``keep resizer changes``), and its own estimate fell
-from about -62 ps to -15 ps during the run. The report of that run is the
-figure to judge once it is recorded here; until then the milestone's
-slack target stands in signoff/pending.
+In the CI run of commit d0a6c61 (depth 25), the place stage repairs setup
+after global placement (``flow/global_place.tcl``). Its report reads:
 
-Next steps in the RTL, each to be judged at placement:
+.. code-block:: text
+
+   Timed with 3936 scan flops and 108 clock gates, ideal clocks
+   Worst setup slack at the slow corner: -0.1 ps
+   tns max -0.1
+
+Global placement alone left about -65 ps on the same RTL. The milestone's
+target of about -53 ps is met at placement. Clock tree, routing and
+extracted timing are not run, and the loop has no margin left for them.
+
+Steps in the RTL to win margin for the tree and routing, each to be judged at placement:
 
 - register a copy of the broadcast tags for each half of the queue, so that
   no tag net crosses the whole queue;

@@ -55,6 +55,15 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - 10,880
+   * - ci-d0a6c61
+     - d0a6c61, depth 25
+     - global placement with repair
+     - -0.1
+     - -0.1
+     - -
+     - -
+     - -
+     - -
    * - synth-depth24
      - 2e734fe, depth 24
      - synthesis

@@ -26,7 +26,7 @@ timing-driven global placement, over the 20-minute aim.
 | sustained issue rate | at least 3.6 | 4.000 (model 4.000) | `+test=sustained`, signoff bench | met |
 | bench, coverage, mutants | pass, 90% lines and branches, 26/30 and 14/20 | pass | signoff `--only design,bench,coverage,mutants` | met |
 | four-state reset | no control output unknown | pass | `scripts/reset_sim.sh` | met |
-| clock | 937.5 MHz, SS, 5% OCV, 32 ps; placed WNS about -53 ps for this milestone | -264 and -313 ps at global placement (depth 32, ideal clocks) | runs/r02_first_placement.rst | open |
+| clock | 937.5 MHz, SS, 5% OCV, 32 ps; placed WNS about -53 ps for this milestone | -0.1 ps (TNS -0.1 ps) after global placement and its repair, depth 25, commit d0a6c61, ideal clocks | runs/r02_first_placement.rst | met at placement; routed timing open |
 | logic cells | about 50,000 (QUEUE_DEPTH 24 to 40) | 50,319 at QUEUE_DEPTH 25 (58,330 at 32) | runs/r03_queue_depth.rst | met |
 | outline | 1.6:1 at 48% | core 177.714 x 110.970 um (die 182.034 x 115.290), 48.04% | floorplan log of the CI run, `make check-floorplan` | met at floorplan, not frozen |
 | scan | eight chains within 10% | eight chains stitched after placement | `make check-floorplan` | met at placement; shift not simulated |
