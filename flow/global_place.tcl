@@ -4,8 +4,8 @@
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Repair setup on the placed netlist, scan wiring included
-# Global placement leaves the wakeup-select loop about 260 ps short. Sizing,
-# Vt swaps and buffering now give the clock tree a netlist close to timing.
+# Global placement alone leaves the wakeup-select loop short of the period, so its
+# paths are sized, swapped to SLVT and buffered here, before the clock tree is built.
 estimate_parasitics -placement
 repair_timing_helper -setup
 estimate_parasitics -placement

@@ -61,6 +61,9 @@ module outcrop_sch #(
   logic [3:0]       queue_dest_valid;
   logic [3:0]       shelf_dest_valid;
 
+  logic [3:0][36:0] slot_word;
+  logic [3:0][3:0]  queue_rank_select;
+  logic [3:0][3:0]  shelf_rank_select;
   logic [3:0]       queue_free_above;
   logic [3:0]       queue_write_valid;
   logic [3:0][36:0] queue_write_word;
@@ -68,6 +71,7 @@ module outcrop_sch #(
   logic [3:0]       shelf_free_above;
   logic [3:0]       shelf_write_valid;
   logic [3:0][36:0] shelf_write_word;
+  logic [3:0]       payload_write_present;
   logic [3:0]       payload_write_valid;
   logic [3:0][1:0]  payload_write_port;
   logic [3:0][6:0]  payload_write_rob_id;
@@ -157,34 +161,38 @@ module outcrop_sch #(
 
   // Connect the units
   sch_dispatch u_dispatch (
-    .clk                  (clk),
-    .dispatch_clk         (dispatch_clk),
-    .scan_en              (scan_en),
-    .reset_n              (reset_n),
-    .flush                (flush_q),
-    .disp_valid           (disp_valid),
-    .disp_uop             (disp_uop),
-    .ready                (dispatch_ready),
-    .busy                 (dispatch_busy),
-    .broadcast_valid      (broadcast_valid),
-    .broadcast_tag        (broadcast_tag),
-    .source_tag           (dispatch_source_tag),
-    .source_ready         (dispatch_source_ready),
-    .dest_tag             (dispatch_dest_tag),
-    .dest_free            (dispatch_dest_free),
-    .queue_dest_valid     (queue_dest_valid),
-    .shelf_dest_valid     (shelf_dest_valid),
-    .queue_free_above     (queue_free_above),
-    .queue_write_valid    (queue_write_valid),
-    .queue_write_word     (queue_write_word),
-    .queue_write_ready    (queue_write_ready),
-    .shelf_free_above     (shelf_free_above),
-    .shelf_write_valid    (shelf_write_valid),
-    .shelf_write_word     (shelf_write_word),
-    .payload_write_valid  (payload_write_valid),
-    .payload_write_port   (payload_write_port),
-    .payload_write_rob_id (payload_write_rob_id),
-    .payload_write_data   (payload_write_data)
+    .clk                   (clk),
+    .dispatch_clk          (dispatch_clk),
+    .scan_en               (scan_en),
+    .reset_n               (reset_n),
+    .flush                 (flush_q),
+    .disp_valid            (disp_valid),
+    .disp_uop              (disp_uop),
+    .ready                 (dispatch_ready),
+    .busy                  (dispatch_busy),
+    .broadcast_valid       (broadcast_valid),
+    .broadcast_tag         (broadcast_tag),
+    .source_tag            (dispatch_source_tag),
+    .source_ready          (dispatch_source_ready),
+    .dest_tag              (dispatch_dest_tag),
+    .dest_free             (dispatch_dest_free),
+    .queue_dest_valid      (queue_dest_valid),
+    .shelf_dest_valid      (shelf_dest_valid),
+    .slot_word             (slot_word),
+    .queue_rank_select     (queue_rank_select),
+    .shelf_rank_select     (shelf_rank_select),
+    .queue_free_above      (queue_free_above),
+    .queue_write_valid     (queue_write_valid),
+    .queue_write_word      (queue_write_word),
+    .queue_write_ready     (queue_write_ready),
+    .shelf_free_above      (shelf_free_above),
+    .shelf_write_valid     (shelf_write_valid),
+    .shelf_write_word      (shelf_write_word),
+    .payload_write_present (payload_write_present),
+    .payload_write_valid   (payload_write_valid),
+    .payload_write_port    (payload_write_port),
+    .payload_write_rob_id  (payload_write_rob_id),
+    .payload_write_data    (payload_write_data)
   );
 
   sch_scoreboard u_scoreboard (
@@ -228,7 +236,9 @@ module outcrop_sch #(
     .fill_target         (fill_target),
     .fill_word           (fill_word),
     .bypass_target       (bypass_target),
-    .bypass_word         (shelf_write_word),
+    .slot_word           (slot_word),
+    .queue_rank_select   (queue_rank_select),
+    .shelf_rank_select   (shelf_rank_select),
     .head_select         (head_select),
     .head_rob_id         (head_rob_id),
     .hazard              (hazard),
@@ -299,20 +309,21 @@ module outcrop_sch #(
   );
 
   sch_payload u_payload (
-    .clk          (issue_clk),
-    .scan_en      (scan_en),
-    .reset_n      (reset_n),
-    .flush        (flush_q),
-    .flush_valid  (flush_valid),
-    .write_valid  (payload_write_valid),
-    .write_port   (payload_write_port),
-    .write_rob_id (payload_write_rob_id),
-    .write_data   (payload_write_data),
-    .is2_valid    (is2_valid),
-    .is2_tags     (is2_tags),
-    .port_valid   (port_valid),
-    .port_uop     (iss_uop),
-    .busy         (payload_busy)
+    .clk           (issue_clk),
+    .scan_en       (scan_en),
+    .reset_n       (reset_n),
+    .flush         (flush_q),
+    .flush_valid   (flush_valid),
+    .write_present (payload_write_present),
+    .write_valid   (payload_write_valid),
+    .write_port    (payload_write_port),
+    .write_rob_id  (payload_write_rob_id),
+    .write_data    (payload_write_data),
+    .is2_valid     (is2_valid),
+    .is2_tags      (is2_tags),
+    .port_valid    (port_valid),
+    .port_uop      (iss_uop),
+    .busy          (payload_busy)
   );
 
   // Drop the outputs with the reset, ahead of the next edge

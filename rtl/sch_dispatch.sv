@@ -24,6 +24,11 @@ module sch_dispatch (
   output logic [3:0]       queue_dest_valid,
   output logic [3:0]       shelf_dest_valid,
 
+  // Slot tag words and their order among the queue and shelf writes
+  output logic [3:0][36:0] slot_word,
+  output logic [3:0][3:0]  queue_rank_select,
+  output logic [3:0][3:0]  shelf_rank_select,
+
   // Queue writes, in placement order
   input  logic [3:0]       queue_free_above,
   output logic [3:0]       queue_write_valid,
@@ -36,6 +41,7 @@ module sch_dispatch (
   output logic [3:0][36:0] shelf_write_word,
 
   // Payload writes, by slot
+  output logic [3:0]       payload_write_present,
   output logic [3:0]       payload_write_valid,
   output logic [3:0][1:0]  payload_write_port,
   output logic [3:0][6:0]  payload_write_rob_id,
@@ -266,32 +272,36 @@ module sch_dispatch (
 
   assign leave = active & (&ok);
 
-  // Order the queue and shelf writes by placement. The data do not wait for the placement, only the valid bits do.
-  always_comb begin
-    queue_write_valid = '0;
-    queue_write_word = '0;
-    queue_write_ready = '0;
-    shelf_write_valid = '0;
-    shelf_write_word = '0;
-    for (int rank = 0; rank < 4; rank++) begin
+  // Order the queue and shelf writes by placement. Only the valid bits wait for the placement.
+  for (genvar rank = 0; rank < 4; rank++) begin : g_rank
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      assign queue_rank_select[rank][slot] = to_queue[slot] & (queue_before[slot] == 2'(rank));
+      assign shelf_rank_select[rank][slot] = to_shelf[slot] & (shelf_before[slot] == 2'(rank));
+    end
+
+    always_comb begin
+      queue_write_valid[rank] = 1'b0;
+      queue_write_word[rank] = '0;
+      queue_write_ready[rank] = '0;
+      shelf_write_valid[rank] = 1'b0;
+      shelf_write_word[rank] = '0;
       for (int slot = 0; slot < 4; slot++) begin
-        if (to_queue[slot] && queue_before[slot] == 2'(rank)) begin
-          queue_write_valid[rank] = placed[slot];
-          queue_write_word[rank] = word[slot];
-          queue_write_ready[rank] = ready_bits[slot];
-        end
-        if (to_shelf[slot] && shelf_before[slot] == 2'(rank)) begin
-          shelf_write_valid[rank] = placed[slot];
-          shelf_write_word[rank] = word[slot];
-        end
+        queue_write_valid[rank] = queue_write_valid[rank] | (queue_rank_select[rank][slot] & placed[slot]);
+        queue_write_word[rank] = queue_write_word[rank] | ({37{queue_rank_select[rank][slot]}} & word[slot]);
+        queue_write_ready[rank] = queue_write_ready[rank] | ({2{queue_rank_select[rank][slot]}} & ready_bits[slot]);
+        shelf_write_valid[rank] = shelf_write_valid[rank] | (shelf_rank_select[rank][slot] & placed[slot]);
+        shelf_write_word[rank] = shelf_write_word[rank] | ({37{shelf_rank_select[rank][slot]}} & word[slot]);
       end
     end
   end
+
+  assign slot_word = word;
 
   // Write the scoreboard and the payload
   for (genvar slot = 0; slot < 4; slot++) begin : g_write
     assign queue_dest_valid[slot] = placed[slot] & to_queue[slot] & field[slot][20];
     assign shelf_dest_valid[slot] = placed[slot] & to_shelf[slot] & field[slot][20];
+    assign payload_write_present[slot] = micro[slot];
     assign payload_write_valid[slot] = placed[slot] & micro[slot];
     assign payload_write_port[slot] = port[slot];
     assign payload_write_rob_id[slot] = field[slot][12:6];

@@ -7,6 +7,7 @@ module sch_payload (
   input  logic             flush_valid,
 
   // Writes from dispatch, by slot
+  input  logic [3:0]       write_present,
   input  logic [3:0]       write_valid,
   input  logic [3:0][1:0]  write_port,
   input  logic [3:0][6:0]  write_rob_id,
@@ -28,7 +29,8 @@ module sch_payload (
   logic [3:0][3:0]  bank_write;
   logic [3:0]       ip_valid;
 
-  // Route each write to its bank, bank = ROB ID mod 4
+  // Route each write to its bank, bank = ROB ID mod 4, row = ROB ID / 4.
+  // The data select uses the micro-ops present in the group, so it does not wait for the placement.
   for (genvar slot = 0; slot < 4; slot++) begin : g_row
     assign write_row[slot] = write_rob_id[slot][6:2];
   end
@@ -37,7 +39,7 @@ module sch_payload (
     logic [3:0] select;
 
     for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-      assign select[slot] = write_valid[slot] & (write_rob_id[slot][1:0] == 2'(bank));
+      assign select[slot] = write_present[slot] & (write_rob_id[slot][1:0] == 2'(bank));
     end
 
     always_comb begin
@@ -47,7 +49,7 @@ module sch_payload (
       for (int slot = 0; slot < 4; slot++) begin
         bank_data[bank] = bank_data[bank] | ({46{select[slot]}} & write_data[slot]);
         bank_row[bank] = bank_row[bank] | ({5{select[slot]}} & write_row[slot]);
-        bank_write[bank] = bank_write[bank] | ({4{select[slot]}} & (4'd1 << write_port[slot]));
+        bank_write[bank] = bank_write[bank] | ({4{select[slot] & write_valid[slot]}} & (4'd1 << write_port[slot]));
       end
     end
   end

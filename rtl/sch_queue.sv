@@ -26,7 +26,9 @@ module sch_queue #(
   input  logic [3:0][11:0]       fill_target,
   input  logic [3:0][36:0]       fill_word,
   input  logic [3:0][11:0]       bypass_target,
-  input  logic [3:0][36:0]       bypass_word,
+  input  logic [3:0][36:0]       slot_word,
+  input  logic [3:0][3:0]        queue_rank_select,
+  input  logic [3:0][3:0]        shelf_rank_select,
   input  logic [3:0][11:0]       head_select,
   input  logic [6:0]             head_rob_id,
   output logic [3:0]             hazard,
@@ -77,8 +79,7 @@ module sch_queue #(
   logic [3:0][3:0]        write_hazard;
   logic [2:0]             free_count [QUEUE_DEPTH];
   logic [2:0]             rank [QUEUE_DEPTH];
-  logic [6:0]             head_age;
-  logic [3:0][6:0]        fill_age;
+  logic [3:0][3:0]        pair_hazard;
   logic                   age_clk;
 
   // Keep a copy of the broadcast tags on this unit's clock. It is clocked in every cycle
@@ -130,22 +131,36 @@ module sch_queue #(
     return writer[DEST_VALID] & ((user[SOURCE1_VALID] & (user[SOURCE1_LSB +: 7] == dest)) | (user[SOURCE2_VALID] & (user[SOURCE2_LSB +: 7] == dest)) | (user[DEST_VALID] & (user[DEST_LSB +: 7] == dest)));
   endfunction
 
-  // Measure ages from the commit head
-  assign head_age = head_rob_id - commit_head;
+  // Tell whether ROB ID first is older than ROB ID second, counting from the commit head
+  function automatic logic older(input logic [6:0] first, input logic [6:0] second, input logic [6:0] head);
+    logic first_past;
+    logic second_past;
+    first_past = first >= head;
+    second_past = second >= head;
+    return (first_past == second_past) ? (first < second) : first_past;
+  endfunction
 
-  for (genvar index = 0; index < 4; index++) begin : g_fill_age
-    assign fill_age[index] = fill_word[index][ROB_LSB +: 7] - commit_head;
+  // Compare the slots of the dispatch group with each other, an earlier slot being older
+  for (genvar earlier = 0; earlier < 4; earlier++) begin : g_pair
+    for (genvar later = 0; later < 4; later++) begin : g_later
+      if (earlier < later) begin : g_older
+        assign pair_hazard[earlier][later] = uses_dest(slot_word[earlier], slot_word[later]);
+      end else begin : g_younger
+        assign pair_hazard[earlier][later] = 1'b0;
+      end
+    end
   end
 
-  // Compare new entries with shelf micro-ops placed in the same cycle
-  for (genvar write = 0; write < 4; write++) begin : g_write_hazard
-    for (genvar bypass = 0; bypass < 4; bypass++) begin : g_bypass
-      logic [6:0] write_age;
-      logic [6:0] bypass_age;
+  // Pair each shelf write of this cycle with the older queue writes that use its destination
+  for (genvar bypass = 0; bypass < 4; bypass++) begin : g_bypass
+    logic [3:0] older_user;
 
-      assign write_age = write_word[write][ROB_LSB +: 7] - commit_head;
-      assign bypass_age = bypass_word[bypass][ROB_LSB +: 7] - commit_head;
-      assign write_hazard[write][bypass] = (write_age < bypass_age) & uses_dest(write_word[write], bypass_word[bypass]);
+    for (genvar earlier = 0; earlier < 4; earlier++) begin : g_earlier
+      assign older_user[earlier] = |(shelf_rank_select[bypass] & pair_hazard[earlier]);
+    end
+
+    for (genvar write = 0; write < 4; write++) begin : g_write
+      assign write_hazard[write][bypass] = |(queue_rank_select[write] & older_user);
     end
   end
 
@@ -157,8 +172,9 @@ module sch_queue #(
     logic [1:0]  latency;
     logic [6:0]  source1;
     logic [6:0]  source2;
-    logic [6:0]  entry_age;
+    logic [6:0]  rob_id;
     logic [3:0]  new_hazard;
+    logic [3:0]  slot_uses;
     logic        slot_free;
 
     assign port = word_q[PORT_LSB +: 2];
@@ -205,13 +221,17 @@ module sch_queue #(
     assign granted[entry] = |{oldest[3][entry] & queue_grant[3], oldest[2][entry] & queue_grant[2], oldest[1][entry] & queue_grant[1], oldest[0][entry] & queue_grant[0]};
 
     // Compare with head 0 and with micro-ops entering the shelf window
-    assign entry_age = word_q[ROB_LSB +: 7] - commit_head;
+    assign rob_id = word_q[ROB_LSB +: 7];
     assign new_hazard = write_hazard[rank[entry][1:0]];
-    assign older_than_head[entry] = entry_age < head_age;
+    assign older_than_head[entry] = older(rob_id, head_rob_id, commit_head);
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot_uses
+      assign slot_uses[slot] = uses_dest(word_q, slot_word[slot]);
+    end
 
     for (genvar index = 0; index < 4; index++) begin : g_window_write
-      assign fill_hazard[index][entry] = ~allocate[entry] & (entry_age < fill_age[index]) & uses_dest(word_q, fill_word[index]);
-      assign bypass_hazard[index][entry] = allocate[entry] ? new_hazard[index] : uses_dest(word_q, bypass_word[index]);
+      assign fill_hazard[index][entry] = ~allocate[entry] & older(rob_id, fill_word[index][ROB_LSB +: 7], commit_head) & uses_dest(word_q, fill_word[index]);
+      assign bypass_hazard[index][entry] = allocate[entry] ? new_hazard[index] : |(shelf_rank_select[index] & slot_uses);
     end
   end
 
@@ -243,7 +263,7 @@ module sch_queue #(
   // Keep the age matrix, one bit per pair
   sch_clock_gate u_age_gate (
     .clk_in  (clk),
-    .enable  ((|allocate) | ~reset_n),
+    .enable  ((|write_valid) | ~reset_n),
     .scan_en (scan_en),
     .clk_out (age_clk)
   );
@@ -309,7 +329,7 @@ module sch_queue #(
 
     sch_clock_gate u_row_gate (
       .clk_in  (clk),
-      .enable  (written | (|allocate) | ~reset_n),
+      .enable  (written | (|write_valid) | ~reset_n),
       .scan_en (scan_en),
       .clk_out (row_clk)
     );

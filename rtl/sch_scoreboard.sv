@@ -33,18 +33,18 @@ module sch_scoreboard (
   logic [127:0] clear_ready;
   logic [127:0] set_reserved;
 
-  // Decode the writes
+  // Decode the writes. The valid bits come last, because the grant clears arrive late.
   always_comb begin
     set_ready = '0;
     clear_ready = '0;
     set_reserved = '0;
     for (int tag = 0; tag < 6; tag++) begin
-      set_ready = set_ready | ({127'd0, broadcast_valid[tag]} << broadcast_tag[tag]);
+      set_ready = set_ready | ({128{broadcast_valid[tag]}} & (128'd1 << broadcast_tag[tag]));
     end
     for (int slot = 0; slot < 4; slot++) begin
-      clear_ready = clear_ready | ({127'd0, queue_dest_valid[slot]} << queue_dest_tag[slot]);
-      clear_ready = clear_ready | ({127'd0, grant_clear_valid[slot]} << grant_clear_tag[slot]);
-      set_reserved = set_reserved | ({127'd0, shelf_dest_valid[slot]} << shelf_dest_tag[slot]);
+      clear_ready = clear_ready | ({128{queue_dest_valid[slot]}} & (128'd1 << queue_dest_tag[slot]));
+      clear_ready = clear_ready | ({128{grant_clear_valid[slot]}} & (128'd1 << grant_clear_tag[slot]));
+      set_reserved = set_reserved | ({128{shelf_dest_valid[slot]}} & (128'd1 << shelf_dest_tag[slot]));
     end
   end
 

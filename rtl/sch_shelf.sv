@@ -71,6 +71,7 @@ module sch_shelf (
   logic [2:0]              read_count;
   logic [3:0]              bypass_room;
   logic                    caught_up;
+  logic [3:0]              bypass_open;
   logic [3:0]              bypass;
   logic [2:0]              write_count;
   logic [2:0]              bypass_count;
@@ -140,7 +141,8 @@ module sch_shelf (
   assign bypass_room = room - 4'(read_count);
 
   for (genvar rank = 0; rank < 4; rank++) begin : g_bypass
-    assign bypass[rank] = write_valid[rank] & caught_up & (bypass_room > 4'(rank));
+    assign bypass_open[rank] = caught_up & (bypass_room > 4'(rank));
+    assign bypass[rank] = write_valid[rank] & bypass_open[rank];
     assign bypass_slot[rank] = add_slot(fetch_slot_q, 4'(read_count) + 4'(rank));
   end
 
@@ -210,6 +212,7 @@ module sch_shelf (
   // Fill the window slots
   for (genvar slot = 0; slot < WINDOW; slot++) begin : g_slot
     logic [3:0]  fill_hit;
+    logic [3:0]  bypass_aim;
     logic [3:0]  bypass_hit;
     logic        written;
     logic [36:0] written_word;
@@ -221,7 +224,8 @@ module sch_shelf (
 
     for (genvar index = 0; index < 4; index++) begin : g_hit
       assign fill_hit[index] = fill_valid_q[index] & (fill_slot_q[index] == 4'(slot));
-      assign bypass_hit[index] = bypass[index] & (bypass_slot[index] == 4'(slot));
+      assign bypass_aim[index] = bypass_open[index] & (bypass_slot[index] == 4'(slot));
+      assign bypass_hit[index] = write_valid[index] & bypass_aim[index];
       assign fill_target[index][slot] = fill_hit[index];
       assign bypass_target[index][slot] = bypass_hit[index];
     end
@@ -231,7 +235,7 @@ module sch_shelf (
     always_comb begin
       written_word = '0;
       for (int index = 0; index < 4; index++) begin
-        written_word = written_word | ({37{fill_hit[index]}} & fill_word[index]) | ({37{bypass_hit[index]}} & write_word[index]);
+        written_word = written_word | ({37{fill_hit[index]}} & fill_word[index]) | ({37{bypass_aim[index]}} & write_word[index]);
       end
     end
 
@@ -339,7 +343,7 @@ module sch_shelf (
     assign slot_free = ~((latency == 2'd1) & slot1_taken[port]) & ~((latency == 2'd2) & slot2_taken[port]);
     assign may_issue[head] = head_present[head] & source1_ok & source2_ok & ~(word[DEST_VALID] & hazard[head]) & ~port_taken & slot_free;
 
-    // Issue in order; the select adds the choice between queue and shelf for each port
+    // Issue in order. The select adds the choice between queue and shelf per port.
     assign head_ready[head] = &may_issue[head:0];
 
     assign grant_clear_valid[head] = head_issue[head] & word[DEST_VALID];

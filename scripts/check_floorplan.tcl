@@ -91,11 +91,13 @@ foreach port {0 1 2 3} {
         set expected [expr {$bank < 2 ? "MY" : "R0"}]
         report "payload port $port bank $bank orientation" [$inst getOrient] $expected \
             [expr {[$inst getOrient] eq $expected}]
-        set column_box [expr {$bank < 2 ? $left_box : $right_box}]
         set bottom [microns $block [expr {[$box yMin] - [$core yMin]}]]
         set row_bottom [expr {($bank % 2) * [microns $block [$box getDY]]}]
         report "  bottom above the south core edge" [format "%.3f um" $bottom] [format "%.3f um" $row_bottom] \
-            [expr {abs($bottom - $row_bottom) <= 0.05 && [$box xMin] == [$column_box xMin]}]
+            [expr {abs($bottom - $row_bottom) <= 0.05}]
+        set column_box [expr {$bank < 2 ? $left_box : $right_box}]
+        set offset [microns $block [expr {[$box xMin] - [$column_box xMin]}]]
+        report "  west edge off its column" [format "%.3f um" $offset] "0 um" [expr {$offset == 0}]
     }
     set channel [microns $block [expr {[$right_box xMin] - [$left_box xMax]}]]
     report "payload port $port channel" [format "%.3f um" $channel] "15 +- 0.1 um" [expr {abs($channel - 15.0) <= 0.1}]
