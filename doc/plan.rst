@@ -386,7 +386,9 @@ issue port exactly three cycles later.
        queue and shelf to shelf, on every bank and port
    * - ``hazard``
      - in-place writers reading their own destination, older shelf and queue
-       readers, two in-place writes of one register in one group
+       readers, two in-place writes of one register in one group, a stream
+       of in-place writers each held by one older queue reader, queue entries
+       reused while a writer still waits, and writers beside empty slots
    * - ``wakeup``
      - consumers in D1 during a port tag, a delayed tag and a load-hit tag,
        producer and consumer in one group
@@ -404,7 +406,9 @@ issue port exactly three cycles later.
    * - ``full``
      - queue-full backpressure and shelf-only throughput from the banks
    * - ``wrap``
-     - ROB ID wrap with 128 micro-ops in flight, every payload row rewritten
+     - ROB ID wrap with 128 micro-ops in flight, every payload row rewritten,
+       young queue entries past the wrap against the shelf head, and queue
+       entries one ROB ID older or younger than the shelf head
    * - ``random``
      - constrained-random traffic with dependencies, packets and flushes
 
@@ -424,3 +428,43 @@ one-cycle micro-op for two cycles behind each multiply, and the model gives
 about 3.53. A workload with many branch-and-link micro-ops next to
 multiplies therefore issues below 3.6, and that is a known limit of one
 result tag per port.
+
+Hazard matrix and age tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hazard matrix has one row per window slot and one column per queue
+entry, and a row is written through one of four direct-write ranks or one of
+four bank reads. A test of one cell needs an in-place writer whose only
+blocker is one older reader in that entry, so that a missed bit lets the
+writer issue a cycle early. The ``hazard`` run therefore sends a stream in
+which each writer has its own reader. The readers are stores on port 2. One
+is issued and one placed in each cycle, so the queue stays full and each
+reader takes the entry that the oldest one left. Readers then cycle through
+all 25 entries while the writers cycle through the 12 window slots, and since
+25 and 12 have no common factor every slot meets every entry. Passes with
+three and four writers a group and a one-position shift between passes move
+the writers over the direct-write ranks. A pass with the readers only six ahead fills the
+window from the banks instead. Further episodes place readers and writers in
+one group, to test the hazard of a new entry, and let younger entries take
+over every queue entry while the writers wait, to test that an allocation
+clears its column. In the last episodes every queue entry reads one register,
+and writers are placed beside empty slots and packets whose unused
+destination field names that register, so a slot that holds no micro-op must
+not hold a writer.
+
+The age comparisons are tested in the ``wrap`` run. Young queue entries past
+the ROB ID wrap compete with an older shelf head on port 2, with the commit
+head chosen so that the upper ROB ID bits of the young entries decide the
+comparison. Queue and shelf stores one ROB ID apart are woken by the same
+load hit in every queue entry, with the queue store older in one half and
+younger in the other.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The runs together reach every line and every branch of the RTL, so no
+coverage exclusion is needed. Mutants that no test can catch are listed with
+their reasons in the verification run record. They are changes that show only
+in ``iss_uop`` between a reset and the first issue on the port, where its
+value is undefined, and logic that no sequence of inputs reaches, such as a
+direct write in a cycle with four bank reads.

@@ -20,6 +20,7 @@ from sch_model import (  # noqa: E402
     REGISTERS,
     ROB_IDS,
     SLOTS,
+    WINDOW_DEPTH,
     Inputs,
     Scheduler,
 )
@@ -54,9 +55,16 @@ class Config:
     override: bool = False
     mask: int = 0b11
     reserved: int = 0
+    shadow: int = None
 
     def ignored(self):
         return self.mask == 0 or self.reserved != 0
+
+
+# An empty slot whose bus word names a register as a valid destination
+@dataclass
+class Ghost:
+    register: int
 
 
 @dataclass
@@ -234,6 +242,10 @@ class Rename:
             if item is None:
                 words.append(self.bench.filler_slot())
                 continue
+            if isinstance(item, Ghost):
+                word = self.bench.filler_slot() & ~self.destination_bits(0xFF)
+                words.append(word | self.destination_bits(self.map[item.register] | 0x80))
+                continue
             valid |= 1 << slot
             if isinstance(item, Config):
                 words.append(self.encode_config(item))
@@ -250,8 +262,15 @@ class Rename:
         word |= int(item.override) << 2
         word |= item.mask << 3
         word |= self.bench.filler(78) << 5
+        if item.shadow is not None:
+            word = word & ~self.destination_bits(0xFF) | self.destination_bits(self.map[item.shadow] | 0x80)
         word |= item.reserved << 83
         return word
+
+    # Place a value in the destination field and its valid bit
+    @staticmethod
+    def destination_bits(value):
+        return value << 13
 
     def encode(self, instruction):
         rob = self.next_rob
@@ -757,6 +776,173 @@ def run_backtoback():
     return bench, require(bench, kinds)
 
 
+# Fail when a load that holds a scenario has hit too early
+def still_pending(register, what):
+    def check(bench):
+        if bench.model.ready[bench.rename.map[register]]:
+            raise RuntimeError(f"{bench.name}: the load hit before {what}")
+    return Call(check)
+
+
+# Wait for dispatch to place everything, with count entries left in the queue
+def settled(count=0):
+    def condition(bench):
+        return not bench.model.d0 and len(bench.model.queue) == count
+    return condition
+
+
+# Insert steps worked out from the state when rename reaches this point
+def expand(build):
+    def action(bench):
+        for index, step in enumerate(build(bench)):
+            bench.rename.program.insert(1 + index, step)
+    return Call(action)
+
+
+# Bring the next shelf position to a window slot with quick shelf micro-ops
+def align_shelf(slot):
+    def build(bench):
+        count = (slot - bench.model.shelf_tail) % WINDOW_DEPTH
+        quick = [branch([bench.rng.randrange(8)], predicted=True) for _ in range(count)]
+        return packed(quick, bench.rng) + [Wait(Bench.drained)]
+    return [Wait(Bench.drained), expand(build)]
+
+
+# Readers and writers per group in each pass of the stream. One reader a cycle keeps the queue full,
+# so each reader takes the entry that the oldest one left and readers cycle through every entry.
+# Three writers a group give ranks 0 to 2, and the four-writer passes give rank 3.
+STREAM_PASSES = [[(1, 3), (1, 0), (1, 0)]] * 3 + [[(0, 4), (2, 0), (1, 0), (1, 0)]] * 2
+
+
+def hazard_stream(bench, patterns, lag, first_slot, pairs=QUEUE_DEPTH * WINDOW_DEPTH):
+    rng = bench.rng
+    registers = rotation(40, ARCHITECTURAL)
+
+    # Hold the first readers behind a load so that a backlog forms
+    bench.add(*align_shelf(first_slot))
+    bench.add(Group([load(9, [1], hit_delay=30)]), Wait(settled()))
+
+    # One older queue reader per in-place writer. With 17 readers ahead, about eight writers wait
+    # in the window, so a group of four still goes in directly; with 6 ahead they come from the banks.
+    readers = []
+    writers = []
+    for _ in patterns:
+        for _ in range(pairs):
+            register = next(registers)
+            readers.append(store([register, 9] if rng.random() < 0.5 else [9, register]))
+            writers.append(alu(register, [rng.randrange(8)], predicted=True))
+    groups = [Group(readers[start:start + SLOTS]) for start in range(0, lag, SLOTS)]
+
+    # Readers and writers a group as each pass's pattern gives them
+    sent_readers = lag
+    sent_writers = 0
+    for number, pattern in enumerate(patterns):
+        if number:
+            # Move the writers' ranks against the window slots for the next pass. The reader beside
+            # the extra shelf micro-op keeps the queue full, so freed entries are taken in order.
+            groups.append(Group([readers[sent_readers], branch([rng.randrange(8)], predicted=True)]))
+            sent_readers += 1
+        end_writers = (number + 1) * pairs
+        while sent_writers < end_writers:
+            for reader_count, writer_count in pattern:
+                slots = readers[sent_readers:sent_readers + reader_count]
+                slots += writers[sent_writers:min(sent_writers + writer_count, end_writers)]
+                sent_readers += reader_count
+                sent_writers = min(sent_writers + writer_count, end_writers)
+                if slots:
+                    groups.append(Group(slots))
+    bench.add(*groups, Wait(Bench.drained))
+
+
+# Group shapes: u reads the destination of the next w, q and s are other queue and shelf micro-ops
+SAME_GROUP_SHAPES = ["uw", "uwuw", "uuww", "uwqq", "uwq", "quw", "qquw", "usw", "suw", "ussw", "qsuw", "quws"]
+
+
+def same_group_episode(bench, padding):
+    rng = bench.rng
+    registers = iter(rng.sample(range(40, ARCHITECTURAL), WINDOW_DEPTH))
+
+    # Readers held by a load, in entries from the padding up
+    bench.add(*align_shelf(rng.randrange(WINDOW_DEPTH)))
+    bench.add(Group([load(13, [1], hit_delay=24)]), Wait(settled()))
+    bench.add(*packed([branch([13, rng.randrange(8)]) for _ in range(padding)], rng))
+
+    # Each writer in the same group as its reader, in every shape that fits
+    queue_room = QUEUE_DEPTH - padding
+    shelf_room = WINDOW_DEPTH
+    while True:
+        shape = rng.choice(SAME_GROUP_SHAPES)
+        if shape.count("u") + shape.count("q") > queue_room or shape.count("w") + shape.count("s") > shelf_room:
+            break
+        queue_room -= shape.count("u") + shape.count("q")
+        shelf_room -= shape.count("w") + shape.count("s")
+        pending = []
+        slots = []
+        for letter in shape:
+            if letter == "u":
+                pending.append(next(registers))
+                slots.append(store([pending[-1], 13] if rng.random() < 0.5 else [13, pending[-1]]))
+            elif letter == "w":
+                slots.append(alu(pending.pop(0), [rng.randrange(8)], predicted=True))
+            elif letter == "q":
+                slots.append(store([rng.randrange(8), 13]))
+            else:
+                slots.append(branch([rng.randrange(8)], predicted=True))
+        bench.add(Group(slots))
+    bench.add(Wait(Bench.drained))
+
+
+def ghost_episode(bench):
+    rng = bench.rng
+    read = rng.randrange(40, 60)
+    written = rng.sample(range(60, ARCHITECTURAL), SLOTS * (SLOTS - 1))
+
+    # Every queue entry waiting for a load and reading one register
+    bench.add(Wait(Bench.drained), Group([load(14, [1], hit_delay=60)]), Wait(settled()))
+    bench.add(*packed([store([read, 14]) for _ in range(QUEUE_DEPTH)], rng))
+
+    # A writer beside an empty slot or a packet whose unused destination field names that register.
+    # The writer must not wait for the entries, whichever slots the two take. The gaps let the
+    # window drain, so that the writer goes into it directly.
+    quick = [lambda: alu(None, [rng.randrange(8)], predicted=True), lambda: branch([rng.randrange(8)], predicted=True)]
+    index = 0
+    for ghost_slot in range(SLOTS):
+        for writer_slot in range(SLOTS):
+            if writer_slot == ghost_slot:
+                continue
+            slots = [rng.choice(quick)() for _ in range(SLOTS)]
+            slots[ghost_slot] = Ghost(read) if index % 2 == 0 else Config(shadow=read)
+            slots[writer_slot] = alu(written[index], [rng.randrange(8)], predicted=True)
+            bench.add(Group(slots, gap=2))
+            index += 1
+    bench.add(still_pending(14, "the last writer was sent"), Wait(Bench.drained))
+
+
+def stale_rows_episode(bench, first_slot):
+    rng = bench.rng
+    writers = [40 + index for index in range(WINDOW_DEPTH)]
+    rng.shuffle(writers)
+
+    # Readers in every queue entry, writers waiting for a load in every window slot
+    bench.add(*align_shelf(first_slot))
+    bench.add(Group([load(10, [1], hit_delay=20), load(11, [2], hit_delay=36), load(12, [3], hit_delay=48)]), Wait(settled()))
+    readers = []
+    for entry in range(QUEUE_DEPTH):
+        register = writers[entry % WINDOW_DEPTH]
+        maker = [alu, alu, store, branch][entry % 4]
+        readers.append(maker(None, [register, 10]) if maker is alu else maker([register, 10]))
+    bench.add(*packed(readers, rng))
+    bench.add(*packed([alu(register, [11], predicted=True) for register in writers], rng))
+
+    # Younger entries take over every queue entry before the writers wake
+    younger = []
+    for entry in range(QUEUE_DEPTH):
+        maker = [alu, alu, store, branch][entry % 4]
+        younger.append(maker(None, [12]) if maker is alu else maker([12]))
+    bench.add(*packed(younger, rng), Wait(settled(QUEUE_DEPTH)), still_pending(11, "the younger entries took every queue entry"))
+    bench.add(Wait(Bench.drained))
+
+
 def run_hazard():
     bench = Bench("hazard", 404, shadow=True)
     rng = bench.rng
@@ -844,7 +1030,23 @@ def run_hazard():
         bench.add(head_group([[rng.randrange(8)] for _ in range(4)], writers), Group([Config()]))
     bench.add(Wait(Bench.drained))
 
-    bench.run(finished, 5000)
+    # One older queue reader per in-place writer, through every entry, window slot and path
+    hazard_stream(bench, STREAM_PASSES, 17, 0)
+    hazard_stream(bench, [[(1, 1)]], 6, 5)
+
+    # Readers allocated in the same cycle as their writers
+    for padding in (0, 13, 4, 17, 8, 19, 0, 13):
+        same_group_episode(bench, padding)
+
+    # Writers placed beside slots that hold no micro-op
+    for _ in range(2):
+        ghost_episode(bench)
+
+    # Hazard bits of reused queue entries cleared by the allocation
+    for first_slot in range(WINDOW_DEPTH):
+        stale_rows_episode(bench, first_slot)
+
+    bench.run(finished, 12000)
     events = ["shelf_hazard_blocked", "d1_hold_same_group_write", "d1_hold_pending_write"]
     events += [f"shelf_head_{k}_hazard_after_issue" for k in range(1, 4)]
     note = require(bench, events)
@@ -1282,6 +1484,52 @@ def full_window_round(bench, variant):
     bench.add(*packed(first + fillers + [last], rng), Wait(Bench.drained))
 
 
+def wrap_age_episode(bench, padding, young, aligned):
+    rng = bench.rng
+
+    # Move the commit head to the first ROB ID from here that the episode wants
+    def build(bench):
+        count = 0
+        while not aligned((bench.rename.next_rob + count) % ROB_IDS):
+            count += 1
+        spacing = [alu(None, [rng.randrange(8)]) for _ in range(count)]
+        return packed(spacing, rng) + [Wait(Bench.drained)]
+
+    bench.add(Wait(Bench.drained), expand(build))
+
+    # Oldest load and a shelf store waiting for it, queue entries held below the young ones
+    bench.add(Group([load(20, [1], hit_delay=55), store([20], predicted=True)]), Wait(settled()))
+    bench.add(*packed([branch([20, rng.randrange(8)]) for _ in range(padding)], rng))
+
+    # Fill the reorder buffer, then the youngest stores take the next queue entries
+    makers = [alu, alu, branch, store]
+    fillers = []
+    for index in range(ROB_IDS - 2 - padding - young):
+        maker = makers[index % 4]
+        fillers.append(maker(None, [rng.randrange(8)]) if maker is alu else maker([rng.randrange(8)]))
+    bench.add(*packed(fillers, rng), Wait(settled(padding)), still_pending(20, "the young stores were sent"))
+    bench.add(*packed([store([20, rng.randrange(8)]) for _ in range(young)], rng), Wait(Bench.drained))
+
+
+def age_contest_episode(bench, padding):
+    rng = bench.rng
+    count = QUEUE_DEPTH - padding
+    registers = [20 + index for index in range(count)]
+
+    # One load per contest, the hits three cycles apart
+    bench.add(Wait(Bench.drained))
+    bench.add(*packed([load(register, [rng.randrange(8)], hit_delay=30 + 2 * index) for index, register in enumerate(registers)], rng))
+    bench.add(Wait(settled()))
+    bench.add(*packed([branch([registers[-1], rng.randrange(8)]) for _ in range(padding)], rng))
+
+    # A queue store next to a shelf store in program order, older or younger, both woken by the same hit
+    items = []
+    for index, register in enumerate(registers):
+        pair = [store([register, rng.randrange(8)]), store([register, rng.randrange(8)], predicted=True)]
+        items += pair if index % 2 == 0 else pair[::-1]
+    bench.add(*packed(items, rng), Wait(Bench.drained))
+
+
 def run_wrap():
     bench = Bench("wrap", 1111)
     rng = bench.rng
@@ -1290,6 +1538,18 @@ def run_wrap():
         bench.add(traffic.group(dependent=0.5, predicted=0.5))
     for round_number in range(9):
         full_window_round(bench, ["shelf_oldest", "queue_oldest", "hazard"][round_number % 3])
+
+    # Queue entries past the ROB ID wrap against a shelf head before it, per entry and age bit
+    wrap_age_episode(bench, 0, QUEUE_DEPTH, lambda head: head % 64 == 32)
+    for padding in (0, 8, 16):
+        wrap_age_episode(bench, padding, 8 + padding // 16, lambda head: head % 16 == 8)
+    for padding in (0, QUEUE_DEPTH - 16):
+        wrap_age_episode(bench, padding, 16, lambda head: head % 32 == 16)
+
+    # Queue entries one ROB ID older or younger than the shelf head, in every entry
+    for padding in (0, 1, 0):
+        age_contest_episode(bench, padding)
+
     for _ in range(100):
         bench.add(traffic.group(dependent=0.5, predicted=0.5))
     occupancy = {"peak": 0, "full": 0}
@@ -1307,7 +1567,7 @@ def run_wrap():
     if len(rewritten) != ROB_IDS:
         raise RuntimeError(f"wrap: only {len(rewritten)} ROB IDs rewritten with new data")
     laps = min(len(bench.payloads[rob]) for rob in range(ROB_IDS))
-    note = require(bench, ["age_decided_across_wrap", "shelf_hazard_blocked"])
+    note = require(bench, ["age_decided_across_wrap", "shelf_hazard_blocked", "queue_older_than_shelf", "shelf_older_than_queue"])
     return bench, f"{note}, {occupancy['full']} cycles with 128 micro-ops in flight, every ROB ID written with new data at least {laps} times"
 
 
