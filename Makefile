@@ -14,7 +14,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place check-floorplan ci layout-picture check-shares
+.PHONY: synth floorplan place cts route final check-floorplan ci layout-picture check-shares scan-sim
 
 synth:
 	$(ORFS) synth
@@ -28,6 +28,16 @@ place: floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=3_check CHECK_STAGE=place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing
 	$(MAKE) --no-print-directory check-floorplan
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+# Fill, final database, DEF, netlist and GDS
+final: route
+	$(ORFS) finish
 
 check-floorplan:
 	FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb PLACED_DB=$(RESULTS)/3_3_place_gp.odb \
@@ -47,3 +57,86 @@ layout-picture:
 	mkdir -p build/picture
 	openroad -no_init -no_splash -exit -threads 1 scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_HOME) build/picture/placed.def runs/layout_placed.png
+
+# Hand-off views, from the final database unless VIEWS_DB and VIEWS_GDS name others
+VIEWS_DB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(RESULTS)/6_final.gds
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_CORNERS = slow typical fast
+VIEWS_LOGS = $(abspath $(VIEWS_DIR))/logs
+VIEWS_RUN = $(ORFS) run LOG_DIR=$(VIEWS_LOGS) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	VIEWS_SDC=$(VIEWS_LOGS)/func_model.sdc
+
+# Project checks that follow the sign-off command
+SIGNOFF_CHECKS = check-floorplan check-shares scan-sim idle-power bank-slack
+
+.PHONY: views views-gds views-lef views-timing views-netlist views-sdc signoff
+
+views: views-gds views-lef views-timing views-netlist views-sdc
+
+views-gds:
+	mkdir -p $(VIEWS_LOGS)
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/outcrop_sch.gds
+
+views-lef:
+	mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/write_abstract.tcl RUN_LOG_NAME_STEM=abstract
+
+# Liberty model and SPEF, one session a corner. With several corners loaded, every
+# model would get the slow corner's clock to output. write_timing_model counts a port's
+# driving cell into every arc, so the models are written without it.
+views-timing:
+	mkdir -p $(VIEWS_LOGS)
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/func.sdc >$(VIEWS_LOGS)/func_model.sdc
+	! grep -n set_driving_cell $(VIEWS_LOGS)/func_model.sdc
+	for corner in $(VIEWS_CORNERS); do \
+		$(VIEWS_RUN) VIEWS_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/scripts/views/write_timing.tcl \
+			RUN_LOG_NAME_STEM=timing_$$corner || exit 1; \
+	done
+
+views-netlist:
+	mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/write_netlist.tcl RUN_LOG_NAME_STEM=netlist
+
+views-sdc:
+	mkdir -p $(VIEWS_LOGS)
+	cp constraints/func.sdc $(VIEWS_DIR)/outcrop_sch_func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/outcrop_sch_shift.sdc
+
+# Rebuild to GDS from an empty work folder, then run the sign-off command, the views
+# and the project's own checks. A failed check does not stop the ones after it.
+signoff:
+	@start=$$(date +%s); \
+	echo "signoff: start $$(date '+%F %T')"; \
+	failed=; \
+	if $(ORFS) clean_all && $(MAKE) --no-print-directory final; then \
+		echo "signoff: signoff run signoff/outcrop_sch.toml"; \
+		signoff run signoff/outcrop_sch.toml || failed="$$failed signoff"; \
+		echo "signoff: scripts/reset_sim.sh"; \
+		scripts/reset_sim.sh || failed="$$failed reset_sim"; \
+		for target in views $(SIGNOFF_CHECKS); do \
+			echo "signoff: make $$target"; \
+			$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+		done; \
+	else \
+		failed=final; \
+	fi; \
+	end=$$(date +%s); \
+	elapsed=$$((end - start)); \
+	echo "signoff: end $$(date '+%F %T'), elapsed $$((elapsed / 3600))h $$((elapsed % 3600 / 60))m $$((elapsed % 60))s"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Scan shift simulation of the final netlist
+scan-sim:
+	NETLIST=$(RESULTS)/6_final.v scripts/scan_shift_sim.sh
+
+.PHONY: idle-power bank-slack
+
+# Idle against full-load standard-cell power, from the idle and sustained runs on the final netlist
+idle-power:
+	POWER_NETLIST=$(RESULTS)/6_final.v POWER_ODB=$(RESULTS)/6_final.odb scripts/idle_power.sh
+
+# Select-to-port slack of each payload bank at the slow corner
+bank-slack:
+	BANK_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads 2 scripts/bank_slack.tcl
