@@ -1,0 +1,150 @@
+# Select-to-port slack of the payload banks
+
+# Stop with the verdict on anything missing
+proc give_up {why} {
+    puts "bank_slack: $why"
+    puts "BANK SLACK FAIL"
+    exit 1
+}
+
+# Take a setting from the environment
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Read the design
+set odb [setting BANK_ODB build/flow/results/asap7/outcrop_sch/base/6_final.odb]
+set sdc [setting BANK_SDC constraints/func.sdc]
+set out [setting BANK_OUT build/bank_slack]
+foreach file [list $odb $sdc] {
+    if {![file exists $file]} {
+        give_up "$file is missing"
+    }
+}
+file mkdir $out
+puts "bank_slack: database $odb"
+read_db $odb
+
+# Read the slow corner alone: WC (SS, 0.63 V, 100 C)
+# The kit's Liberty warns of timing groups on output pins at every read, so that warning is silenced.
+suppress_message STA 1212
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries [lsort [glob $nldm/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_2*.lib*]]
+lappend libraries $nldm/fakeregfile_32x46.lib
+foreach library $libraries {
+    read_liberty $library
+}
+puts "bank_slack: corner WC, SS, 0.63 V, 100 C, from [llength $libraries] Liberty files (RVT, LVT, SLVT and the macro)"
+
+# Read the constraints with the clock tree built
+puts "bank_slack: constraints $sdc"
+set ::clock_tree_built 1
+read_sdc $sdc
+puts [format "bank_slack: clock period %.1f ps, propagated %s" [get_property [get_clocks clk] period] [get_property [get_clocks clk] is_propagated]]
+
+# Extract parasitics unless a SPEF is given
+set spef [setting BANK_SPEF ""]
+if {$spef ne ""} {
+    puts "bank_slack: parasitics from $spef"
+} else {
+    puts "bank_slack: extracting parasitics"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    set spef $out/outcrop_sch.spef
+    write_spef $spef
+}
+read_spef $spef
+report_parasitic_annotation
+
+# Find the banks and the registers on each side
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set banks [dict create]
+set sources [dict create]
+set targets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_payload\.g_port\\?\[(\d)\\?\]\.g_bank\\?\[(\d)\\?\]\.u_ram\.u_macro$} $name -> port bank]} {
+        dict set banks $port $bank $inst
+    } elseif {[regexp {^u_select\.(?:g_port\\?\[(\d)\\?\]\.tags_q|is2_valid\\?\[(\d)\\?\])} $name -> tag_port valid_port]} {
+        dict lappend sources "$tag_port$valid_port" [get_cells $name]
+    } elseif {[regexp {^u_payload\.g_port\\?\[(\d)\\?\]\.uop_q\\?\[(\d+)\\?\]} $name -> port bit] && $bit < 46} {
+        dict lappend targets $port [get_cells $name]
+    }
+}
+
+# Check that each port has its four banks and both sets of registers
+set counts {}
+foreach port {0 1 2 3} {
+    if {![dict exists $banks $port] || [dict size [dict get $banks $port]] != 4
+        || ![dict exists $sources $port] || ![dict exists $targets $port]} {
+        give_up "port $port: its banks or registers are not all in the database"
+    }
+    lappend counts "port $port [llength [dict get $sources $port]] and [llength [dict get $targets $port]]"
+}
+puts "bank_slack: IS2 and issue-port registers, [join $counts {, }]"
+
+# Find the worst setup slack of the paths given, empty where there is none
+proc worst_slack {args} {
+    set ends [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        return ""
+    }
+    return [get_property [lindex $ends 0] slack]
+}
+
+# Time each bank
+puts ""
+puts "bank_slack: worst setup slack in ps, and the lower-left corner of each macro in um"
+puts [format "%-4s %-4s %8s %8s %12s %12s" port bank "x um" "y um" "address ps" "data ps"]
+set failures 0
+foreach port {0 1 2 3} {
+    foreach bank {0 1 2 3} {
+        set inst [dict get $banks $port $bank]
+        set name [$inst getName]
+        set x [expr {double([[$inst getBBox] xMin]) / $dbu}]
+        set y [expr {double([[$inst getBBox] yMin]) / $dbu}]
+
+        # IS2 registers into the read address and enable, and the read clock gate
+        set gate [regsub {u_macro$} $name u_read_gate.u_cell]
+        set read_pins [concat [get_pins -quiet $name/raddr_in*] [get_pins -quiet $name/ren_in] [get_pins -quiet $gate/ENA]]
+        if {[llength $read_pins] != 7} {
+            give_up "port $port, bank $bank: [llength $read_pins] of the 7 read address, enable and gate pins found"
+        }
+        set address [worst_slack -from [dict get $sources $port] -to $read_pins]
+
+        # Read data out to the issue-port register
+        set data_pins [get_pins -quiet $name/rdata_out*]
+        if {[llength $data_pins] != 46} {
+            give_up "port $port, bank $bank: [llength $data_pins] of the 46 read data pins found"
+        }
+        set data [worst_slack -through $data_pins -to [dict get $targets $port]]
+
+        # Judge both figures
+        set figures {}
+        foreach slack [list $address $data] {
+            if {$slack eq ""} {
+                lappend figures none
+                incr failures
+            } else {
+                lappend figures [format %.1f $slack]
+                if {$slack < 0} {
+                    incr failures
+                }
+            }
+        }
+        puts [format "%-4s %-4s %8.2f %8.2f %12s %12s" $port $bank $x $y {*}$figures]
+    }
+}
+
+# Give the verdict
+if {$failures == 0} {
+    puts "BANK SLACK PASS"
+} else {
+    puts "bank_slack: $failures figures are negative or have no path"
+    puts "BANK SLACK FAIL"
+    exit 1
+}
