@@ -175,20 +175,101 @@ There is one clock, ``clk``, at 1.0667 ns in mode ``func`` and 10 ns in mode
 ``shift``. Every flop is clocked on the rising edge.
 
 Clock gating has two levels. The first level of the tree is one integrated
-clock gate per region: the queue, the shelf window with its banks, the issue
-pipeline with the payload macros, and the dispatch registers. Gated and free
-sinks then sit at the same depth, so the loop's flops gain no insertion delay
-from gating. Below them, fine gates per queue entry, shelf window slot, D0
-entry and issue-stage register group are enabled by their write enables, and
-each macro's read and write clocks are gated by its read and write enables.
-The synchronized reset is ORed into every gate enable, so gated flops see
-their reset edge. The gates' test enable is ``scan_en``.
+clock gate per region: the queue, the shelf window with its banks, and the
+issue pipeline with the payload macros. Gated and free sinks then sit at the
+same depth, so the loop's flops gain no insertion delay from gating. Below the
+region gates, fine gates serve register groups that are written in few
+cycles, and each macro's read and write clocks are gated by its read and write
+enables. The D0 group and skid registers have their own gates at the first
+level. The gates' test enable is ``scan_en``.
 
-With no valid micro-op in the block, only these stay clocked: the scoreboard,
-the shelf and queue pointers, the commit head, the configuration and ALU
-toggle, ``disp_ready``, and the load-hit, flush and commit input registers. A
-load hit or flush that arrives while the block is idle is therefore never
-lost.
+A gate's clock pin sits ahead of the registers below it in the tree, by about
+400 ps for a region gate and 150 to 250 ps for a fine gate, and its enable
+loses that much of the period. On the first clock tree the registers' clock
+arrived at 557 to 658 ps and the region gates' at about 200 ps, and enables
+launched by registers missed their gates by up to 230 ps, still 136 ps after
+repair. Each region gate is therefore enabled straight from a flop of its own
+on the free clock, which the flow places beside the gate. The flop is set for
+the next cycle while its region is busy or D0 holds or takes a group, which
+covers every cycle in which the region's registers can change. The other gates
+in front of flops take registers through a few gates, and none waits for the
+D1 placement or the wakeup-select loop. A macro's gate drives the macro's
+clock pin alone, so it sits little ahead of the macro, and it keeps the
+macro's exact read and write enables.
+
+The D0 gates cannot be enabled a cycle ahead, because a group arrives without
+notice. They take the rename bus's valid bits directly, and at the first level
+the input keeps most of its budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - gate
+     - level
+     - enable
+   * - ``u_queue_gate``
+     - region
+     - its flop, set after a cycle in which the queue held an entry or D0 held
+       or took a group
+   * - ``u_shelf_gate``
+     - region
+     - its flop, set after a cycle in which the shelf held a micro-op or D0
+       held or took a group
+   * - ``u_issue_gate``
+     - region
+     - its flop, set after a cycle in which the queue, the shelf, the issue
+       stages or the issue-port registers were busy, or D0 held or took a group
+   * - ``u_group_gate``
+     - first
+     - a group is transferred or waits in the skid register
+   * - ``u_skid_gate``
+     - first
+     - a group is transferred
+   * - ``u_entry_gate``, one per queue entry
+     - fine
+     - D1 holds a group, the entry is free, and it is one of entries 0 to 3 or
+       one of the four entries below it is valid
+   * - ``u_age_gate``
+     - fine
+     - D1 holds a group
+   * - ``u_row_gate``, one per hazard row
+     - fine
+     - a bank read lands in the row's window slot, or D1 holds a group
+   * - ``u_slot_gate``, one per window slot
+     - fine
+     - a bank read lands in the slot, or D1 holds a group and the slot is empty
+       and one of the four slots from the fetch slot on (eight while the banks
+       hold micro-ops that the window lacks)
+   * - ``u_ip_gate``, ``u_port_gate``, one per port
+     - fine
+     - IS2 valid, IP valid
+   * - macro read and write gates
+     - fine
+     - the macro's read or write enable
+
+Where the exact write enable comes from the placement or the loop, the gate
+opens on the wider condition above, and the registers behind it either hold
+their value or are not read at that time. Hold multiplexers keep the IS2 tag
+registers, which have no gate of their own and load on the grant under the
+issue region clock, and the D0 group register, which loads on the placement
+under its gate. The age matrix and the hazard rows change only on an
+allocation or a window write. A free queue entry and an empty window slot are
+loaded without a write, and so is the skid register when its group goes
+straight on to the group register, since nothing reads them then.
+
+Reset sets the three region flops, so every region is clocked from the second
+edge of the synchronized reset, which lasts at least two edges, and in the
+first cycle after it. The synchronized reset is ORed into the enable of every
+other gate in front of flops, so gated flops see their reset edge.
+
+With no valid micro-op in the block, the region gates and the D0 gates are
+closed, and only these stay clocked: the scoreboard, the shelf pointers, the
+D0 occupancy and slot valid bits, the commit head, the configuration and ALU
+toggle, ``disp_ready``, the three region flops, and the load-hit, flush and
+commit input registers. A load hit or flush that arrives while the block is
+idle is therefore never lost. Of the 3,941 flops of the synthesized netlist,
+3,598 (91.3%) sit behind a gate, against the required 90%.
 
 Reset
 -----
@@ -358,6 +439,127 @@ loaded at the end of n+2 and drives the port in n+3, three cycles after
 select for every bank. The requirements allow four. The fourth is kept in
 reserve for the farthest bank, and no further stage can be added, because
 the core's load-to-use timing fixes the latency.
+
+Physical design
+---------------
+
+The flow is OpenROAD-flow-scripts with the project's hooks in ``flow/``. The
+settings are in ``flow/config.mk``, and ``make final`` runs every stage to GDS.
+
+Outline
+~~~~~~~
+
+``flow/floorplan.tcl`` swaps every flop for its scan twin, sums the standard
+cell and macro areas, and sizes a 1.6:1 core at 48% utilization on the
+0.054 x 0.27 um site grid. A 2.16 um margin surrounds the core. For the RTL of
+commit 5abbdd3 the stage prints:
+
+.. code-block:: text
+
+   standard cells, synthesized              6932.0 um2
+   standard cells, with scan                7218.9 um2
+   macros                                   2042.9 um2
+   core at 48% utilization                  19295.5 um2
+   on the 0.054 x 0.27 um site grid         175.716 x 109.890 um, 47.97% utilization
+   die with a 2.16 um margin                180.036 x 114.210 um
+
+Macros
+~~~~~~
+
+``flow/macro_place.tcl`` finds the macros by instance name. The sixteen
+payload macros fill the south band, flush with the south core edge. Each issue
+port has a group of two columns of two macros, banks 0 and 1 mirrored (MY) and
+banks 2 and 3 plain (R0), so that their pins on the M4 west edge of the
+unmirrored macro face a 15 um channel. The channel holds the bank select, the
+issue-port register and the macros' hold buffers, and is wide enough for tap
+cells. The groups of ports 0 to 3 abut back to back from west to east, centred
+on the core. The four shelf tag banks form two facing pairs flush with the
+north edge in the east half, leaving a 16.2 um channel at the east edge for the
+clock, reset and scan logic. Each macro gets a keep-out of 0.27 um at its sides
+and 1.08 um above and below.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` places the pins by interface, from the macro positions. The
+rename bus is on the north edge, west of the shelf tag banks. Each issue port
+is on the south edge under its own payload group, and the load-hit tags are on
+the south edge where the groups of ports 1 and 2 meet. Flush and commit are on
+the west edge, and clock, reset and scan on the east edge.
+
+Power grid
+~~~~~~~~~~
+
+``flow/pdn.tcl`` builds one grid for the core and one for each macro group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - layer
+     - width, um
+     - pitch, um
+     - role
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - 0.12
+     - 5.4 (1.08 over payload, 2.16 over shelf banks)
+     - straps across the macros' M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4 (2.7 over payload)
+     -
+   * - M7
+     - 0.544
+     - 20 (3.04 over the macros)
+     - joins M6 to M8, which both run horizontally
+   * - M8, M9
+     - 1.6
+     - 20
+     - top straps, power only
+
+The sixteen payload macros draw 24 mW in the south band, so their M5 and M6
+straps are denser. The M6-to-M7 vias are spaced at 0.078 um and the M8-to-M9
+vias at 0.114 um, since the default via arrays break the layout rules' cut
+spacing.
+
+The chip feeds the block through flip-chip bumps above it. The plan assumes
+bumps 50 um apart for each rail, with the VSS bumps offset by half a pitch
+in both directions from the VDD bumps, and the block's origin on a VDD bump
+row and column offset by 25 um. Each bump is one feed point on the nearest M9
+strap of its rail: eight for VDD and six for VSS on this outline.
+``scripts/power_sources.tcl`` computes them from the final database, and they
+are the ``[power]`` sources of the sign-off configuration.
+
+Clock tree
+~~~~~~~~~~
+
+TritonCTS builds the tree from LVT buffers of x4 to x12 drive, with clock wires
+estimated on M5. It treats the clock gates as sinks of the tree above them and
+builds a tree below each gate, and balances the latency to the registers
+across the gate levels. The macros' clock pins are each driven by their own
+read or write gate, so they hang on the register tree at the same depth as
+the fine gates' registers.
+
+After the tree the flow reads the SDC again with ``::clock_tree_built`` set,
+so the port budgets count from the built tree's mean arrival
+(``flow/post_cts.tcl``). It then leaves ``scan_en`` free, so that hold repair
+also covers the scan paths that shift mode uses, and repairs setup and hold
+at the slow and fast corners with a 15 ps hold margin.
+
+Scan
+~~~~
+
+``flow/scan_replace.tcl`` swaps each ``DFFHQNx*`` for the ``SDFHx*`` of the
+same drive and Vt before the power grid is built. The two synchronizer flops
+keep their asynchronous clear and stay off the chains.
+``flow/scan_stitch.tcl`` cuts the placed block into eight horizontal bands of
+equal flop count and stitches each band in placement order to the scan ports
+on the east edge. ``SDFHx*`` has only the inverted output, so a chain inverts
+once per flop, and the chain's output buffer sets its parity.
 
 Verification
 ------------

@@ -38,10 +38,13 @@ module outcrop_sch #(
   logic             queue_clk;
   logic             shelf_clk;
   logic             issue_clk;
-  logic             dispatch_clk;
+  logic             queue_gate_enable_q;
+  logic             shelf_gate_enable_q;
+  logic             issue_gate_enable_q;
 
   logic             dispatch_ready;
   logic             dispatch_busy;
+  logic             group_full;
   logic             queue_busy;
   logic             shelf_busy;
   logic             select_busy;
@@ -130,39 +133,48 @@ module outcrop_sch #(
     load_hit_tag_q <= lhit_tag;
   end
 
+  // Register the region gate enables a cycle ahead.
+  // A region gate's clock pin is about 400 ps ahead of the registers below it, so its
+  // enable comes straight from a flop. A region is clocked in a cycle when it was busy in
+  // the cycle before, or D0 held or took a group then. The reset sets the flops, so every
+  // region is clocked from the second reset edge on.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_gate_enable_q <= 1'b1;
+      shelf_gate_enable_q <= 1'b1;
+      issue_gate_enable_q <= 1'b1;
+    end else begin
+      queue_gate_enable_q <= queue_busy | dispatch_busy;
+      shelf_gate_enable_q <= shelf_busy | dispatch_busy;
+      issue_gate_enable_q <= queue_busy | shelf_busy | select_busy | payload_busy | dispatch_busy;
+    end
+  end
+
   // Gate the region clocks
   sch_clock_gate u_queue_gate (
     .clk_in  (clk),
-    .enable  (~reset_n | queue_busy | (|queue_write_valid)),
+    .enable  (queue_gate_enable_q),
     .scan_en (scan_en),
     .clk_out (queue_clk)
   );
 
   sch_clock_gate u_shelf_gate (
     .clk_in  (clk),
-    .enable  (~reset_n | shelf_busy | (|shelf_write_valid)),
+    .enable  (shelf_gate_enable_q),
     .scan_en (scan_en),
     .clk_out (shelf_clk)
   );
 
   sch_clock_gate u_issue_gate (
     .clk_in  (clk),
-    .enable  (~reset_n | queue_busy | shelf_busy | select_busy | payload_busy | (|payload_write_valid)),
+    .enable  (issue_gate_enable_q),
     .scan_en (scan_en),
     .clk_out (issue_clk)
-  );
-
-  sch_clock_gate u_dispatch_gate (
-    .clk_in  (clk),
-    .enable  (~reset_n | dispatch_busy),
-    .scan_en (scan_en),
-    .clk_out (dispatch_clk)
   );
 
   // Connect the units
   sch_dispatch u_dispatch (
     .clk                   (clk),
-    .dispatch_clk          (dispatch_clk),
     .scan_en               (scan_en),
     .reset_n               (reset_n),
     .flush                 (flush_q),
@@ -170,6 +182,7 @@ module outcrop_sch #(
     .disp_uop              (disp_uop),
     .ready                 (dispatch_ready),
     .busy                  (dispatch_busy),
+    .group_full            (group_full),
     .broadcast_valid       (broadcast_valid),
     .broadcast_tag         (broadcast_tag),
     .source_tag            (dispatch_source_tag),
@@ -226,6 +239,7 @@ module outcrop_sch #(
     .write_word          (queue_write_word),
     .write_ready         (queue_write_ready),
     .free_above          (queue_free_above),
+    .group_full          (group_full),
     .port_tag_next_valid (port_tag_next_valid),
     .port_tag_next       (port_tag_next),
     .load_hit_valid      (lhit_valid),
@@ -259,6 +273,7 @@ module outcrop_sch #(
     .write_valid         (shelf_write_valid),
     .write_word          (shelf_write_word),
     .free_above          (shelf_free_above),
+    .group_full          (group_full),
     .port_tag_next_valid (port_tag_next_valid),
     .port_tag_next       (port_tag_next),
     .load_hit_valid      (lhit_valid),
@@ -283,7 +298,6 @@ module outcrop_sch #(
 
   sch_select u_select (
     .clk                 (issue_clk),
-    .scan_en             (scan_en),
     .reset_n             (reset_n),
     .flush               (flush_q),
     .load_hit_valid      (load_hit_valid_q),

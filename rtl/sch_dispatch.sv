@@ -1,7 +1,6 @@
 // Dispatch stages D0 and D1
 module sch_dispatch (
   input  logic             clk,
-  input  logic             dispatch_clk,
   input  logic             scan_en,
   input  logic             reset_n,
   input  logic             flush,
@@ -11,6 +10,7 @@ module sch_dispatch (
   input  logic [383:0]     disp_uop,
   output logic             ready,
   output logic             busy,
+  output logic             group_full,
 
   // Broadcast tags
   input  logic [5:0]       broadcast_valid,
@@ -105,6 +105,7 @@ module sch_dispatch (
   // Accept a group while D0 has room
   assign transfer = ready & (|disp_valid);
   assign busy = group_full_q | transfer;
+  assign group_full = group_full_q;
 
   // Keep the oldest group in its own register and the next one in a skid register,
   // so that D1 reads its group without a select
@@ -114,30 +115,38 @@ module sch_dispatch (
   assign group_full_next = ~group_free | skid_full_q | transfer;
   assign skid_full_next = group_free ? (skid_full_q & transfer) : (skid_full_q | transfer);
 
+  // Open the D0 gates for a group on the bus or in the skid register.
+  // A group arrives without notice, so these gates sit at the first level of the tree and
+  // take the bus valid bits directly. Whether the group register loads depends on the D1
+  // placement, too late for a gate's enable, so the register holds under its gate instead.
   sch_clock_gate u_group_gate (
-    .clk_in  (dispatch_clk),
-    .enable  (load_group | ~reset_n),
+    .clk_in  (clk),
+    .enable  (transfer | skid_full_q | ~reset_n),
     .scan_en (scan_en),
     .clk_out (group_clk)
   );
 
   sch_clock_gate u_skid_gate (
-    .clk_in  (dispatch_clk),
-    .enable  (load_skid | ~reset_n),
+    .clk_in  (clk),
+    .enable  (transfer | ~reset_n),
     .scan_en (scan_en),
     .clk_out (skid_clk)
   );
 
   always_ff @(posedge group_clk) begin
-    group_q <= skid_full_q ? skid_q : disp_uop;
+    if (load_group) begin
+      group_q <= skid_full_q ? skid_q : disp_uop;
+    end
   end
 
+  // Take every transferred group. One that goes on to the group register leaves the skid
+  // register empty, so its copy there is never read.
   always_ff @(posedge skid_clk) begin
     skid_q <= disp_uop;
   end
 
   // Clear placed slots, and drop micro-ops but not packets on a flush
-  always_ff @(posedge dispatch_clk) begin
+  always_ff @(posedge clk) begin
     if (load_group) begin
       group_valid_q <= skid_full_q ? skid_valid_q : disp_valid;
       group_dropped_q <= (skid_full_q & skid_dropped_q) | flush;

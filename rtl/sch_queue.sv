@@ -12,6 +12,7 @@ module sch_queue #(
   input  logic [3:0][36:0]       write_word,
   input  logic [3:0][1:0]        write_ready,
   output logic [3:0]             free_above,
+  input  logic                   group_full,
 
   // Next broadcast tags and result slots
   input  logic [3:0]             port_tag_next_valid,
@@ -176,6 +177,7 @@ module sch_queue #(
     logic [3:0]  new_hazard;
     logic [3:0]  slot_uses;
     logic        slot_free;
+    logic        reachable;
 
     assign port = word_q[PORT_LSB +: 2];
     assign latency = word_q[LATENCY_LSB +: 2];
@@ -185,9 +187,18 @@ module sch_queue #(
     // Take the next queue-bound micro-op of the group
     assign allocate[entry] = ~valid_q[entry] & ~rank[entry][2] & write_valid[rank[entry][1:0]];
 
+    // Load a free entry while D1 holds a group, unless the four entries below it are free
+    // too, so that it cannot be among the first four. The allocation itself waits for the
+    // D1 placement, too late for a gate's enable, and a free entry's word is not read.
+    if (entry < 4) begin : g_low
+      assign reachable = 1'b1;
+    end else begin : g_high
+      assign reachable = |valid_q[entry-4 +: 4];
+    end
+
     sch_clock_gate u_entry_gate (
       .clk_in  (clk),
-      .enable  (allocate[entry] | ~reset_n),
+      .enable  ((~valid_q[entry] & reachable & group_full) | ~reset_n),
       .scan_en (scan_en),
       .clk_out (entry_clk)
     );
@@ -260,10 +271,10 @@ module sch_queue #(
     end
   end
 
-  // Keep the age matrix, one bit per pair
+  // Keep the age matrix, one bit per pair, clocked while D1 holds a group
   sch_clock_gate u_age_gate (
     .clk_in  (clk),
-    .enable  ((|write_valid) | ~reset_n),
+    .enable  (group_full | ~reset_n),
     .scan_en (scan_en),
     .clk_out (age_clk)
   );
@@ -327,9 +338,10 @@ module sch_queue #(
       end
     end
 
+    // Clock the row for a bank read landing in its slot, or while D1 holds a group
     sch_clock_gate u_row_gate (
       .clk_in  (clk),
-      .enable  (written | (|write_valid) | ~reset_n),
+      .enable  ((|filled) | group_full | ~reset_n),
       .scan_en (scan_en),
       .clk_out (row_clk)
     );

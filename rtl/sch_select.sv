@@ -1,7 +1,6 @@
 // Select, broadcast tags and issue stage two
 module sch_select (
   input  logic             clk,
-  input  logic             scan_en,
   input  logic             reset_n,
   input  logic             flush,
 
@@ -86,7 +85,6 @@ module sch_select (
     logic [2:0]  latency;
     logic [6:0]  dest;
     logic        dest_valid;
-    logic        is2_clk;
     logic [29:0] tags_q;
 
     // Pick the issuing head bound to this port
@@ -149,15 +147,12 @@ module sch_select (
       end
     end
 
-    sch_clock_gate u_is2_gate (
-      .clk_in  (clk),
-      .enable  (grant[issue_port] | ~reset_n),
-      .scan_en (scan_en),
-      .clk_out (is2_clk)
-    );
-
-    always_ff @(posedge is2_clk) begin
-      tags_q <= {granted_word[CLASS_LSB +: 2], granted_word[SOURCE2_LSB +: 7], granted_word[SOURCE1_LSB +: 7], dest, granted_word[ROB_LSB +: 7]};
+    // Hold the granted tags until the next grant. The grant ends the wakeup-select loop,
+    // too late for a gate's enable, so these registers load under the issue region clock.
+    always_ff @(posedge clk) begin
+      if (grant[issue_port]) begin
+        tags_q <= {granted_word[CLASS_LSB +: 2], granted_word[SOURCE2_LSB +: 7], granted_word[SOURCE1_LSB +: 7], dest, granted_word[ROB_LSB +: 7]};
+      end
     end
 
     assign is2_tags[issue_port] = tags_q;

@@ -10,6 +10,7 @@ module sch_shelf (
   input  logic [3:0]          write_valid,
   input  logic [3:0][36:0]    write_word,
   output logic [3:0]          free_above,
+  input  logic                group_full,
 
   // Next broadcast tags and result slots
   input  logic [3:0]          port_tag_next_valid,
@@ -70,6 +71,7 @@ module sch_shelf (
   logic [3:0]              room;
   logic [2:0]              read_count;
   logic [3:0]              bypass_room;
+  logic                    drained;
   logic                    caught_up;
   logic [3:0]              bypass_open;
   logic [3:0]              bypass;
@@ -137,6 +139,7 @@ module sch_shelf (
   end
 
   // Write placed micro-ops to the window when the banks hold nothing newer
+  assign drained = tail_q == fetch_q;
   assign caught_up = unfetched == 8'(read_count);
   assign bypass_room = room - 4'(read_count);
 
@@ -216,6 +219,8 @@ module sch_shelf (
     logic [3:0]  bypass_hit;
     logic        written;
     logic [36:0] written_word;
+    logic [3:0]  distance;
+    logic        reachable;
     logic        slot_clk;
     logic [36:0] word_q;
     logic [3:0]  selected;
@@ -239,9 +244,16 @@ module sch_shelf (
       end
     end
 
+    // Load the slot for a bank read landing in it, or, while D1 holds a group, when it is
+    // empty and a placement can reach it: the four slots from the fetch slot on with the
+    // banks drained, else eight. The placement itself comes too late for a gate's enable,
+    // and a slot is not read until it is present.
+    assign distance = add_slot(4'(slot), 4'(WINDOW) - fetch_slot_q);
+    assign reachable = ~present_q[slot] & (distance < (drained ? 4'd4 : 4'd8));
+
     sch_clock_gate u_slot_gate (
       .clk_in  (shelf_clk),
-      .enable  (written | ~reset_n),
+      .enable  ((|fill_hit) | (group_full & reachable) | ~reset_n),
       .scan_en (scan_en),
       .clk_out (slot_clk)
     );
