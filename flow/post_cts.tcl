@@ -24,8 +24,14 @@ report_clock_min_period
 # Repair hold at both corners, and legalize.
 # Setup repair waits for the RTL: after the tree the clock gates' enables arrive up to
 # 230 ps late, since a gate's clock pin is 400 ps ahead of the registers below it, and
-# setup repair made 60 ps in 40 minutes without converging.
-repair_timing_helper -hold
+# setup repair made 60 ps in 40 minutes without converging. Hold repair is capped at
+# 3% of the instances in buffers: past about 2,900 buffers it added a buffer a round
+# without changing the total hold slack, on scan paths between registers of different
+# gated branches, whose clocks are up to 75 ps apart at the fast corner.
+# Reaching the cap stops repair_timing with RSZ-0060, which is expected here.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+    puts "Hold repair stopped: $message"
+}
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -49,6 +49,10 @@ model = ["model/fakeregfile_32x46.sv"]
 [power]
 workload = "test=sustained"
 mode = "func"
+# feed points, one a bump on the nearest M9 strap (doc/plan.rst, Power grid);
+# written by scripts/power_sources.tcl from the final database
+sources.VDD = [["M9", 30.760, 25.000], ["M9", 70.760, 25.000], ["M9", 130.760, 25.000], ["M9", 170.760, 25.000], ["M9", 30.760, 75.000], ["M9", 70.760, 75.000], ["M9", 130.760, 75.000], ["M9", 170.760, 75.000]]
+sources.VSS = [["M9", 47.160, 50.000], ["M9", 107.160, 50.000], ["M9", 147.160, 50.000], ["M9", 47.160, 100.000], ["M9", 107.160, 100.000], ["M9", 147.160, 100.000]]
 
 # scan chains are stitched by the flow after placement
 [[inserted]]
@@ -56,3 +60,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# rst_n is asynchronous at the port: it clears the two-flop synchronizer directly and
+# gates disp_ready and iss_valid, which fall with it
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset of the block, released through u_reset_sync"
+
+# shift mode takes the same reset structure; no chain passes the synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset of the block, released through u_reset_sync; scan_en does not bypass it"
