@@ -547,8 +547,12 @@ the fine gates' registers.
 After the tree the flow reads the SDC again with ``::clock_tree_built`` set,
 so the port budgets count from the built tree's mean arrival
 (``flow/post_cts.tcl``). It then leaves ``scan_en`` free, so that hold repair
-also covers the scan paths that shift mode uses, and repairs setup and hold
-at the slow and fast corners with a 15 ps hold margin.
+also covers the scan paths that shift mode uses, buffers it, and repairs hold
+at the slow and fast corners with a 15 ps hold margin. On the first tree of
+the full design the registers' clock arrived at 557 to 658 ps (mean 601 ps)
+at the slow corner, and the region gates' clock pins at about 200 ps
+(``runs/r05_first_full_pass.rst``). Setup repair after the tree and at global
+route is left out until a tree of the frozen RTL shows the gate enables met.
 
 Scan
 ~~~~

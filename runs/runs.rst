@@ -91,6 +91,42 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - 9,320
+   * - full-5abbdd3 place
+     - 5abbdd3, depth 25
+     - global placement with repair
+     - +0.1
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+   * - full-5abbdd3 cts
+     - 5abbdd3, depth 25
+     - clock tree, hold repair capped at 3%
+     - -228.3
+     - -
+     - -64.7
+     - -
+     - -
+     - -
+   * - full-5abbdd3 grt
+     - 5abbdd3, depth 25
+     - global route, no congestion repair
+     - -
+     - -
+     - -
+     - 10,449
+     - -
+     - -
+   * - freeze-c446487
+     - c446487, depth 25
+     - global placement with repair
+     - +0.3
+     - 0.0
+     - -
+     - -
+     - -
+     - -
 
 Records:
 
@@ -98,3 +134,4 @@ Records:
 - ``r02_first_placement.rst``: placed timing and the worst paths
 - ``r03_queue_depth.rst``: the queue depth from the cell count
 - ``r04_verification.rst``: testbench, coverage and mutants
+- ``r05_first_full_pass.rst``: clock tree, hold repair and global route of the full design

@@ -1,0 +1,129 @@
+First pass past placement
+=========================
+
+The netlist of commit 5abbdd3 (``QUEUE_DEPTH`` 25) was taken from global
+placement through the clock tree and into global routing, in the work folder
+``build/full`` with 8 threads. The run did not reach detailed routing, GDS or
+a whole sign-off run. This record gives what each stage showed and the change
+that each finding calls for.
+
+Placement
+---------
+
+Global placement with setup repair ended at +0.1 ps worst slack at the slow
+corner with ideal clocks (``3_timing.log``), 3,936 scan flops and 108 clock
+gates. Every floorplan and scan check passed: eight chains of 492 flops. The
+scan shift simulation (``scripts/scan_shift_sim.sh``) passed on this netlist,
+and failed on the copy that ``tests/cases/scan_shift_bad.sed`` breaks.
+
+Clock tree
+----------
+
+TritonCTS with LVT buffers of x4 to x12 and latency balancing across the gate
+levels. A separate trial on the same placement (``build/ctsexp``, estimates
+from placement) measured the clock arrival at every register at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - registers
+     - min, ps
+     - mean, ps
+     - max, ps
+   * - all 4,518 register clock pins
+     - 556.6
+     - 601.1
+     - 658.5
+   * - queue entries
+     - 556.6
+     - 590.1
+     - 615.2
+   * - reset synchronizer
+     - 658.4
+     - 658.5
+     - 658.5
+
+The region gates' clock pins sit at about 200 ps. An enable launched by a
+register at about 600 ps is captured at its gate's clock pin, so it loses the
+difference. The stage's own report after the tree, before repair:
+
+.. code-block:: text
+
+    658.43 source latency u_reset_sync.reset_n$_DFF_PN0_/CLK ^
+   -200.26 target latency u_queue_gate.u_cell/CLK ^
+    490.24 setup skew
+   clk period_min = 1297.34 fmax = 770.81
+
+   Iter | ... |    WNS   |    StTNS   |   EnTNS   | Viol | Worst
+      0 | ... | -230.641 |  -134514.4 |  -63381.6 | 1245 | u_issue_gate.u_cell/ENA
+     90 | ... | -136.520 |   -81522.1 |  -31642.2 | 1245 | u_issue_gate.u_cell/ENA
+
+Other enables among the worst endpoints were
+``u_select.g_port[2].u_is2_gate.u_cell/ENA`` (-160 ps, its enable is the
+select grant), ``u_shelf_gate.u_cell/ENA`` (-143 ps) and
+``u_shelf.g_slot[8].u_slot_gate.u_cell/ENA`` (-137 ps). Setup repair gained
+60 ps in 40 minutes without converging, so the final pass left setup repair
+out and the RTL was changed instead (commit c446487: every gate enable from
+registers, see *Outcrop-SCH plan*, Clocking).
+
+``scan_en`` was held at 0 by case analysis until the tree, so it reached the
+tree stage unbuffered, with a slew of about 30 ns. The flow now frees it after
+the tree, cuts its setup at the functional period and buffers it (377 buffers)
+before hold repair.
+
+Hold repair at both corners with a 15 ps margin found 2,661 failing endpoints,
+nearly all scan inputs. Past about 2,900 buffers it added a buffer a round
+without changing the total hold slack (-1,082 ps, worst -51.9 ps). One such
+path, at the fast corner:
+
+.. code-block:: text
+
+   launch  u_payload.g_port[3].uop_q[65] clock pin  258.7 ps (issue region gate, port gate)
+   capture u_queue.g_entry[16].word_q[24] clock pin 334.2 ps (queue region gate, entry gate)
+   QN to SI                                          31.9 ps
+   slack                                            -47.0 ps
+
+The chains are stitched by position, so neighbouring flops of different gated
+branches follow each other, and their clocks differ by up to 75 ps at the fast
+corner. The final pass capped hold repair at 3% of the instances (RSZ-0060):
+after it, setup WNS read -228.3 ps and hold WNS -64.7 ps from placement
+estimates, with 1,881 hold buffers.
+
+Global route
+------------
+
+The first global route overflowed and did not converge in 30 rounds of
+congestion repair and a second start (about 40 minutes). A route with
+``-congestion_iterations 0`` (``build/congest``) gave the overflow before
+repair:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+   M2        487285   269266  55.26%      7 /  0 / 1982
+   M3        636794   291718  45.81%      1 /  1 /    4
+   M4        491427   238186  48.47%     11 /  0 / 5998
+   M5        486411   109701  22.55%      1 /  6 /   34
+   M6        334346   150783  45.10%      6 /  0 / 2420
+   M7        345691    17009   4.92%      0 /  1 /   11
+   Total    2781954  1076663  38.70%     26 /  8 / 10449
+
+Nearly all the overflow is horizontal. Of the 10,445 that the congestion
+report places, 7,048 lie in the payload band (y below 36 um) between x = 50
+and 125 um, 2,106 over the queue and select logic above ports 1 and 2 (x = 80
+to 110 um, y = 36 to 70 um) and 813 west of the shelf tag banks. The vertical
+layers M5 and M7 are nearly empty. Over the macros only M5 to M7 can carry
+signals, and M6 there is narrowed by the payload grid's straps at a 2.7 um
+pitch. Each issue port's 77 pins are spread along the south edge under the
+whole group, macros included, while the port register sits in the group's
+channel, so every bit crosses under or over a macro column horizontally.
+
+Changes for the next pass, to be judged at global route:
+
+- place each issue port's pins under its group's channel only, where the port
+  register is;
+- widen the M6 pitch of the payload grid where the drop allows, or move the
+  horizontal payload straps from M6 to M8 only;
+- lower the placement density over the queue and select logic.

@@ -14,27 +14,50 @@ the south edge, shelf tag banks at the north-east.
 
 ## Status
 
-Not signed off. The RTL, reference model, testbench, constraints and the
-flow through global placement are in place. Clock tree, routing, GDS and the
-whole sign-off run are not done yet. The figures below come from the runs
-named in `runs/`, on the commits that `runs/runs.rst` gives, up to commit
-`1b98687`. CI (`make ci`) takes about 45 minutes, mostly synthesis and
-timing-driven global placement, over the 20-minute aim.
+Not signed off. The flow runs to the clock tree; global routing of the full
+design overflows (10,445 overflows before repair, nearly all horizontal, in
+the payload band and over the queue), so there is no routed database, GDS or
+whole sign-off run yet. `runs/r05_first_full_pass.rst` gives what each stage
+showed and the fixes for the next pass. CI (`make ci`) takes about 45
+minutes, mostly synthesis and timing-driven global placement, over the
+20-minute aim.
 
-| target | requirement | measured | where | state |
+### RTL freeze
+
+The RTL is frozen at commit `c446487`: `QUEUE_DEPTH` 25, 57,043 cells after
+synthesis (49,207 logic cells without buffers and ties, 3,941 flops, 103
+clock gates, 20 macros). The outline that 48% starting utilization gives on
+the 0.054 x 0.27 um site grid is fixed from here on:
+
+| | width, um | height, um | area, um2 |
+|---|---|---|---|
+| core | 176.364 | 110.160 | 19,428.26 |
+| die (2.16 um margin) | 180.684 | 114.480 | 20,684.70 |
+
+From here an RTL change needs a reason from a report, a review or a failing
+test, and the outline does not move. Run `freeze-c446487` in
+`runs/runs.rst` placed this RTL at +0.3 ps worst slack with ideal clocks,
+every floorplan and scan check passing.
+
+### Targets
+
+| target | requirement | measured | run | state |
 |---|---|---|---|---|
-| sustained issue rate | at least 3.6 | 4.000 (model 4.000) | `+test=sustained`, signoff bench | met |
-| bench, coverage, mutants | pass, 90% lines and branches, 26/30 and 14/20 | pass | signoff `--only design,bench,coverage,mutants` | met |
-| four-state reset | no control output unknown | pass | `scripts/reset_sim.sh` | met |
-| clock | 937.5 MHz, SS, 5% OCV, 32 ps; placed WNS about -53 ps for this milestone | -0.1 ps (TNS -0.1 ps) after global placement and its repair, depth 25, commit d0a6c61, ideal clocks | runs/r02_first_placement.rst | met at placement; routed timing open |
-| logic cells | about 50,000 (QUEUE_DEPTH 24 to 40) | 50,319 at QUEUE_DEPTH 25 (58,330 at 32) | runs/r03_queue_depth.rst | met |
-| outline | 1.6:1 at 48% | core 177.714 x 110.970 um (die 182.034 x 115.290), 48.04% | floorplan log of the CI run, `make check-floorplan` | met at floorplan, not frozen |
-| scan | eight chains within 10% | eight chains stitched after placement | `make check-floorplan` | met at placement; shift not simulated |
-| SLVT share | at most 32% of cells | 21.0% after synthesis, before repair | `make check-shares`, run synth-depth25 | open until routed |
-| clock-gated flops | at least 90% | 91.6% after synthesis | `make check-shares`, run synth-depth25 | met at synthesis |
-| idle power | at most 15% of full load | not measured | | open |
-| static IR drop | 3% per rail | not measured | | open |
-| routing, DRC, LVS | clean | not run | | open |
+| sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, commit c446487 | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 29/30 and 18/20 (27/30 and 20/20 with `--seed 5`) | signoff `--only lock,design,bench,coverage,mutants`, commit c446487 | met |
+| four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit c446487 | met |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | +0.3 ps after placement, ideal clocks (c446487); after the tree -228.3 ps setup, -64.7 ps hold (5abbdd3, placement estimates) | freeze-c446487, full-5abbdd3 (`runs/r05_first_full_pass.rst`) | open |
+| logic cells | about 50,000 | 49,207 logic cells at `QUEUE_DEPTH` 25 | freeze-c446487 synthesis | met |
+| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um, 48.03% (1.601:1) | freeze-c446487 floorplan, `make check-floorplan` | met, frozen |
+| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, freeze-c446487 | met |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 492 flops; shift simulation passes | `make check-floorplan`, `scripts/scan_shift_sim.sh` on the placed netlist of 5abbdd3 | met at placement; final netlist not run |
+| SLVT share | at most 32% of cells | 22.2% after synthesis | `make check-shares`, freeze-c446487 | met at synthesis; routed not measured |
+| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) after synthesis | `make check-shares`, freeze-c446487 | met at synthesis |
+| idle power | at most 15% of full load | 5.4% on a development clock tree of the trial netlist, not the final | `scripts/idle_power.sh` (development run) | open: no final netlist |
+| select-to-port slack per bank | every bank at least 0 | 503 to 718 ps on a development clock tree, not routed | `scripts/bank_slack.tcl` (development run) | open: no routed database |
+| static IR drop | 3% per rail at 1.5 mW per macro | not measured | | open |
+| routing, antenna, DRC, LVS | clean | global route overflows | full-5abbdd3 | open |
+| sign-off | `SIGNOFF PASS` | not run as a whole; placement passes on the tree database | `runs/r05_first_full_pass.rst` | open |
 
 ## Layout of the repository
 
@@ -67,7 +90,10 @@ outside the checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks, case files against the model, reset simulation, flow through global placement, floorplan check, early sign-off |
-| `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages into `build/flow`, to GDS |
+| `make views` | hand-off views from the final database: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC |
+| `make signoff` | rebuilds from an empty work folder to GDS, then runs `signoff`, the reset simulation, the views and the checks below |
+| `make scan-sim`, `make idle-power`, `make bank-slack`, `make check-shares` | the project's own target checks on the final database |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 | `python3 model/gen_cases.py` | rewrites the case files from the reference model |
 | `scripts/reset_sim.sh` | four-state reset simulation in Icarus |
