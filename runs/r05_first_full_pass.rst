@@ -91,6 +91,36 @@ corner. The final pass capped hold repair at 3% of the instances (RSZ-0060):
 after it, setup WNS read -228.3 ps and hold WNS -64.7 ps from placement
 estimates, with 1,881 hold buffers.
 
+Sign-off checks on the tree database
+------------------------------------
+
+With no routed database, the logic and placement checks were run on the tree
+stage's database of the same RTL (``4_cts.odb`` as the final database, the
+synthesized netlist written from ``1_synth.odb``), in a checkout of commit
+726b3b0 with the sign-off configuration of commit fc76486:
+``signoff run signoff/outcrop_sch.toml --only
+gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid``.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   FAIL  grid         6 of 7 items passed
+           fail pins: 6472 supply pins are on no net of their kind (global_connect
+           ties cells that were added late): clkbuf_2_2__f_u_payload.g_port[3].ip_clk/VDD, ...
+   PASS  size         2 of 2 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+
+The grid failure is the tree and hold buffers' supply pins, which the flow
+connects only in its final stage (``global_connect`` in the final report), so
+it is expected on this database and is to be judged on the final one. The
+equivalence and RTL checks compare with ``scan_en`` at 0 and leave the scan
+outputs out.
+
 Global route
 ------------
 
