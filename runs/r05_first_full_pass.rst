@@ -121,6 +121,32 @@ it is expected on this database and is to be judged on the final one. The
 equivalence and RTL checks compare with ``scan_en`` at 0 and leave the scan
 outputs out.
 
+Clock tree of the frozen RTL
+----------------------------
+
+The same tree stage ran on the placed frozen RTL (c446487, ``build/freeze``),
+with hold repair capped at 3% as before. From placement estimates, setup WNS
+went from -228.3 ps to -142.8 ps and hold WNS from -64.7 ps to -48.3 ps. The
+region gates' enables now pass, and the eight worst endpoints are macro write
+gates, whose enables are the exact write enables from the D1 placement:
+
+.. code-block:: text
+
+   Endpoint                                                      Required  Actual   Slack
+   u_payload.g_port[1].g_bank[0].u_ram.u_write_gate.u_cell/ENA     1330.4  1473.2  -142.8
+   u_payload.g_port[0].g_bank[0].u_ram.u_write_gate.u_cell/ENA     1326.3  1463.7  -137.4
+   u_shelf.g_bank[3].u_ram.u_write_gate.u_cell/ENA                 1326.1  1461.2  -135.1
+   u_payload.g_port[0].g_bank[2].u_ram.u_write_gate.u_cell/ENA     1335.3  1467.8  -132.5
+
+The worst path starts at a scoreboard ready bit (clock at 558 ps, behind
+eight of the tree's delay buffers that balance the free registers against the
+gated ones) and passes 17 levels of the D1 placement to the write gate, whose
+clock pin is at 349 ps (1,415.9 ps less the period). The report calls for
+the payload and shelf bank writes to be registered after D1, so that a write
+gate's enable comes from a register like the others; that RTL change, and the
+one cycle it adds between placement and the macro write, is for the next
+pass.
+
 Global route
 ------------
 
@@ -150,10 +176,47 @@ pitch. Each issue port's 77 pins are spread along the south edge under the
 whole group, macros included, while the port register sits in the group's
 channel, so every bit crosses under or over a macro column horizontally.
 
-Changes for the next pass, to be judged at global route:
+Trial at placement
+~~~~~~~~~~~~~~~~~~
 
-- place each issue port's pins under its group's channel only, where the port
-  register is;
-- widen the M6 pitch of the payload grid where the drop allows, or move the
-  horizontal payload straps from M6 to M8 only;
-- lower the placement density over the queue and select logic.
+Three changes were tried together on the frozen RTL (c446487) and judged by
+the same overflow count on the placed database, before the tree and its hold
+buffers (``build/congest_base`` against ``build/pins``):
+
+- each issue port's pins under its group's channel only, where the port
+  register is, instead of under the whole group;
+- the payload grid's M6 straps at the core's 5.4 um pitch instead of 2.7 um;
+- a placement density of 0.54 instead of the platform's 0.60.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - placed database
+     - M2
+     - M4
+     - M6
+     - total
+     - payload band
+     - west of shelf
+   * - c446487 as committed
+     - 472
+     - 2,027
+     - 1,083
+     - 3,602
+     - 1,839
+     - 213
+   * - with the three changes
+     - 733
+     - 3,033
+     - 737
+     - 4,580
+     - 2,334
+     - 293
+
+M6 gained, but M4 and M2 lost more, with 77 pins crowded into each 15 um
+channel, so the changes were not kept. The overflow over the queue appears
+only after the tree (5 at placement against 2,106 after it): it comes from
+the tree and the 1,881 hold buffers. Most hold buffers serve scan paths
+between registers of different gated branches, so the next pass stitches the
+chains by clock gate first and by position second.
