@@ -215,8 +215,14 @@ buffers (``build/congest_base`` against ``build/pins``):
      - 293
 
 M6 gained, but M4 and M2 lost more, with 77 pins crowded into each 15 um
-channel, so the changes were not kept. The overflow over the queue appears
-only after the tree (5 at placement against 2,106 after it): it comes from
-the tree and the 1,881 hold buffers. Most hold buffers serve scan paths
-between registers of different gated branches, so the next pass stitches the
-chains by clock gate first and by position second.
+channel, so the changes were not kept.
+
+The same count on the frozen RTL's tree database (``build/congest_freeze``)
+gives 4,411 (M2 707, M4 2,464, M6 1,202): 2,142 in the payload band, 29 over
+the queue and 303 west of the shelf tag banks, against 10,445, 7,048, 2,106
+and 813 on the tree database of 5abbdd3. Both databases had the same tree
+settings and the same 3% cap on hold buffers, so the difference comes with the
+RTL change of c446487; which part of it matters was not isolated. On 5abbdd3 the overflow over
+the queue appeared only after the tree and its 1,881 hold buffers. Most hold
+buffers serve scan paths between registers of different gated branches, so
+the next pass stitches the chains by clock gate first and by position second.

@@ -15,9 +15,11 @@ the south edge, shelf tag banks at the north-east.
 ## Status
 
 Not signed off. The flow runs to the clock tree; global routing of the full
-design overflows (10,445 overflows before repair, nearly all horizontal, in
-the payload band and over the queue), so there is no routed database, GDS or
-whole sign-off run yet. `runs/r05_first_full_pass.rst` gives what each stage
+design overflows (4,411 before congestion repair on the frozen RTL, nearly
+all horizontal, most in the payload band), so there is no routed database,
+GDS or whole sign-off run yet. On the clock tree's database the sign-off
+checks gatesim, equiv, rtl, structure, crossings, size, macros and placement
+pass. `runs/r05_first_full_pass.rst` gives what each stage
 showed and the fixes for the next pass. CI (`make ci`) takes about 45
 minutes, mostly synthesis and timing-driven global placement, over the
 20-minute aim.
@@ -46,7 +48,7 @@ every floorplan and scan check passing.
 | sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, commit c446487 | met |
 | bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 29/30 and 18/20 (27/30 and 20/20 with `--seed 5`) | signoff `--only lock,design,bench,coverage,mutants`, commit c446487 | met |
 | four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit c446487 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | +0.3 ps after placement, ideal clocks (c446487); after the tree -228.3 ps setup, -64.7 ps hold (5abbdd3, placement estimates) | freeze-c446487, full-5abbdd3 (`runs/r05_first_full_pass.rst`) | open |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | +0.3 ps after placement with ideal clocks; after the tree -142.8 ps setup (macro write gates) and -48.3 ps hold, from placement estimates (c446487) | freeze-c446487 (`runs/r05_first_full_pass.rst`) | open |
 | logic cells | about 50,000 | 49,207 logic cells at `QUEUE_DEPTH` 25 | freeze-c446487 synthesis | met |
 | outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um, 48.03% (1.601:1) | freeze-c446487 floorplan, `make check-floorplan` | met, frozen |
 | pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, freeze-c446487 | met |
@@ -56,7 +58,7 @@ every floorplan and scan check passing.
 | idle power | at most 15% of full load | 5.4% on a development clock tree of the trial netlist, not the final | `scripts/idle_power.sh` (development run) | open: no final netlist |
 | select-to-port slack per bank | every bank at least 0 | 503 to 718 ps on a development clock tree, not routed | `scripts/bank_slack.tcl` (development run) | open: no routed database |
 | static IR drop | 3% per rail at 1.5 mW per macro | not measured | | open |
-| routing, antenna, DRC, LVS | clean | global route overflows | full-5abbdd3 | open |
+| routing, antenna, DRC, LVS | clean | global route overflows: 4,411 before congestion repair on the tree database of c446487 | freeze-c446487 (`runs/r05_first_full_pass.rst`) | open |
 | sign-off | `SIGNOFF PASS` | not run as a whole; placement passes on the tree database | `runs/r05_first_full_pass.rst` | open |
 
 ## Layout of the repository
