@@ -115,6 +115,12 @@ gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid``.
    PASS  rtl          6 of 6 items passed
    PASS  gatesim      24 of 24 items passed
 
+The same checks but grid, run on the frozen RTL's tree database
+(``build/freeze``, a checkout of commit 15ee447), all passed: placement,
+size (49,207 of the 100,000 cells planned), structure, macros, crossings,
+equiv, rtl and gatesim (24 of 24), with die and core areas of 20,685 and
+19,428 um2.
+
 The grid failure is the tree and hold buffers' supply pins, which the flow
 connects only in its final stage (``global_connect`` in the final report), so
 it is expected on this database and is to be judged on the final one. The

@@ -17,9 +17,9 @@ the south edge, shelf tag banks at the north-east.
 Not signed off. The flow runs to the clock tree; global routing of the full
 design overflows (4,411 before congestion repair on the frozen RTL, nearly
 all horizontal, most in the payload band), so there is no routed database,
-GDS or whole sign-off run yet. On the clock tree's database the sign-off
-checks gatesim, equiv, rtl, structure, crossings, size, macros and placement
-pass. `runs/r05_first_full_pass.rst` gives what each stage
+GDS or whole sign-off run yet. On the frozen RTL's clock-tree database the
+sign-off checks gatesim, equiv, rtl, structure, crossings, size, macros and
+placement pass (`runs/r05_first_full_pass.rst`). `runs/r05_first_full_pass.rst` gives what each stage
 showed and the fixes for the next pass. CI (`make ci`) takes about 45
 minutes, mostly synthesis and timing-driven global placement, over the
 20-minute aim.
@@ -59,7 +59,7 @@ every floorplan and scan check passing.
 | select-to-port slack per bank | every bank at least 0 | 503 to 718 ps on a development clock tree, not routed | `scripts/bank_slack.tcl` (development run) | open: no routed database |
 | static IR drop | 3% per rail at 1.5 mW per macro | not measured | | open |
 | routing, antenna, DRC, LVS | clean | global route overflows: 4,411 before congestion repair on the tree database of c446487 | freeze-c446487 (`runs/r05_first_full_pass.rst`) | open |
-| sign-off | `SIGNOFF PASS` | not run as a whole; placement passes on the tree database | `runs/r05_first_full_pass.rst` | open |
+| sign-off | `SIGNOFF PASS` | not run as a whole; 8 logic and placement checks pass on the tree database | freeze-c446487 (`runs/r05_first_full_pass.rst`) | open |
 
 ## Layout of the repository
 
