@@ -8,9 +8,10 @@ ports fed from sixteen payload macros. It is one flat ASAP7 block,
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture is the placed block of the ci-trial run (depth 32, global
-placement, power grid shown; `make layout-picture`): payload macros along
-the south edge, shelf tag banks at the north-east.
+The picture is the placed block of the frozen RTL (run freeze-c446487,
+global placement, power grid shown; `scripts/layout_picture.py` on that
+run's placed database): payload macros along the south edge, shelf tag banks
+at the north-east.
 
 ## Status
 
@@ -19,8 +20,8 @@ design overflows (4,411 before congestion repair on the frozen RTL, nearly
 all horizontal, most in the payload band), so there is no routed database,
 GDS or whole sign-off run yet. On the frozen RTL's clock-tree database the
 sign-off checks gatesim, equiv, rtl, structure, crossings, size, macros and
-placement pass (`runs/r05_first_full_pass.rst`). `runs/r05_first_full_pass.rst` gives what each stage
-showed and the fixes for the next pass. CI (`make ci`) takes about 45
+placement pass. `runs/r05_first_full_pass.rst` gives what each stage showed
+and the fixes for the next pass. CI (`make ci`) takes about 45
 minutes, mostly synthesis and timing-driven global placement, over the
 20-minute aim.
 
