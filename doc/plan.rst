@@ -194,8 +194,14 @@ the next cycle while its region is busy or D0 holds or takes a group, which
 covers every cycle in which the region's registers can change. The other gates
 in front of flops take registers through a few gates, and none waits for the
 D1 placement or the wakeup-select loop. A macro's gate drives the macro's
-clock pin alone, so it sits little ahead of the macro, and it keeps the
-macro's exact read and write enables.
+clock pin alone, so it sits little ahead of the macro. The read gate takes the
+macro's exact read enable, which comes from the IS2 registers. The write gate
+opens whenever the group holds a micro-op for the bank and port (payload) or
+for the rank (shelf tags), and the macro's own write enable takes the exact
+write, which waits for the placement. After the first clock tree the exact
+write enables missed the write gates by up to 143 ps (run record *First pass
+past placement*, Clock tree of the frozen RTL), while the macro's enable pin
+is timed against the gated clock, which arrives about 250 ps later.
 
 The D0 gates cannot be enabled a cycle ahead, because a group arrives without
 notice. They take the rename bus's valid bits directly, and at the first level
@@ -244,9 +250,13 @@ the input keeps most of its budget.
    * - ``u_ip_gate``, ``u_port_gate``, one per port
      - fine
      - IS2 valid, IP valid
-   * - macro read and write gates
+   * - macro read gates
      - fine
-     - the macro's read or write enable
+     - the macro's read enable
+   * - macro write gates
+     - fine
+     - a micro-op of the group in D1 goes to the macro's bank and port
+       (payload) or rank (shelf tags), placed or not
 
 Where the exact write enable comes from the placement or the loop, the gate
 opens on the wider condition above, and the registers behind it either hold

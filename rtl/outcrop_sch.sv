@@ -73,6 +73,7 @@ module outcrop_sch #(
   logic [3:0][1:0]  queue_write_ready;
   logic [3:0]       shelf_free_above;
   logic [3:0]       shelf_write_valid;
+  logic [3:0]       shelf_write_present;
   logic [3:0][36:0] shelf_write_word;
   logic [3:0]       payload_write_present;
   logic [3:0]       payload_write_valid;
@@ -264,6 +265,12 @@ module outcrop_sch #(
     .busy                (queue_busy)
   );
 
+  // A shelf bank's write clock runs when a micro-op of the group is steered to its rank,
+  // whether or not the group is placed in this cycle
+  for (genvar rank = 0; rank < 4; rank++) begin : g_shelf_present
+    assign shelf_write_present[rank] = |shelf_rank_select[rank];
+  end
+
   sch_shelf u_shelf (
     .clk                 (clk),
     .shelf_clk           (shelf_clk),
@@ -271,6 +278,7 @@ module outcrop_sch #(
     .reset_n             (reset_n),
     .flush               (flush_q),
     .write_valid         (shelf_write_valid),
+    .write_present       (shelf_write_present),
     .write_word          (shelf_write_word),
     .free_above          (shelf_free_above),
     .group_full          (group_full),

@@ -27,10 +27,12 @@ module sch_payload (
   logic [3:0][4:0]  bank_row;
   logic [3:0][4:0]  write_row;
   logic [3:0][3:0]  bank_write;
+  logic [3:0][3:0]  bank_gate;
   logic [3:0]       ip_valid;
 
   // Route each write to its bank, bank = ROB ID mod 4, row = ROB ID / 4.
-  // The data select uses the micro-ops present in the group, so it does not wait for the placement.
+  // The data select and the write clock gates use the micro-ops present in the group, so they
+  // do not wait for the placement; only the macros' write enables do.
   for (genvar slot = 0; slot < 4; slot++) begin : g_row
     assign write_row[slot] = write_rob_id[slot][6:2];
   end
@@ -46,10 +48,12 @@ module sch_payload (
       bank_data[bank] = '0;
       bank_row[bank] = '0;
       bank_write[bank] = '0;
+      bank_gate[bank] = '0;
       for (int slot = 0; slot < 4; slot++) begin
         bank_data[bank] = bank_data[bank] | ({46{select[slot]}} & write_data[slot]);
         bank_row[bank] = bank_row[bank] | ({5{select[slot]}} & write_row[slot]);
         bank_write[bank] = bank_write[bank] | ({4{select[slot] & write_valid[slot]}} & (4'd1 << write_port[slot]));
+        bank_gate[bank] = bank_gate[bank] | ({4{select[slot]}} & (4'd1 << write_port[slot]));
       end
     end
   end
@@ -73,6 +77,7 @@ module sch_payload (
         .wdata_in  (bank_data[bank]),
         .waddr_in  (bank_row[bank]),
         .wen_in    (bank_write[bank][issue_port]),
+        .wgate_in  (bank_gate[bank][issue_port]),
         .wmask_in  ({46{1'b1}})
       );
     end

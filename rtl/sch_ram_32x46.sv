@@ -9,13 +9,17 @@ module sch_ram_32x46 (
   input  logic [45:0] wdata_in,
   input  logic [4:0]  waddr_in,
   input  logic        wen_in,
+  input  logic        wgate_in,
   input  logic [45:0] wmask_in
 );
 
   logic read_clk;
   logic write_clk;
 
-  // Clock the macro only when it is used
+  // Clock the macro only when it is used. The write clock runs whenever a write to this
+  // bank may come (wgate_in, from registers and a few gates, so it meets the gate's early
+  // clock pin), and the macro's own write enable takes the exact write, which comes later.
+  // wgate_in must be high in every cycle with wen_in high.
   sch_clock_gate u_read_gate (
     .clk_in  (rclk),
     .enable  (ren_in),
@@ -25,7 +29,7 @@ module sch_ram_32x46 (
 
   sch_clock_gate u_write_gate (
     .clk_in  (wclk),
-    .enable  (wen_in),
+    .enable  (wgate_in),
     .scan_en (scan_en),
     .clk_out (write_clk)
   );

@@ -8,6 +8,7 @@ module sch_shelf (
 
   // Placement, in order
   input  logic [3:0]          write_valid,
+  input  logic [3:0]          write_present,
   input  logic [3:0][36:0]    write_word,
   output logic [3:0]          free_above,
   input  logic                group_full,
@@ -178,6 +179,7 @@ module sch_shelf (
       .wdata_in  ({9'd0, write_word[write_rank]}),
       .waddr_in  (write_row),
       .wen_in    (write_valid[write_rank]),
+      .wgate_in  (write_present[write_rank]),
       .wmask_in  ({9'd0, {37{1'b1}}})
     );
   end
