@@ -14,7 +14,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final check-floorplan ci layout-picture check-shares scan-sim
+.PHONY: synth floorplan place cts route final check-floorplan ci layout-picture check-shares scan-sim congestion
 
 synth:
 	$(ORFS) synth
@@ -42,6 +42,13 @@ final: route
 check-floorplan:
 	FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb PLACED_DB=$(RESULTS)/3_3_place_gp.odb \
 		FLOW_CONFIG=$(CURDIR)/flow/config.mk openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
+
+# Overflow of a global route without congestion repair, by layer and region (development aid)
+CONGEST_DB ?= $(RESULTS)/3_3_place_gp.odb
+congestion:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+		CONGEST_DB=$(abspath $(CONGEST_DB)) CONGEST_OUT=$(WORK)/congestion
+	python3 scripts/congestion_map.py $(WORK)/congestion/congestion.rpt
 
 # Checks on every landing: function checks, case files, reset simulation,
 # the flow through global placement with its checks, and the early sign-off

@@ -47,6 +47,9 @@ export SYNTH_ARGS = -noabc
 export FLOORPLAN_UTILIZATION = 48
 export FLOORPLAN_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 2.16
+# The core outline fixed at RTL freeze (commit c446487), which 48% gave then
+export FROZEN_CORE_WIDTH = 176.364
+export FROZEN_CORE_HEIGHT = 110.160
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl

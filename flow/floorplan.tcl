@@ -44,6 +44,14 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set width [expr {round($exact_width / $site_width) * $site_width}]
 set height [expr {round($exact_height / $row_height) * $row_height}]
+
+# From RTL freeze on, the outline is the one fixed then, whatever the netlist's area
+if {[info exists ::env(FROZEN_CORE_WIDTH)] && [info exists ::env(FROZEN_CORE_HEIGHT)]} {
+    puts [format "Outline of the RTL freeze: %s x %s um in place of %.3f x %.3f um" \
+        $::env(FROZEN_CORE_WIDTH) $::env(FROZEN_CORE_HEIGHT) $width $height]
+    set width $::env(FROZEN_CORE_WIDTH)
+    set height $::env(FROZEN_CORE_HEIGHT)
+}
 set margin $::env(CORE_MARGIN)
 set final_utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 

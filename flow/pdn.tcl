@@ -43,12 +43,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Payload macros
-# The sixteen payload macros draw 24 mW in the south band, so their M5 straps
-# cross the M4 supply pins at a fifth of the core pitch and M6 comes at half.
+# The sixteen payload macros draw 24 mW in the south band, so their M5 straps cross
+# the M4 supply pins at 2.16 um. M6 keeps the core's 5.4 um pitch, because M6 is the
+# one horizontal signal layer over the macros, and straps at 2.7 um took a quarter of it.
 # Each macro gets its own M7 pairs, since the core's M7 straps miss some of them.
 define_pdn_grid -name payload -voltage_domains CORE -macro -instances $payload -halo {0.27 1.08 0.27 1.08}
-add_pdn_stripe -grid payload -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid payload -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid payload -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid payload -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid payload -layer M7 -width 0.544 -spacing 0.544 -pitch 3.04 -offset 0.4
 add_pdn_connect -grid payload -layers {M4 M5}
 add_pdn_connect -grid payload -layers {M5 M6}

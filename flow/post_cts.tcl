@@ -21,14 +21,22 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_min_period
 
-# Repair hold at both corners, and legalize.
-# Setup repair waits for the RTL: after the tree the clock gates' enables arrive up to
-# 230 ps late, since a gate's clock pin is 400 ps ahead of the registers below it, and
-# setup repair made 60 ps in 40 minutes without converging. Hold repair is capped at
-# 3% of the instances in buffers: past about 2,900 buffers it added a buffer a round
-# without changing the total hold slack, on scan paths between registers of different
-# gated branches, whose clocks are up to 75 ps apart at the fast corner.
-# Reaching the cap stops repair_timing with RSZ-0060, which is expected here.
+# Repair setup on the worst tenth of the failing endpoints (TNS_END_PERCENT), then hold
+# at both corners, and legalize. Until commit c446487 and the write-gate change after it,
+# the clock gates' enables arrived up to 230 ps late after the tree, since a gate's clock
+# pin is about 400 ps ahead of the registers below it, and setup repair did not converge;
+# now every gate's enable comes from registers through a few gates.
+# Hold repair is capped at 3% of the instances in buffers: past about 2,900 buffers it
+# added a buffer a round without changing the total hold slack, on scan paths between
+# registers of different gated branches. The chains are now stitched by clock branch
+# (flow/scan_stitch.tcl), which leaves far fewer such paths.
+# Reaching the cap stops repair_timing with RSZ-0060; the message is printed and the
+# stage goes on, and the hold slack that remains is reported below.
+# POST_CTS_SETUP_REPAIR = 0 leaves setup repair out, for a quick tree database.
+if {![info exists ::env(POST_CTS_SETUP_REPAIR)] || $::env(POST_CTS_SETUP_REPAIR)} {
+    repair_timing_helper -setup
+    estimate_parasitics -placement
+}
 if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
     puts "Hold repair stopped: $message"
 }

@@ -69,14 +69,61 @@ proc add_port_cell {master name input output flop} {
     $inst setPlacementStatus PLACED
 }
 
+# Name the clock branch of a flop: the clock gate or cell that drives its clock pin
+proc clock_branch {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 921 "Scan flop [$flop getName] has no clock."
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return [$net getName]
+}
+
+# Order a band's flops by clock branch first and by position second.
+# Flops of different gated branches can be clocked up to 75 ps apart at the fast corner,
+# so each change of branch along a chain is a scan path that may need hold buffers.
+# The branches whose flops lie mostly in the lower half of the band run east to west,
+# the others back, and each branch's flops follow the same direction.
+proc order_band {band} {
+    set middle [lindex [lsort -integer -index 2 $band] [expr {[llength $band] / 2}] 2]
+    set groups [dict create]
+    foreach entry $band {
+        dict lappend groups [clock_branch [lindex $entry 0]] $entry
+    }
+    set lower {}
+    set upper {}
+    dict for {branch members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach entry $members {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
+        }
+        set count [llength $members]
+        set group [list $branch [expr {$sum_x / $count}] $members]
+        if {$sum_y / $count < $middle} {
+            lappend lower $group
+        } else {
+            lappend upper $group
+        }
+    }
+    set order {}
+    foreach group [lsort -integer -decreasing -index 1 $lower] {
+        lappend order {*}[lsort -integer -decreasing -index 1 [lindex $group 2]]
+    }
+    foreach group [lsort -integer -index 1 $upper] {
+        lappend order {*}[lsort -integer -index 1 [lindex $group 2]]
+    }
+    return [list $order [dict size $groups]]
+}
+
 foreach band $bands port $ports {
     set chain [lindex $port 0]
-
-    # Run east to west along the lower half of the band and back along the upper half
-    set half [expr {[llength $band] / 2}]
-    set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -index 1 [lrange $band $half end]]
-    set order [concat $lower $upper]
+    lassign [order_band $band] order branches
 
     # Buffer scan_in onto the first scan input
     set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -120,5 +167,6 @@ foreach band $bands port $ports {
     } else {
         add_port_cell $buffer_master "scan_out_driver_$chain" $previous $scan_out $last
     }
-    puts [format "Scan chain %d: %d flops, %.0f um between flops" $chain $length [expr {double($wire) / $dbu}]]
+    puts [format "Scan chain %d: %d flops of %d clock branches, %.0f um between flops" \
+        $chain $length $branches [expr {double($wire) / $dbu}]]
 }
