@@ -62,24 +62,30 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export SCAN_CHAINS = 8
 
 # Clock tree
-# LVT buffers of x4 to x12 (the first Vt named gives the clock tree), levels kept equal
-# across the region and fine clock gates. Repair waits for the re-read SDC (POST_CTS_TCL).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# LVT buffers of x4 to x12 (the first Vt named gives the clock tree). The tree builder
+# balances the region and fine clock gates' branches with delay buffers; -balance_levels
+# is obsolete in this version (CTS-0132) and was taken out. Repair waits for the re-read
+# SDC (POST_CTS_TCL).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Setup repair after the tree went from -96.7 to about -32 ps in two and a half
+# hours without converging. Most of the loss is skew between the gated and the free
+# branches of the tree, so repair waits for a tree built for it and is left out here.
+export POST_CTS_SETUP_REPAIR = 0
 export HOLD_SLACK_MARGIN = 15
 
-# Repair the worst tenth of the failing endpoints in each round. After the tree the
-# clock gates' enable paths fail by up to 230 ps, and a repair of every endpoint did
-# not converge in half an hour.
+# Repair the worst tenth of the failing endpoints in each round. A repair of every
+# endpoint after the first tree did not converge in half an hour.
 export TNS_END_PERCENT = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# No timing repair at global route until the clock gates' enables are fixed in the RTL
+# No timing repair at global route either, until the tree's skew is fixed
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Reports: the project writes its own (flow/report_timing.tcl)
