@@ -127,6 +127,42 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - -
+   * - vB place
+     - 9a455a2, depth 25
+     - global placement with repair
+     - 0.0
+     - -
+     - -
+     - 2,771 before congestion repair
+     - -
+     - -
+   * - vB cts
+     - 9a455a2, depth 25
+     - clock tree with setup repair, stopped after 640 rounds
+     - -32 to -37
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - vC cts
+     - 9a455a2, depth 25
+     - clock tree, hold repair capped at 3%
+     - -96.7
+     - -22,764
+     - -17.0
+     - -
+     - -
+     - -
+   * - vC grt
+     - 9a455a2, depth 25
+     - global route
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 Records:
 
@@ -135,3 +171,4 @@ Records:
 - ``r03_queue_depth.rst``: the queue depth from the cell count
 - ``r04_verification.rst``: testbench, coverage and mutants
 - ``r05_first_full_pass.rst``: clock tree, hold repair and global route of the full design
+- ``r06_routing_pass.rst``: write-gate change, scan by clock branch, payload grid, global route without overflow

@@ -15,15 +15,15 @@ at the north-east.
 
 ## Status
 
-Not signed off. The flow runs to the clock tree; global routing of the full
-design overflows (4,411 before congestion repair on the frozen RTL, nearly
-all horizontal, most in the payload band), so there is no routed database,
-GDS or whole sign-off run yet. On the frozen RTL's clock-tree database the
-sign-off checks gatesim, equiv, rtl, structure, crossings, size, macros and
-placement pass. `runs/r05_first_full_pass.rst` gives what each stage showed
-and the fixes for the next pass. CI (`make ci`) takes about 45
-minutes, mostly synthesis and timing-driven global placement, over the
-20-minute aim.
+Not signed off. The RTL of commit `9a455a2` (the frozen RTL with the macro
+write gates enabled from registers) routes globally with no overflow after the
+clock tree, and detailed routing of that database was running when this was
+written, so there is no GDS or whole sign-off run yet. After the tree, setup
+misses by 96.7 ps at the slow corner (skew between the gated and free branches
+of the tree) and hold by 17.0 ps at 89 endpoints. `runs/r06_routing_pass.rst`
+gives what each stage showed; `runs/r05_first_full_pass.rst` the first pass.
+CI (`make ci`) took 53 minutes on the last landing, mostly synthesis and
+timing-driven global placement, over the 20-minute aim.
 
 ### RTL freeze
 
@@ -42,25 +42,32 @@ test, and the outline does not move. Run `freeze-c446487` in
 `runs/runs.rst` placed this RTL at +0.3 ps worst slack with ideal clocks,
 every floorplan and scan check passing.
 
+One change has been made since, commit `9a455a2`: the macro write gates open
+on the micro-ops that the group holds for their bank, and the macros' write
+enable pins keep the exact write, because the exact enables missed the write
+gates by up to 143 ps after the first tree (`runs/r05_first_full_pass.rst`).
+It has 57,087 cells after synthesis, and the flow keeps the frozen outline
+(`FROZEN_CORE_WIDTH` and `FROZEN_CORE_HEIGHT`), which it fills to 48.09%.
+
 ### Targets
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, commit c446487 | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 29/30 and 18/20 (27/30 and 20/20 with `--seed 5`) | signoff `--only lock,design,bench,coverage,mutants`, commit c446487 | met |
-| four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit c446487 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | +0.3 ps after placement with ideal clocks; after the tree -142.8 ps setup (macro write gates) and -48.3 ps hold, from placement estimates (c446487) | freeze-c446487 (`runs/r05_first_full_pass.rst`) | open |
-| logic cells | about 50,000 | 49,207 logic cells at `QUEUE_DEPTH` 25 | freeze-c446487 synthesis | met |
-| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um, 48.03% (1.601:1) | freeze-c446487 floorplan, `make check-floorplan` | met, frozen |
-| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, freeze-c446487 | met |
-| scan | eight chains within 10%, shift through every chain | 8 chains of 492 flops; shift simulation passes | `make check-floorplan`, `scripts/scan_shift_sim.sh` on the placed netlist of 5abbdd3 | met at placement; final netlist not run |
-| SLVT share | at most 32% of cells | 22.2% after synthesis | `make check-shares`, freeze-c446487 | met at synthesis; routed not measured |
-| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) after synthesis | `make check-shares`, freeze-c446487 | met at synthesis |
+| sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, commit 9a455a2 | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 29/30 and 18/20 | signoff `--only lock,design,bench,coverage,mutants`, commit 9a455a2 | met |
+| four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit 9a455a2 | met |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | 0.0 ps after placement with ideal clocks; after the tree -96.7 ps setup and -17.0 ps hold, from placement estimates | vC (`runs/r06_routing_pass.rst`), commit 9a455a2 | open |
+| logic cells | about 50,000 | 49,207 logic cells at `QUEUE_DEPTH` 25 (57,087 cells in all at 9a455a2) | freeze-c446487 synthesis | met |
+| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), 48.03% at freeze, 48.09% at 9a455a2 | `make check-floorplan`, freeze-c446487 and vC | met, frozen |
+| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, vC | met |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops, stitched by clock branch; shift simulation passed on the placed netlist of 5abbdd3 | `make check-floorplan` (vC), `scripts/scan_shift_sim.sh` | met at placement; final netlist not run |
+| SLVT share | at most 32% of cells | 21.6% after synthesis | `make check-shares`, commit 9a455a2 | met at synthesis; routed not measured |
+| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) after synthesis | `make check-shares`, commit 9a455a2 | met at synthesis |
 | idle power | at most 15% of full load | 5.4% on a development clock tree of the trial netlist, not the final | `scripts/idle_power.sh` (development run) | open: no final netlist |
 | select-to-port slack per bank | every bank at least 0 | 503 to 718 ps on a development clock tree, not routed | `scripts/bank_slack.tcl` (development run) | open: no routed database |
 | static IR drop | 3% per rail at 1.5 mW per macro | not measured | | open |
-| routing, antenna, DRC, LVS | clean | global route overflows: 4,411 before congestion repair on the tree database of c446487 | freeze-c446487 (`runs/r05_first_full_pass.rst`) | open |
-| sign-off | `SIGNOFF PASS` | not run as a whole; 8 logic and placement checks pass on the tree database | freeze-c446487 (`runs/r05_first_full_pass.rst`) | open |
+| routing, antenna, DRC, LVS | clean | global route: no overflow after 10 rounds on the tree database; detailed routing not finished | vC (`runs/r06_routing_pass.rst`) | open |
+| sign-off | `SIGNOFF PASS` | not run as a whole; the early run passes on the placed database of vC; 8 logic and placement checks passed on the tree database of c446487 | vC, freeze-c446487 | open |
 
 ## Layout of the repository
 
