@@ -17,6 +17,7 @@ if not cells:
     print("netlist_shares: no cell instance found")
     sys.exit(1)
 gate_outputs = set()
+buffer_inputs = {}
 flops = []
 standard_cells = 0
 slvt_cells = 0
@@ -29,14 +30,25 @@ for master, name, body in cells:
     pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body.replace("\n", " ")))
     if master.startswith("ICG"):
         gate_outputs.add(pins.get("GCLK"))
+    elif master.startswith("BUF"):
+        buffer_inputs[pins.get("Y")] = pins.get("A")
     elif re.match(r"(DFF|SDF|DHL|DLL)", master):
         flops.append(pins.get("CLK"))
 if not flops:
     print("netlist_shares: no flip-flop found")
     sys.exit(1)
 
+# Follow each flop's clock back through the tree's buffers to the gate or the root
+def behind_gate(net):
+    seen = set()
+    while net not in gate_outputs and net in buffer_inputs and net not in seen:
+        seen.add(net)
+        net = buffer_inputs[net]
+    return net in gate_outputs
+
+
 # report both shares against their limits
-gated = sum(1 for clock in flops if clock in gate_outputs)
+gated = sum(1 for clock in flops if behind_gate(clock))
 gated_share = 100.0 * gated / len(flops)
 slvt_share = 100.0 * slvt_cells / standard_cells
 failures = 0
