@@ -55,15 +55,14 @@ congestion:
 ci:
 	scripts/ci.sh
 
-# Clock-gated and SLVT shares of the synthesized netlist
+# Clock-gated and SLVT shares of the final netlist, or of another one (SHARES_NETLIST)
+SHARES_NETLIST ?= $(RESULTS)/6_final.v
 check-shares:
-	python3 scripts/netlist_shares.py $(RESULTS)/1_2_yosys.v
+	python3 scripts/netlist_shares.py $(SHARES_NETLIST)
 
-# Layout picture of the placed block
+# Layout picture of the final block
 layout-picture:
-	mkdir -p build/picture
-	openroad -no_init -no_splash -exit -threads 1 scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_HOME) build/picture/placed.def runs/layout_placed.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_HOME) $(RESULTS)/6_final.def runs/layout.png
 
 # Hand-off views, from the final database unless VIEWS_DB and VIEWS_GDS name others
 VIEWS_DB ?= $(RESULTS)/6_final.odb

@@ -149,3 +149,125 @@ wire:
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
    Total          2806480       1167362           41.60%             0 /  0 /  0
+
+Detailed route
+--------------
+
+Detailed routing of that database, on 10 threads, did not converge in the
+time of this pass. Its rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - round
+     - violations after it
+     - minutes
+   * - 0
+     - 49,914
+     - 22
+   * - 1
+     - 16,825
+     - 30
+   * - 2
+     - 15,309
+     - 33
+
+After round 0 most violations were on M2 and M3, where the cells' pins are
+reached, and few above M4:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0   3502      0    969      0    627      0     70      0      9
+   Metal Spacing      184   1517      0   2625      0   1221      0    163      0     81
+   Short                0   5427    191   1380     32   1243     52    184     27    244
+   eolKeepOut           0  16012      0   3094      0   3081      0    336      0     28
+
+The run was stopped in round 3. To see every class of sign-off failure once,
+as this milestone asks, the same database was then routed with two rounds only
+and no antenna repair after routing (``DETAILED_ROUTE_END_ITERATION=1
+SKIP_ANTENNA_REPAIR_POST_DRT=1`` on the command line of ``make do-5_2_route``),
+and taken on to GDS. That layout is knowingly dirty.
+
+The two rounds took 14 and 25 minutes on 14 threads and left 16,825
+violations, the same count as the full route after its second round. Fill,
+the final report and the GDS followed (``make do-finish do-gds``).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/outcrop_sch.toml -j 10`` on that GDS, its final
+database and the synthesized netlist, in a checkout of commit 3508ac5, took 11
+minutes:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, bench, coverage, design, macros,
+         crossings, equiv, parasitics, corners, power, gatesim, rtl, mutants,
+         exceptions, constrained, sdc, goals
+   N/A   rebuilt, frozen, antenna (the kit has no antenna rules), levels, faults
+   FAIL  electrical   slew/func/SS: 623 pins over; worst u_queue.g_entry[9].word_q[6]$_DFF_P_/SI 0.6386 ns (at most 0.32)
+   FAIL  clocks       slew/func/TT: 139.97 ps (at most 60), u_queue.g_entry[9].word_q[18]$_DFF_P_/CLK; 62 of 3941 pins over
+   OPEN  slack        setup/func/SS: -0.26751 ns, u_queue.g_entry[6].word_q[21]$_DFF_P_/QN to
+                      u_select.stage1_tag_q[21]$_DFF_P_/D; 3068 of 9106 endpoints miss
+                      hold/func/FF: -0.024852 ns, u_queue.g_entry[7].word_q[30]$_DFF_P_/QN to
+                      u_queue.g_entry[7].word_q[29]$_DFF_P_/SI; 102 of 9106 endpoints miss
+   OPEN  lvs          920 shorts: VDD to VSS to _000017_ to _000018_, disp_uop[289] to net22351, ...
+   OPEN  ir           drop/VSS: 25.906 % (at most 3), 181 mV at u_payload.g_port[2].g_bank[0].u_ram.u_macro
+                      drop/VDD: 11.738 % (at most 3), 82.2 mV at the same macro
+   OPEN  drc          489 markers in 11 rules on 46 of the die's 228 windows (M4.S.2: 191 around (158.6, 74.5))
+   OPEN  routing      4 of 34 items passed (Lef58EolKeepOut/M2: 5187, ...)
+   ERROR record       runs/signoff.csv has no row for outcrop_sch
+   SIGNOFF FAIL outcrop_sch (not signed off): 21 passed; failed: clocks, electrical, record;
+   open: routing, ir, drc, lvs, slack
+
+The run's figures: 20,685 um2 die, 7,918.4 um2 of cells, 687,650 um of wire,
+82.1 mW at TT on the sustained run (57.9 mW of it in the macros' Liberty
+power), clock latency 522.8 ps and skew 92.2 ps at SS. The run was then
+repeated with ``--record`` to write ``runs/signoff.csv``. Clock slew, signal
+slew, the shorts and most of the setup loss come with the unfinished route
+(nets that end in violations, detours). The setup loss after the tree comes
+from the skew between gated and free branches described above. The IR drop is
+not explained yet: the flow's own analysis, fed from every top strap, read
+13.1 mV (1.9%) worst, while sign-off feeds the grid at the 8 and 6 bump points
+of ``power.sources``, and the payload grid's M5 and M6 straps were halved in
+this pass.
+
+The project's own scripts on the same final netlist and database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - script
+     - figure
+     - verdict
+   * - ``make scan-sim``
+     - 8 chains of 492 or 493 flops, 1,974 or 1,975 bits compared each
+     - pass
+   * - ``scripts/netlist_shares.py``
+     - 91.3% of flops gated (3,598 of 3,941), 10.9% SLVT (6,802 of 62,366)
+     - pass
+   * - ``make bank-slack``
+     - address 405.2 to 582.2 ps, data 625.8 to 686.0 ps (385 drivers without
+       parasitics, on nets of the unfinished route)
+     - pass
+   * - ``make idle-power``
+     - standard cells 1.245 mW idle, 24.155 mW sustained, 5.2%
+     - pass
+   * - ``make check-floorplan`` (placed database)
+     - 48.09%, 1.601:1, every pin group on its edge, chains 492 to 493
+     - pass
+
+Next
+----
+
+- Spread the cells: the picture shows the west edge nearly empty and the
+  middle crowded, where the detailed route's violations lie. Set the placement
+  density for the whole core and check the route's first round.
+- Build the tree so that the gated and free branches end together, or skew the
+  free registers of the loop later, before any setup repair.
+- Trace the IR drop at the payload macros: the connections of each macro's
+  supply pins to the M5 straps, and the bump points against the M9 straps.
+- Raise the hold repair cap a little for the D0 skid inputs and scan inputs.

@@ -163,6 +163,24 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - -
      - -
+   * - vC route
+     - 9a455a2, depth 25
+     - detailed route, two rounds
+     - -
+     - -
+     - -
+     - 0
+     - 16,825
+     - -
+   * - vC final
+     - 9a455a2, depth 25
+     - GDS, whole sign-off run
+     - -267.5
+     - -326,300
+     - -24.9
+     - 0
+     - 489 markers, 920 shorts
+     - 7,918 cells
 
 Records:
 
@@ -171,4 +189,4 @@ Records:
 - ``r03_queue_depth.rst``: the queue depth from the cell count
 - ``r04_verification.rst``: testbench, coverage and mutants
 - ``r05_first_full_pass.rst``: clock tree, hold repair and global route of the full design
-- ``r06_routing_pass.rst``: write-gate change, scan by clock branch, payload grid, global route without overflow
+- ``r06_routing_pass.rst``: write-gate change, scan by clock branch, payload grid, global route without overflow, the two-round route and the whole sign-off run

@@ -6,24 +6,33 @@ out-of-order queue of 25 with a one-cycle wakeup-select loop, and four issue
 ports fed from sixteen payload macros. It is one flat ASAP7 block,
 `outcrop_sch`, at 937.5 MHz with 20 `fakeregfile_32x46` macros.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed block of the frozen RTL (run freeze-c446487,
-global placement, power grid shown; `scripts/layout_picture.py` on that
-run's placed database): payload macros along the south edge, shelf tag banks
-at the north-east.
+The picture is the routed block of run vC (commit 9a455a2, two rounds of
+detailed routing, so not clean; `make layout-picture` on its final DEF):
+payload macros along the south edge, shelf tag banks at the north-east. The
+cells crowd the middle and leave the west edge nearly empty.
 
 ## Status
 
-Not signed off. The RTL of commit `9a455a2` (the frozen RTL with the macro
-write gates enabled from registers) routes globally with no overflow after the
-clock tree, and detailed routing of that database was running when this was
-written, so there is no GDS or whole sign-off run yet. After the tree, setup
-misses by 96.7 ps at the slow corner (skew between the gated and free branches
-of the tree) and hold by 17.0 ps at 89 endpoints. `runs/r06_routing_pass.rst`
-gives what each stage showed; `runs/r05_first_full_pass.rst` the first pass.
-CI (`make ci`) took 53 minutes on the last landing, mostly synthesis and
-timing-driven global placement, over the 20-minute aim.
+Not signed off. The whole `signoff run signoff/outcrop_sch.toml` has run once
+on a routed GDS of the full design, in both modes (`func`, `shift`) at every
+corner: run vC, commit 9a455a2 of the RTL with the flow of commit 19a39da,
+whose detailed route was cut after two rounds (16,825 violations) so that every
+class of failure shows once. 21 checks pass, among them bench, gatesim, equiv,
+rtl, structure, crossings, placement, grid, macros, corners, parasitics,
+power, sdc, constrained and exceptions. Routing, slack, DRC, LVS, IR drop,
+clock slew and signal slew fail and are listed in `signoff/pending` with their
+figures: the unfinished route's shorts and detours, the tree's skew between
+gated and free branches (setup -267.5 ps at SS on this route, -96.7 ps from
+placement estimates after the tree), and an IR drop of 25.9% at a payload
+macro that is not yet traced. The project's own scripts pass on the final
+netlist and database: scan shift through all eight chains, clock-gated and
+SLVT shares, idle power at 5.2% of full load, and every payload bank's
+select-to-port slack. `runs/r06_routing_pass.rst` gives what each stage
+showed; `runs/r05_first_full_pass.rst` the first pass. CI (`make ci`) took 53
+minutes on the last landing, mostly synthesis and timing-driven global
+placement, over the 20-minute aim.
 
 ### RTL freeze
 
@@ -56,18 +65,18 @@ It has 57,087 cells after synthesis, and the flow keeps the frozen outline
 | sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, commit 9a455a2 | met |
 | bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 29/30 and 18/20 | signoff `--only lock,design,bench,coverage,mutants`, commit 9a455a2 | met |
 | four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit 9a455a2 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | 0.0 ps after placement with ideal clocks; after the tree -96.7 ps setup and -17.0 ps hold, from placement estimates | vC (`runs/r06_routing_pass.rst`), commit 9a455a2 | open |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -267.5 ps at SS on the two-round route (-96.7 ps after the tree from placement estimates, 0.0 ps placed); hold -24.9 ps at FF | signoff slack, vC (`runs/r06_routing_pass.rst`) | open |
 | logic cells | about 50,000 | 49,207 logic cells at `QUEUE_DEPTH` 25 (57,087 cells in all at 9a455a2) | freeze-c446487 synthesis | met |
 | outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), 48.03% at freeze, 48.09% at 9a455a2 | `make check-floorplan`, freeze-c446487 and vC | met, frozen |
 | pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, vC | met |
-| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops, stitched by clock branch; shift simulation passed on the placed netlist of 5abbdd3 | `make check-floorplan` (vC), `scripts/scan_shift_sim.sh` | met at placement; final netlist not run |
-| SLVT share | at most 32% of cells | 21.6% after synthesis | `make check-shares`, commit 9a455a2 | met at synthesis; routed not measured |
-| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) after synthesis | `make check-shares`, commit 9a455a2 | met at synthesis |
-| idle power | at most 15% of full load | 5.4% on a development clock tree of the trial netlist, not the final | `scripts/idle_power.sh` (development run) | open: no final netlist |
-| select-to-port slack per bank | every bank at least 0 | 503 to 718 ps on a development clock tree, not routed | `scripts/bank_slack.tcl` (development run) | open: no routed database |
-| static IR drop | 3% per rail at 1.5 mW per macro | not measured | | open |
-| routing, antenna, DRC, LVS | clean | global route: no overflow after 10 rounds on the tree database; detailed routing not finished | vC (`runs/r06_routing_pass.rst`) | open |
-| sign-off | `SIGNOFF PASS` | not run as a whole; the early run passes on the placed database of vC; 8 logic and placement checks passed on the tree database of c446487 | vC, freeze-c446487 | open |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops, stitched by clock branch; the shift simulation passes on the final netlist | `make check-floorplan`, `make scan-sim`, vC | met |
+| SLVT share | at most 32% of cells | 10.9% of 62,366 cells in the final netlist (21.6% after synthesis) | `scripts/netlist_shares.py`, vC | met |
+| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) in the final netlist | `scripts/netlist_shares.py`, vC | met |
+| idle power | at most 15% of full load | 5.2% of standard-cell power (1.245 against 24.155 mW at TT), final netlist with extracted parasitics | `make idle-power`, vC | met |
+| select-to-port slack per bank | every bank at least 0 | address 405.2 to 582.2 ps, data 625.8 to 686.0 ps, every bank | `make bank-slack`, vC (unfinished route) | met |
+| static IR drop | 3% per rail at 1.5 mW per macro | VSS 25.9%, VDD 11.7%, at the payload macro of port 2, bank 0 | signoff ir, vC | open |
+| routing, antenna, DRC, LVS | clean | global route without overflow; detailed route cut after two rounds with 16,825 violations; 489 DRC markers in 11 rules (46 of 228 windows); 920 LVS shorts; the kit has no antenna rules | signoff routing, drc, lvs, vC | open |
+| sign-off | `SIGNOFF PASS` | whole run, both modes: 21 checks pass; routing, slack, drc, lvs, ir, clocks and electrical fail | signoff, vC (`runs/r06_routing_pass.rst`) | open |
 
 ## Layout of the repository
 
@@ -104,6 +113,7 @@ outside the checkout.
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC |
 | `make signoff` | rebuilds from an empty work folder to GDS, then runs `signoff`, the reset simulation, the views and the checks below |
 | `make scan-sim`, `make idle-power`, `make bank-slack`, `make check-shares` | the project's own target checks on the final database |
+| `make congestion` | global-route overflow of the placed database by layer and 10 um square, before congestion repair |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 | `python3 model/gen_cases.py` | rewrites the case files from the reference model |
 | `scripts/reset_sim.sh` | four-state reset simulation in Icarus |
