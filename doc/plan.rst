@@ -516,12 +516,12 @@ Power grid
      - cell rails
    * - M5
      - 0.12
-     - 5.4 (1.08 over payload, 2.16 over shelf banks)
+     - 5.4 (2.16 over the macros)
      - straps across the macros' M4 supply pins
    * - M6
      - 0.288
-     - 5.4 (2.7 over payload)
-     -
+     - 5.4
+     - the one horizontal signal layer over the macros
    * - M7
      - 0.544
      - 20 (3.04 over the macros)
@@ -531,8 +531,10 @@ Power grid
      - 20
      - top straps, power only
 
-The sixteen payload macros draw 24 mW in the south band, so their M5 and M6
-straps are denser. The M6-to-M7 vias are spaced at 0.078 um and the M8-to-M9
+The sixteen payload macros draw 24 mW in the south band, so their M5 straps
+come at 2.16 um. The first full pass had M5 at 1.08 um and M6 at 2.7 um over
+the payload macros, and the write buses, which cross the macro columns on M6,
+overflowed global route there (``runs/r06_routing_pass.rst``). The M6-to-M7 vias are spaced at 0.078 um and the M8-to-M9
 vias at 0.114 um, since the default via arrays break the layout rules' cut
 spacing.
 
@@ -562,7 +564,10 @@ at the slow and fast corners with a 15 ps hold margin. On the first tree of
 the full design the registers' clock arrived at 557 to 658 ps (mean 601 ps)
 at the slow corner, and the region gates' clock pins at about 200 ps
 (``runs/r05_first_full_pass.rst``). Setup repair after the tree and at global
-route is left out until a tree of the frozen RTL shows the gate enables met.
+route is left out (``POST_CTS_SETUP_REPAIR = 0``): on the tree of commit
+9a455a2 setup missed by 96.7 ps, mostly skew between the gated and the free
+branches, and repair reached about -32 ps in two and a half hours without
+converging. Hold repair stops at 3% of the instances in buffers.
 
 Scan
 ~~~~
@@ -571,8 +576,12 @@ Scan
 same drive and Vt before the power grid is built. The two synchronizer flops
 keep their asynchronous clear and stay off the chains.
 ``flow/scan_stitch.tcl`` cuts the placed block into eight horizontal bands of
-equal flop count and stitches each band in placement order to the scan ports
-on the east edge. ``SDFHx*`` has only the inverted output, so a chain inverts
+equal flop count and stitches each band to the scan ports on the east edge,
+by clock branch first (the gate or cell that drives the flops' clock pin) and
+by position inside a branch. Flops of different gated branches are clocked
+up to 75 ps apart at the fast corner, so ordering by branch keeps most scan
+paths inside one branch and cut the failing hold endpoints after the tree from
+2,661 to 1,636. ``SDFHx*`` has only the inverted output, so a chain inverts
 once per flop, and the chain's output buffer sets its parity.
 
 Verification
