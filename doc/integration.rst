@@ -93,7 +93,45 @@ Select to issue port
 
 Each payload bank's select-to-port slack, from the IS2 registers into the
 bank and from the bank to its issue-port register, comes from
-``make bank-slack`` on the routed database. No routed database exists yet, so
-the figures are not given here. On a development clock tree of the trial
-netlist, with placement estimates, the address paths had 503 to 601 ps of
-slack and the data paths 646 to 718 ps.
+``make bank-slack`` on the routed database. On the routed database of run vC
+(run record *Routing pass*), whose detailed route was cut after
+two rounds, every bank met both paths at the slow corner with extracted
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - port
+     - bank
+     - macro x, um
+     - macro y, um
+     - address, ps
+     - data, ps
+   * - 0
+     - 0 to 3
+     - 36.16, 57.24
+     - 2.16, 18.96
+     - 494.0 to 582.2
+     - 634.0 to 665.1
+   * - 1
+     - 0 to 3
+     - 63.32, 84.40
+     - 2.16, 18.96
+     - 405.2 to 547.9
+     - 625.8 to 649.8
+   * - 2
+     - 0 to 3
+     - 90.48, 111.56
+     - 2.16, 18.96
+     - 534.4 to 545.5
+     - 645.0 to 686.0
+   * - 3
+     - 0 to 3
+     - 117.64, 138.72
+     - 2.16, 18.96
+     - 495.3 to 571.8
+     - 663.5 to 680.3
+
+These figures will move once the route is finished, since 385 drivers of
+that database had no extracted parasitics.

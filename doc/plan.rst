@@ -534,9 +534,9 @@ Power grid
 The sixteen payload macros draw 24 mW in the south band, so their M5 straps
 come at 2.16 um. The first full pass had M5 at 1.08 um and M6 at 2.7 um over
 the payload macros, and the write buses, which cross the macro columns on M6,
-overflowed global route there (``runs/r06_routing_pass.rst``). The M6-to-M7 vias are spaced at 0.078 um and the M8-to-M9
-vias at 0.114 um, since the default via arrays break the layout rules' cut
-spacing.
+overflowed global route there (run record *Routing pass*). The M6-to-M7 vias
+are spaced at 0.078 um and the M8-to-M9 vias at 0.114 um, since the default
+via arrays break the layout rules' cut spacing.
 
 The chip feeds the block through flip-chip bumps above it. The plan assumes
 bumps 50 um apart for each rail, with the VSS bumps offset by half a pitch
@@ -563,8 +563,8 @@ also covers the scan paths that shift mode uses, buffers it, and repairs hold
 at the slow and fast corners with a 15 ps hold margin. On the first tree of
 the full design the registers' clock arrived at 557 to 658 ps (mean 601 ps)
 at the slow corner, and the region gates' clock pins at about 200 ps
-(``runs/r05_first_full_pass.rst``). Setup repair after the tree and at global
-route is left out (``POST_CTS_SETUP_REPAIR = 0``): on the tree of commit
+(run record *First pass past placement*). Setup repair after the tree and at
+global route is left out (``POST_CTS_SETUP_REPAIR = 0``): on the tree of commit
 9a455a2 setup missed by 96.7 ps, mostly skew between the gated and the free
 branches, and repair reached about -32 ps in two and a half hours without
 converging. Hold repair stops at 3% of the instances in buffers.
@@ -581,7 +581,7 @@ by clock branch first (the gate or cell that drives the flops' clock pin) and
 by position inside a branch. Flops of different gated branches are clocked
 up to 75 ps apart at the fast corner, so ordering by branch keeps most scan
 paths inside one branch and cut the failing hold endpoints after the tree from
-2,661 to 1,636. ``SDFHx*`` has only the inverted output, so a chain inverts
+2,661 to 1,636 (run record *Routing pass*). ``SDFHx*`` has only the inverted output, so a chain inverts
 once per flop, and the chain's output buffer sets its parity.
 
 Verification
