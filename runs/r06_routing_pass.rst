@@ -260,6 +260,16 @@ The project's own scripts on the same final netlist and database:
      - 48.09%, 1.601:1, every pin group on its edge, chains 492 to 493
      - pass
 
+Hand-off views
+--------------
+
+``make views`` built every view from the final database of run vC in 9
+minutes: GDS, LEF abstract, netlist, both SDCs, and Liberty and SPEF at the
+slow, typical and fast corners, each corner in an OpenROAD session of its own.
+The sessions' own slack, with the SDC that the models are written from (no
+``set_driving_cell``): setup -267.5, +48.6 and +207.6 ps and hold -42.0,
+-31.2 and -29.5 ps at the slow, typical and fast corners.
+
 Next
 ----
 
