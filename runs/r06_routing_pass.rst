@@ -222,10 +222,10 @@ minutes:
    SIGNOFF FAIL outcrop_sch (not signed off): 21 passed; failed: clocks, electrical, record;
    open: routing, ir, drc, lvs, slack
 
-The run's figures: 20,685 um2 die, 7,918.4 um2 of cells, 687,650 um of wire,
+The repeat with ``--record`` gave the same results, with record N/A, and
+wrote ``runs/signoff.csv``. The run's figures: 20,685 um2 die, 7,918.4 um2 of cells, 687,650 um of wire,
 82.1 mW at TT on the sustained run (57.9 mW of it in the macros' Liberty
-power), clock latency 522.8 ps and skew 92.2 ps at SS. The run was then
-repeated with ``--record`` to write ``runs/signoff.csv``. Clock slew, signal
+power), clock latency 522.8 ps and skew 92.2 ps at SS. Clock slew, signal
 slew, the shorts and most of the setup loss come with the unfinished route
 (nets that end in violations, detours). The setup loss after the tree comes
 from the skew between gated and free branches described above. The IR drop is

@@ -190,3 +190,5 @@ Records:
 - ``r04_verification.rst``: testbench, coverage and mutants
 - ``r05_first_full_pass.rst``: clock tree, hold repair and global route of the full design
 - ``r06_routing_pass.rst``: write-gate change, scan by clock branch, payload grid, global route without overflow, the two-round route and the whole sign-off run
+- ``signoff.csv``: the figures of the whole sign-off run on run vC, written by
+  ``signoff run signoff/outcrop_sch.toml --record``
