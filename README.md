@@ -30,9 +30,9 @@ macro that is not yet traced. The project's own scripts pass on the final
 netlist and database: scan shift through all eight chains, clock-gated and
 SLVT shares, idle power at 5.2% of full load, and every payload bank's
 select-to-port slack. `runs/r06_routing_pass.rst` gives what each stage
-showed; `runs/r05_first_full_pass.rst` the first pass. CI (`make ci`) took 53
-minutes on the last landing, mostly synthesis and timing-driven global
-placement, over the 20-minute aim.
+showed; `runs/r05_first_full_pass.rst` the first pass. CI (`.ci/run`, which calls
+`make ci`) took 18 minutes 30 seconds in a clean clone of commit c43dea6 on
+this machine, within the 20-minute aim (53 minutes on the previous landing).
 
 ### RTL freeze
 
