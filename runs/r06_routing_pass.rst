@@ -223,7 +223,9 @@ minutes:
    open: routing, ir, drc, lvs, slack
 
 The repeat with ``--record`` gave the same results, with record N/A, and
-wrote ``runs/signoff.csv``. The run's figures: 20,685 um2 die, 7,918.4 um2 of cells, 687,650 um of wire,
+wrote ``runs/signoff.csv``. With the failures listed in ``signoff/pending``,
+``--only clocks,electrical,slack,routing,drc,lvs,ir`` then read all seven as
+OPEN. The run's figures: 20,685 um2 die, 7,918.4 um2 of cells, 687,650 um of wire,
 82.1 mW at TT on the sustained run (57.9 mW of it in the macros' Liberty
 power), clock latency 522.8 ps and skew 92.2 ps at SS. Clock slew, signal
 slew, the shorts and most of the setup loss come with the unfinished route

@@ -29,8 +29,10 @@ placement estimates after the tree), and an IR drop of 25.9% at a payload
 macro that is not yet traced. The project's own scripts pass on the final
 netlist and database: scan shift through all eight chains, clock-gated and
 SLVT shares, idle power at 5.2% of full load, and every payload bank's
-select-to-port slack. `runs/r06_routing_pass.rst` gives what each stage
-showed; `runs/r05_first_full_pass.rst` the first pass. CI (`.ci/run`, which calls
+select-to-port slack. The hand-off views build from that database (`make
+views`). `make signoff`, the timed rebuild from a clean checkout, has not been
+run, since a full detailed route does not yet finish in the time it would
+have. `runs/r06_routing_pass.rst` gives what each stage showed; `runs/r05_first_full_pass.rst` the first pass. CI (`.ci/run`, which calls
 `make ci`) took 18 minutes 30 seconds in a clean clone of commit c43dea6 on
 this machine, within the 20-minute aim (53 minutes on the previous landing).
 
