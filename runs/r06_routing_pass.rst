@@ -230,11 +230,16 @@ OPEN. The run's figures: 20,685 um2 die, 7,918.4 um2 of cells, 687,650 um of wir
 power), clock latency 522.8 ps and skew 92.2 ps at SS. Clock slew, signal
 slew, the shorts and most of the setup loss come with the unfinished route
 (nets that end in violations, detours). The setup loss after the tree comes
-from the skew between gated and free branches described above. The IR drop is
-not explained yet: the flow's own analysis, fed from every top strap, read
-13.1 mV (1.9%) worst, while sign-off feeds the grid at the 8 and 6 bump points
-of ``power.sources``, and the payload grid's M5 and M6 straps were halved in
-this pass.
+from the skew between gated and free branches described above. The flow's own
+drop analysis, fed from every top strap, read 13.1 mV (1.9%) worst, while
+sign-off feeds the grid at the 8 and 6 bump points of ``power.sources``. Its
+VSS map drops from about 55 mV in the north to 166 mV over the payload band,
+and no cell's VSS pin drops less than 39 mV, even under a feed point. The grid
+is therefore limited at the top: 82.1 mW reaches the block through single
+points on M9 and M8 straps 1.6 um wide at a 20 um pitch, which sign-off takes
+at 0.401 ohm a square, with V8 cuts at 6.3 ohm each. The run's power also
+holds 57.9 mW for the 20 macros from their Liberty and the sustained run's
+activity, against the 1.5 mW each that the limits assume.
 
 The project's own scripts on the same final netlist and database:
 
@@ -280,6 +285,7 @@ Next
   density for the whole core and check the route's first round.
 - Build the tree so that the gated and free branches end together, or skew the
   free registers of the loop later, before any setup repair.
-- Trace the IR drop at the payload macros: the connections of each macro's
-  supply pins to the M5 straps, and the bump points against the M9 straps.
+- Widen the M8 and M9 straps, which carry no signals, and feed each bump over
+  its pad (several points on the straps under it), then check the drop again;
+  settle whether the IR check takes 1.5 mW a macro or the Liberty's figure.
 - Raise the hold repair cap a little for the D0 skid inputs and scan inputs.

@@ -26,7 +26,7 @@ clock slew and signal slew fail and are listed in `signoff/pending` with their
 figures: the unfinished route's shorts and detours, the tree's skew between
 gated and free branches (setup -267.5 ps at SS on this route, -96.7 ps from
 placement estimates after the tree), and an IR drop of 25.9% at a payload
-macro that is not yet traced. The project's own scripts pass on the final
+macro, which comes from the narrow M8 and M9 straps fed at single points. The project's own scripts pass on the final
 netlist and database: scan shift through all eight chains, clock-gated and
 SLVT shares, idle power at 5.2% of full load, and every payload bank's
 select-to-port slack. The hand-off views build from that database (`make
