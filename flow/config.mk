@@ -59,6 +59,15 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+# One site of padding on each side of every cell, in global and detailed placement.
+# Abutting cells left the router too few ways into their pins: in run vC, with no
+# padding and the platform's density of 0.60, the cells crowded the middle of the die,
+# the west edge stayed nearly empty, and detailed routing left 16,825 violations after
+# two rounds. The padding takes the cells from about 43% of the free area to about 55%,
+# so the density of 0.62 spreads them over the whole core.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 8
 
 # Clock tree
@@ -84,6 +93,7 @@ export TNS_END_PERCENT = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # No timing repair at global route either, until the tree's skew is fixed
 export SKIP_INCREMENTAL_REPAIR = 1

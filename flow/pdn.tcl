@@ -7,15 +7,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid over the whole block, fed from pins on M9
-# M6 and M8 both run horizontally, so a few M7 straps join them.
+# M6 and M8 both run horizontally, so M7 straps join them.
+# M8 and M9 carry the block's whole current from the bumps (about 120 mA a rail), and
+# sign-off reads them at 0.401 ohm a square. With 1.6 um straps at 20 um the mesh was
+# 5 ohm a square for each rail, and the drop from a bump's point to the cells alone
+# was 39 mV, over the 21 mV that 3% allows (run vC). Straps of 1.96 um, the widest the
+# rules allow (2 um), at 6 um for each rail with 1.04 um between the rails (the rules'
+# spacing at this width is 1 um), make it 1.2 ohm a square. M7 comes every 10.8 um, so
+# that M6 carries current at most 5.4 um; M7 has signal tracks to spare (8% used).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.96 -spacing 1.04 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.96 -spacing 1.04 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
