@@ -93,10 +93,9 @@ Select to issue port
 
 Each payload bank's select-to-port slack, from the IS2 registers into the
 bank and from the bank to its issue-port register, comes from
-``make bank-slack`` on the routed database. On the routed database of run vC
-(run record *Routing pass*), whose detailed route was cut after
-two rounds, every bank met both paths at the slow corner with extracted
-parasitics:
+``make bank-slack`` on the routed database. On the fully routed database of
+run ms (run record *Full route and make signoff*), every bank met both paths
+at the slow corner with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -112,26 +111,27 @@ parasitics:
      - 0 to 3
      - 36.16, 57.24
      - 2.16, 18.96
-     - 494.0 to 582.2
-     - 634.0 to 665.1
+     - 404.7 to 562.6
+     - 483.7 to 515.7
    * - 1
      - 0 to 3
      - 63.32, 84.40
      - 2.16, 18.96
-     - 405.2 to 547.9
-     - 625.8 to 649.8
+     - 328.5 to 397.1
+     - 628.9 to 736.9
    * - 2
      - 0 to 3
      - 90.48, 111.56
      - 2.16, 18.96
-     - 534.4 to 545.5
-     - 645.0 to 686.0
+     - 400.6 to 521.2
+     - 516.5 to 658.8
    * - 3
      - 0 to 3
      - 117.64, 138.72
      - 2.16, 18.96
-     - 495.3 to 571.8
-     - 663.5 to 680.3
+     - 408.4 to 582.1
+     - 650.5 to 689.5
 
-These figures will move once the route is finished, since 385 drivers of
-that database had no extracted parasitics.
+The script reported 392 drivers without extracted parasitics on this fully
+routed database (385 on the two-round route of run vC); their cause has not
+been looked into.

@@ -524,11 +524,11 @@ Power grid
      - the one horizontal signal layer over the macros
    * - M7
      - 0.544
-     - 20 (3.04 over the macros)
+     - 10.8 (3.04 over the macros)
      - joins M6 to M8, which both run horizontally
    * - M8, M9
-     - 1.6
-     - 20
+     - 1.96
+     - 6 for each rail, 1.04 between the rails
      - top straps, power only
 
 The sixteen payload macros draw 24 mW in the south band, so their M5 straps
@@ -538,13 +538,49 @@ overflowed global route there (run record *Routing pass*). The M6-to-M7 vias
 are spaced at 0.078 um and the M8-to-M9 vias at 0.114 um, since the default
 via arrays break the layout rules' cut spacing.
 
+M8 and M9 carry the whole current of the block from the bumps to M7. The
+sign-off check reads them at 0.401 ohm a square, and the macros' power at
+their Liberty figure plus the 1.5 mW each of the limits: 82.1 mW in all on
+run vC, about 117 mA a rail. Run vC had straps of 1.6 um at 20 um, a mesh of
+0.401 x 20 / 1.6 = 5 ohm a square for each rail, and a single feed point a
+bump; its drop reached 25.9% on VSS. The spreading resistance of such a mesh
+from a point of strap width to a bump's share of the die (about 28 um in
+radius) is about 5 / 2 pi x ln(28 / 0.8) = 2.8 ohm, and a bump feeds about
+20 mA, so the top straps alone lost some 50 mV of the 21 mV that 3% allows.
+The straps are now 1.96 um wide, just under the rules' 2 um maximum, at 6 um
+for each rail with 1.04 um between the rails (the rules ask 1 um beside a wire
+of 1 um or more): 0.401 x 6 / 1.96 = 1.2 ohm a square. M7 comes every 10.8 um,
+so that no M6 strap carries current further than 5.4 um; M7 signal routing
+used 8% of the layer in run vC.
+
 The chip feeds the block through flip-chip bumps above it. The plan assumes
 bumps 50 um apart for each rail, with the VSS bumps offset by half a pitch
 in both directions from the VDD bumps, and the block's origin on a VDD bump
-row and column offset by 25 um. Each bump is one feed point on the nearest M9
-strap of its rail: eight for VDD and six for VSS on this outline.
-``scripts/power_sources.tcl`` computes them from the final database, and they
-are the ``[power]`` sources of the sign-off configuration.
+row and column offset by 25 um: eight VDD and six VSS bumps on this outline.
+Each bump sits on a 20 um square pad, which joins every M9 strap of its rail
+that lies wholly under it, two or three straps. The feed points of a bump are
+therefore squares of strap width along each of those straps, ten to a strap
+over the pad's height: 220 points for VDD and 180 for VSS. With the pad's
+radius of about 10 um in place of a strap's 0.8 um, the same estimate gives
+1.2 / 2 pi x ln(28 / 10) = 0.2 ohm, about 4 mV a bump. ``scripts/power_sources.tcl``
+computes the points from a database with the grid (the floorplan's, whose
+straps the final database keeps), and they are the ``[power]`` sources of the
+sign-off configuration.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Every cell has one site of padding on each side in global and detailed
+placement, at a density of 0.62, and global route leaves more of M2 to M4 free
+(layer adjustments of 0.45, 0.35 and 0.30, and 0.15 on M5 to M7). On the
+frozen outline that spreads the cells over the whole core, and the detailed
+route of run ms converged to no violation in eight rounds (33,888 after the
+first, 187 after the fourth). The same spreading stretches the wakeup-select
+loop: run ms placed at -116.9 ps, against -14.2 ps with padding in detailed
+placement only (run pX), and the tighter adjustments add detours at global
+route (run record *Full route and make signoff*). This trade is not settled:
+the next runs keep the padding in detailed placement, return to the platform's
+adjustments, and let the detailed route run all its rounds.
 
 Clock tree
 ~~~~~~~~~~

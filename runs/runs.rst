@@ -181,6 +181,87 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - 489 markers, 920 shorts
      - 7,918 cells
+   * - pX place
+     - 9a455a2, depth 25, flow 47b4677 without padding in global placement
+     - global placement with repair
+     - -14.2
+     - -145
+     - -
+     - -
+     - -
+     - -
+   * - pX cts
+     - 9a455a2, depth 25, as pX place
+     - clock tree, hold repair capped at 3%
+     - -128.0
+     - -
+     - -19.2
+     - -
+     - -
+     - -
+   * - pX grt
+     - 9a455a2, depth 25, as pX place, adjustment 0.25
+     - global route
+     - -319.9
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ms place
+     - 9a455a2, depth 25, flow 47b4677
+     - global placement with repair
+     - -116.9
+     - -82,057
+     - -
+     - -
+     - -
+     - -
+   * - ms cts
+     - 9a455a2, depth 25, flow 47b4677
+     - clock tree, hold repair capped at 3%
+     - -215.1
+     - -
+     - -27.9
+     - -
+     - -
+     - -
+   * - pM grt
+     - 9a455a2, depth 25, ms tree, adjustment 0.25
+     - global route
+     - -506.5
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ms grt
+     - 9a455a2, depth 25, flow 47b4677
+     - global route
+     - -659.9
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ms route
+     - 9a455a2, depth 25, flow 47b4677
+     - detailed route, 8 rounds
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+   * - ms final
+     - 9a455a2, depth 25, flow 47b4677
+     - GDS, make signoff
+     - -859.2
+     - -742,800
+     - -207.8
+     - 0
+     - 0 markers, 0 shorts
+     - 8,105 cells
 
 Records:
 
@@ -190,5 +271,7 @@ Records:
 - ``r04_verification.rst``: testbench, coverage and mutants
 - ``r05_first_full_pass.rst``: clock tree, hold repair and global route of the full design
 - ``r06_routing_pass.rst``: write-gate change, scan by clock branch, payload grid, global route without overflow, the two-round route and the whole sign-off run
-- ``signoff.csv``: the figures of the whole sign-off run on run vC, written by
+- ``r07_full_route.rst``: top straps and bump-pad feed points, padded placement, the first
+  converged detailed route, ``make signoff`` (run ms) and the side runs pX and pM
+- ``signoff.csv``: the figures of the whole sign-off run on run ms, written by
   ``signoff run signoff/outcrop_sch.toml --record``

@@ -19,9 +19,17 @@ options.lefdef_config.lef_files = [
 options.lefdef_config.read_lef_with_def = False
 print(f"layout_picture: reading {def_path}")
 
-# draw every level and save
+# draw every level, without the top power straps (M8, M9 and their vias), which
+# cover two thirds of the block and hide the cells and signal wires below
 view = lay.LayoutView()
 view.load_layout(def_path, options, True)
 view.max_hier()
+hidden = ("M8", "M9", "V7", "V8", "V9", "Pad")
+it = view.begin_layers()
+while not it.at_end():
+    props = it.current()
+    if props.source_name.split(".")[0] in hidden or props.name.split(".")[0] in hidden:
+        props.visible = False
+    it.next()
 view.save_image(png_path, 900, 580)
 print(f"layout_picture: wrote {png_path}")

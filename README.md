@@ -8,33 +8,27 @@ ports fed from sixteen payload macros. It is one flat ASAP7 block,
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of run vC (commit 9a455a2, two rounds of
-detailed routing, so not clean; `make layout-picture` on its final DEF):
-payload macros along the south edge, shelf tag banks at the north-east. The
-cells crowd the middle and leave the west edge nearly empty.
+The picture is the routed block of run ms (commit 47b4677, `make layout-picture`
+on its final DEF, without the M8 and M9 straps, which cover two thirds of the
+block): payload macros along the south edge, shelf tag banks at the north-east,
+the cells spread over the whole core.
 
 ## Status
 
-Not signed off. The whole `signoff run signoff/outcrop_sch.toml` has run once
-on a routed GDS of the full design, in both modes (`func`, `shift`) at every
-corner: run vC, commit 9a455a2 of the RTL with the flow of commit 19a39da,
-whose detailed route was cut after two rounds (16,825 violations) so that every
-class of failure shows once. 21 checks pass, among them bench, gatesim, equiv,
-rtl, structure, crossings, placement, grid, macros, corners, parasitics,
-power, sdc, constrained and exceptions. Routing, slack, DRC, LVS, IR drop,
-clock slew and signal slew fail and are listed in `signoff/pending` with their
-figures: the unfinished route's shorts and detours, the tree's skew between
-gated and free branches (setup -267.5 ps at SS on this route, -96.7 ps from
-placement estimates after the tree), and an IR drop of 25.9% at a payload
-macro, which comes from the narrow M8 and M9 straps fed at single points. The project's own scripts pass on the final
-netlist and database: scan shift through all eight chains, clock-gated and
-SLVT shares, idle power at 5.2% of full load, and every payload bank's
-select-to-port slack. The hand-off views build from that database (`make
-views`). `make signoff`, the timed rebuild from a clean checkout, has not been
-run, since a full detailed route does not yet finish in the time it would
-have. `runs/r06_routing_pass.rst` gives what each stage showed; `runs/r05_first_full_pass.rst` the first pass. CI (`.ci/run`, which calls
-`make ci`) took 18 minutes 30 seconds in a clean clone of commit c43dea6 on
-this machine, within the 20-minute aim (53 minutes on the previous landing).
+Not signed off: timing is open. `make signoff` ran once from a clean worktree
+of commit 47b4677 on this machine (run ms, `NUM_CORES=10`, 3 h 13 min 38 s, 2 h 12 min of it in detailed routing):
+synthesis to GDS with a detailed route that converged to no violation, the
+whole `signoff run signoff/outcrop_sch.toml` in both modes (`func`, `shift`) at
+every corner, the reset simulation, the hand-off views and the project's own
+checks. Routing (0 violations, opens or shorts), DRC (0 markers), LVS (0 shorts
+or opens) and static IR drop (VDD 1.62%, VSS 2.73%, at most 3%) now pass, with
+21 other checks. Setup (-859.2 ps at SS), hold (-207.8 ps at SS), clock slew
+and port skew, and signal slew fail and are listed in `signoff/pending` with
+their figures and causes: the padding in global placement that let the router
+converge also spread the wakeup-select loop and each gate's flops, and each
+payload macro's write gate drives the macro's clock pin over a long wire. Side
+runs pX and pM separate the causes (`runs/r07_full_route.rst`). The figures of
+runs/signoff.csv come from run ms (`signoff run --record`).
 
 ### RTL freeze
 
@@ -67,18 +61,18 @@ It has 57,087 cells after synthesis, and the flow keeps the frozen outline
 | sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, commit 9a455a2 | met |
 | bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 29/30 and 18/20 | signoff `--only lock,design,bench,coverage,mutants`, commit 9a455a2 | met |
 | four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit 9a455a2 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -267.5 ps at SS on the two-round route (-96.7 ps after the tree from placement estimates, 0.0 ps placed); hold -24.9 ps at FF | signoff slack, vC (`runs/r06_routing_pass.rst`) | open |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -859.2 ps at SS (-215.1 ps after the tree from placement estimates, -116.9 ps placed); hold -207.8 ps at SS, at the payload macros' write data; run vC before it: setup -267.5 ps on a two-round route | signoff slack, ms (`runs/r07_full_route.rst`) | open |
 | logic cells | about 50,000 | 49,207 logic cells at `QUEUE_DEPTH` 25 (57,087 cells in all at 9a455a2) | freeze-c446487 synthesis | met |
 | outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), 48.03% at freeze, 48.09% at 9a455a2 | `make check-floorplan`, freeze-c446487 and vC | met, frozen |
-| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, vC | met |
-| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops, stitched by clock branch; the shift simulation passes on the final netlist | `make check-floorplan`, `make scan-sim`, vC | met |
-| SLVT share | at most 32% of cells | 10.9% of 62,366 cells in the final netlist (21.6% after synthesis) | `scripts/netlist_shares.py`, vC | met |
-| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) in the final netlist | `scripts/netlist_shares.py`, vC | met |
-| idle power | at most 15% of full load | 5.2% of standard-cell power (1.245 against 24.155 mW at TT), final netlist with extracted parasitics | `make idle-power`, vC | met |
-| select-to-port slack per bank | every bank at least 0 | address 405.2 to 582.2 ps, data 625.8 to 686.0 ps, every bank | `make bank-slack`, vC (unfinished route) | met |
-| static IR drop | 3% per rail at 1.5 mW per macro | VSS 25.9%, VDD 11.7%, at the payload macro of port 2, bank 0 | signoff ir, vC | open |
-| routing, antenna, DRC, LVS | clean | global route without overflow; detailed route cut after two rounds with 16,825 violations; 489 DRC markers in 11 rules (46 of 228 windows); 920 LVS shorts; the kit has no antenna rules | signoff routing, drc, lvs, vC | open |
-| sign-off | `SIGNOFF PASS` | whole run, both modes: 21 checks pass; routing, slack, drc, lvs, ir, clocks and electrical fail | signoff, vC (`runs/r06_routing_pass.rst`) | open |
+| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, ms | met |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops, stitched by clock branch; the shift simulation passes on the final netlist | `make check-floorplan`, `make scan-sim`, ms | met |
+| SLVT share | at most 32% of cells | 13.9% of 63,960 cells in the final netlist (21.6% after synthesis) | `make check-shares`, ms | met |
+| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) in the final netlist | `make check-shares`, ms | met |
+| idle power | at most 15% of full load | 5.2% of standard-cell power (1.393 against 26.563 mW at TT), final netlist with extracted parasitics | `make idle-power`, ms | met |
+| select-to-port slack per bank | every bank at least 0 | address 328.5 to 582.6 ps, data 483.7 to 736.9 ps, every bank (392 drivers without parasitics, cause not looked into) | `make bank-slack`, ms | met |
+| static IR drop | 3% per rail at 1.5 mW per macro | VSS 2.73% (19.1 mV, payload port 2 bank 0), VDD 1.62% (11.4 mV), from 400 feed points under the 14 bump pads | signoff ir, ms | met |
+| routing, antenna, DRC, LVS | clean | detailed route converged to 0 violations in 8 rounds; 0 opens and 0 shorts; 0 DRC markers on the 46 windows the deck ran; LVS trace with 0 shorts and 0 opens; the kit has no antenna rules | signoff routing, drc, lvs, ms | met |
+| sign-off | `SIGNOFF PASS` | whole run, both modes: 25 checks pass, routing, drc, lvs and ir among them; slack, clocks and electrical are open | signoff, ms (`runs/r07_full_route.rst`) | open |
 
 ## Layout of the repository
 
