@@ -227,7 +227,10 @@ Two layout causes stand out in the final database:
   alone. Placement put the gate of port 0 bank 1 at (18.1, 37.5) and its macro
   at (36.2, 19.0): 48 fF and 623 ps of slew on the gate's output, so the macro
   clock comes about 200 ps after the registers that write it, and hold misses
-  by 207.8 ps at SS.
+  by 207.8 ps at SS. Measured from each macro's corner to the gate that drives
+  one of its 40 clock pins, the gates stand 13.6 to 105.4 um away in ms
+  (median 25.3), 16.4 to 50.7 um in vC and 16.4 to 48.6 um in pX's tree
+  database: placement does not keep them beside their macros in any run.
 - The flops behind one gate are spread over the die: queue entry 8's leaf
   buffer of the tree stands at x = 106.5 um and drives flops at x = 27.4 um,
   258 ps of clock slew at TT.

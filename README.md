@@ -16,19 +16,30 @@ the cells spread over the whole core.
 ## Status
 
 Not signed off: timing is open. `make signoff` ran once from a clean worktree
-of commit 47b4677 on this machine (run ms, `NUM_CORES=10`, 3 h 13 min 38 s, 2 h 12 min of it in detailed routing):
-synthesis to GDS with a detailed route that converged to no violation, the
-whole `signoff run signoff/outcrop_sch.toml` in both modes (`func`, `shift`) at
-every corner, the reset simulation, the hand-off views and the project's own
-checks. Routing (0 violations, opens or shorts), DRC (0 markers), LVS (0 shorts
+of commit 47b4677 on this machine (run ms, `NUM_CORES=10`, 3 h 13 min 38 s,
+2 h 12 min of it in detailed routing, with side runs sharing the machine for
+part of the time): synthesis to GDS with a detailed route that converged to no
+violation, the whole `signoff run signoff/outcrop_sch.toml` in both modes
+(`func`, `shift`) at every corner, the reset simulation, the hand-off views and
+the project's own checks, which all pass. Routing (0 violations, opens or
+shorts), DRC (0 markers on the 46 of 228 windows the deck ran), LVS (0 shorts
 or opens) and static IR drop (VDD 1.62%, VSS 2.73%, at most 3%) now pass, with
 21 other checks. Setup (-859.2 ps at SS), hold (-207.8 ps at SS), clock slew
 and port skew, and signal slew fail and are listed in `signoff/pending` with
-their figures and causes: the padding in global placement that let the router
-converge also spread the wakeup-select loop and each gate's flops, and each
-payload macro's write gate drives the macro's clock pin over a long wire. Side
-runs pX and pM separate the causes (`runs/r07_full_route.rst`). The figures of
-runs/signoff.csv come from run ms (`signoff run --record`).
+their figures and causes: the padding in global placement, which halved the
+router's violations in its first rounds, also spread the wakeup-select loop and
+each gate's flops, and each payload macro's write gate drives the macro's clock
+pin over a long wire. Side runs pX and pM separate the causes
+(`runs/r07_full_route.rst`). The sign-off verdict inside `make signoff` was
+FAIL, since its pending list was still the one written for the previous run
+and `record` compared with that run's figures; with this commit's pending list,
+`signoff run --record` on the same files gave `SIGNOFF OPEN` (25 passed; open:
+slack, clocks, electrical) and wrote `runs/signoff.csv`.
+CI (`.ci/run`, which calls `make ci`) took 25 minutes 8 seconds in a clean
+clone of commit 52b7da4 on this machine with an empty HOME, over the 20-minute
+aim: global placement now takes 14 minutes, since the padded placement leaves
+2,071 endpoints for setup repair where the previous flow left about 500
+(18 minutes 30 seconds for commit c43dea6).
 
 ### RTL freeze
 
