@@ -292,7 +292,14 @@ Next
   placement only (run pX), the platform's layer adjustments, and a full
   detailed route, which on ms needed its later rounds rather than a cut.
 - Place each macro's read and write gates beside the macro (or buffer the gate's
-  output), so the macro clock follows the register tree.
+  output), so the macro clock follows the register tree. A trial on pX's placed
+  database (run pG: the 40 gates moved next to their macros' clock pins by a
+  script outside the flow, then legalized, 0.6 um at most; then the tree stage)
+  gave, from placement estimates after the tree, a worst hold at the macros'
+  write data of +58.0 ps at SS and +27.8 ps at FF, against +52.3 and +19.4 ps
+  for pX, and 1,571 hold endpoints before repair against 1,614. The hold miss
+  of run ms comes with its routed wires and its farther gates; pX was not
+  routed to see whether it shows the same.
 - Keep each gate's flops together (region or cluster), or build the tree
   below each gate with its own leaf buffers near the flops.
 - Setup repair after the tree once the tree is balanced.
