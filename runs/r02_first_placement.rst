@@ -4,7 +4,7 @@ Placed timing of the trial netlist
 The flow was run through global placement with scan flops, clock gates,
 ideal clocks, 5% OCV and 32 ps of setup uncertainty, and timed at the slow
 corner by ``flow/report_timing.tcl`` (``3_timing.log`` and ``3_timing.rpt``).
-The target for this milestone is a worst slack no worse than about -53 ps.
+The target of this run is a worst slack no worse than about -53 ps.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +52,8 @@ after global placement (``flow/global_place.tcl``). Its report reads:
    Worst setup slack at the slow corner: -0.1 ps
    tns max -0.1
 
-Global placement alone left about -65 ps on the same RTL. The milestone's
-target of about -53 ps is met at placement. Clock tree, routing and
+Global placement alone left about -65 ps on the same RTL. The run's target
+of about -53 ps is met at placement. Clock tree, routing and
 extracted timing are not run, and the loop has no margin left for them.
 
 Steps in the RTL to win margin for the tree and routing, each to be judged at placement:

@@ -184,11 +184,12 @@ reached, and few above M4:
    Short                0   5427    191   1380     32   1243     52    184     27    244
    eolKeepOut           0  16012      0   3094      0   3081      0    336      0     28
 
-The run was stopped in round 3. To see every class of sign-off failure once,
-as this milestone asks, the same database was then routed with two rounds only
-and no antenna repair after routing (``DETAILED_ROUTE_END_ITERATION=1
-SKIP_ANTENNA_REPAIR_POST_DRT=1`` on the command line of ``make do-5_2_route``),
-and taken on to GDS. That layout is knowingly dirty.
+The run was stopped in round 3. The target of this pass was to see every
+class of sign-off failure once, so the same database was then routed with
+two rounds only and no antenna repair after routing
+(``DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1`` on the
+command line of ``make do-5_2_route``), and taken on to GDS. That layout is
+knowingly dirty.
 
 The two rounds took 14 and 25 minutes on 14 threads and left 16,825
 violations, the same count as the full route after its second round. Fill,
