@@ -33,6 +33,7 @@ RETIRE_WIDTH = 4
 INITIAL_RESET = 3
 LOAD_PIPES = 2
 PHASES = {None: 0, "sustained": 1, "idle": 2, "shelf": 3}
+RESTART_ROB = 120
 
 
 # Program items
@@ -140,7 +141,7 @@ class Rename:
         self.map = list(range(count))
         self.committed = list(range(count))
         self.free = deque(range(count, REGISTERS))
-        self.next_rob = 0
+        self.next_rob = self.bench.rob_after_reset
         self.shelf_enable = True
         self.override = False
         self.bus = None
@@ -423,6 +424,8 @@ class Bench:
         self.filler_enabled = filler
         self.hit_delay = hit_delay
         self.model = Scheduler()
+        self.rob_after_reset = 0
+        self.overrides = {}
         self.rename = Rename(self)
         self.rob = Reorder(self)
         self.execution = Execution(self)
@@ -478,6 +481,9 @@ class Bench:
             inputs.disp_uop = self.idle_bus()
             inputs.lhit_tag = [self.filler(7), self.filler(7)]
             inputs.commit_rob_id = self.filler(7)
+
+        for override in self.overrides.get(cycle, []):
+            override(self, inputs, cycle)
 
         outputs = self.model.step(inputs)
 
@@ -1063,18 +1069,18 @@ def producer(kind, register, root):
         return [load(register, [1], hit_delay=8)]
     if kind == "lhit_1":
         return [load(root, [1], hit_delay=9), load(register, [2], hit_delay=8)]
-    lead = load(root, [1], hit_delay=6)
+    root_load = load(root, [1], hit_delay=6)
     if kind == "port_0":
-        return [lead, Config(mask=0b01), alu(register, [root]), Config()]
+        return [root_load, Config(mask=0b01), alu(register, [root]), Config()]
     if kind == "port_1":
-        return [lead, Config(mask=0b10), alu(register, [root]), Config()]
+        return [root_load, Config(mask=0b10), alu(register, [root]), Config()]
     if kind == "port_2":
-        return [lead, address(register, [root])]
+        return [root_load, address(register, [root])]
     if kind == "port_3":
-        return [lead, link(register, [root])]
+        return [root_load, link(register, [root])]
     if kind == "delayed":
-        return [lead, alu(register, [root], latency=2)]
-    return [lead, multiply(register, [root])]
+        return [root_load, alu(register, [root], latency=2)]
+    return [root_load, multiply(register, [root])]
 
 
 def operands(rng, register):
@@ -1242,27 +1248,93 @@ def run_reset():
     bench = Bench("reset", 808)
     rng = bench.rng
     traffic = Traffic(rng, first=8, last=48)
-    plan = {"armed": None, "falls": [], "ends": [], "on_bus": []}
+    plan = {"armed": None, "falls": [], "ends": [], "on_bus": [], "kinds": [], "busy": []}
 
-    # Assert rst_n with queue entries waiting, and a group on the bus while disp_ready is high
+    # Assert rst_n once the armed reset finds its state: queue entries waiting, a group on
+    # the bus while disp_ready is high, micro-ops issuing, or the block idle
     def fire(bench, cycle):
         if plan["armed"] is None:
             return
-        length, entries, on_bus = plan["armed"]
-        if len(bench.model.queue) < entries:
+        length, entries, on_bus, kind = plan["armed"]
+        model = bench.model
+        if len(model.queue) < entries:
             return
-        if on_bus and (not bench.model.disp_ready_register or bench.rename.bus is not None or not bench.rename.program):
+        if on_bus and (not model.disp_ready_register or bench.rename.bus is not None or not bench.rename.program):
+            return
+        if kind == "noise" and not any(model.iss_valid_register):
+            return
+        if kind in ("quiet", "flush") and not bench.drained():
             return
         bench.reset_for(cycle, length)
+        first = cycle + length + 2
+        if kind == "noise":
+            for busy_cycle in range(cycle, first):
+                bench.overrides.setdefault(busy_cycle, []).append(reset_noise)
+        if kind == "quiet":
+            bench.rob_after_reset = RESTART_ROB
+            bench.overrides.setdefault(first, []).append(commit_and_hit)
+        if kind == "flush":
+            bench.overrides.setdefault(first, []).append(flush_now)
         plan["falls"].append(cycle)
         plan["ends"].append(cycle + length - 1)
         plan["on_bus"].append(on_bus)
+        plan["kinds"].append(kind)
+        plan["busy"].append(any(model.iss_valid_register))
         plan["armed"] = None
 
-    def arm(length, entries, on_bus):
+    def arm(length, entries, on_bus, kind=None):
         def action(bench):
-            plan["armed"] = (length, entries, on_bus)
+            plan["armed"] = (length, entries, on_bus, kind)
         return Call(action)
+
+    def fired(count):
+        return Wait(lambda bench: len(plan["falls"]) >= count)
+
+    def ended(count):
+        return Wait(lambda bench: len(plan["falls"]) >= count and bench.cycle not in bench.resets)
+
+    # Keep driving load hits, a flush and a commit while the reset is asserted. The commit
+    # names the shelf store of the contest below, so a commit head taken in reset would
+    # let that store pass the older queue store.
+    contest = {}
+
+    def reset_noise(bench, inputs, cycle):
+        ahead = []
+        groups = [bench.rename.bus_items or []] + [step.slots for step in bench.rename.program if isinstance(step, Group)]
+        for slots in groups:
+            for item in slots:
+                if item is contest["shelf"]:
+                    inputs.commit_valid = 1
+                    inputs.commit_rob_id = (bench.rob_after_reset + len(ahead)) % ROB_IDS
+                    inputs.flush_valid = 1
+                    inputs.lhit_valid = 0b11
+                    inputs.lhit_tag = [5, 6]
+                    return
+                if isinstance(item, Instruction):
+                    ahead.append(item)
+        raise RuntimeError(f"reset: the contest was sent before the reset of cycle {cycle}")
+
+    # In the first cycle after a quiet reset, commit the ID that rename restarts from, with two load hits
+    def commit_and_hit(bench, inputs, cycle):
+        inputs.commit_valid = 1
+        inputs.commit_rob_id = bench.rob.oldest()
+        inputs.lhit_valid = 0b11
+        inputs.lhit_tag = [5, 6]
+        bench.rob_after_reset = 0
+
+    # Flush in the first cycle after a reset, dropping the group transferred in that cycle
+    def flush_now(bench, inputs, cycle):
+        rob = bench.rob
+        restart = rob.entries[0].rob if rob.entries else bench.rename.next_rob
+        rob.entries.clear()
+        rob.by_rob.clear()
+        rob.recovering = restart
+        bench.recover_at = cycle + 2
+        bench.flush_cycles.append((cycle, bench.occupancy()))
+        bench.execution.reset()
+        inputs.flush_valid = 1
+        inputs.commit_valid = 1
+        inputs.commit_rob_id = restart
 
     bench.hooks.append(fire)
     for _ in range(40):
@@ -1281,21 +1353,58 @@ def run_reset():
         for _ in range(50):
             bench.add(traffic.group())
         bench.add(Group([alu(70, [50]), alu(71, [60]), alu(72, [3]), alu(73, [4])]))
+
+    # Reset in mid-traffic on every port: micro-ops issuing, load hits, a flush and a commit
+    # driven through the reset, and on the bus a group that rename sends again after it. In
+    # that group a queue store and the shelf store after it wait for one load, and nothing
+    # commits before they wake, so the queue store wins port 2 only if the head is still 0.
+    for _ in range(30):
+        bench.add(traffic.group())
+    contest["shelf"] = store([74], predicted=True)
+    bench.add(arm(2, 0, True, "noise"), fired(5), Group([load(74, [1], hit_delay=20), store([74, 2]), contest["shelf"]]))
     for _ in range(20):
         bench.add(traffic.group())
-    bench.run(finished, 6000)
 
-    if len(plan["falls"]) != 4:
+    # Reset alone, with the block idle. Rename restarts at ROB ID 120 and the core commits
+    # it in the first cycle after reset, so a queue store at 127 is older than a shelf store at 0.
+    bench.add(Wait(Bench.drained), arm(2, 0, False, "quiet"), ended(6))
+    bench.add(Group([load(75, [1], hit_delay=25), alu(None, [2]), alu(None, [3]), alu(None, [4])]))
+    bench.add(Group([alu(None, [5]), alu(None, [6]), alu(None, [7]), store([75, 2])]))
+    bench.add(Group([store([75, 3], predicted=True)]))
+    for _ in range(20):
+        bench.add(traffic.group())
+
+    # Reset alone, then a flush in the first cycle after it. The group transferred with the
+    # flush is dropped and rename sends the correct path again.
+    bench.add(Wait(Bench.drained), arm(3, 0, False, "flush"), ended(7))
+    bench.add(Group([alu(76, [1], wrong=True), store([2], predicted=True, wrong=True), branch([3], mispredict=True, wrong=True)]))
+    bench.add(Group([alu(77, [1]), alu(78, [2], predicted=True), store([77, 78])]))
+    for _ in range(20):
+        bench.add(traffic.group())
+    bench.run(finished, 8000)
+
+    if len(plan["falls"]) != 7:
         raise RuntimeError(f"reset: only {len(plan['falls'])} resets placed")
-    for fall, end, on_bus in zip(plan["falls"], plan["ends"], plan["on_bus"]):
+    for fall, end, on_bus, kind, busy in zip(plan["falls"], plan["ends"], plan["on_bus"], plan["kinds"], plan["busy"]):
         inputs, outputs = bench.history[fall]
         if on_bus and (not inputs.disp_valid or outputs.disp_ready):
             raise RuntimeError(f"reset: no group on the bus when rst_n fell in cycle {fall}")
         first = end + 3
         if not bench.history[first][1].transferred:
             raise RuntimeError(f"reset: no transfer in the first cycle after reset, cycle {first}")
+        if kind == "noise":
+            driven = [bench.history[cycle][0] for cycle in range(fall, first)]
+            if not busy or not all(i.lhit_valid == 0b11 and i.flush_valid and i.commit_valid for i in driven):
+                raise RuntimeError(f"reset: the reset of cycle {fall} did not fall in mid-traffic on every port")
+        if kind == "quiet":
+            inputs = bench.history[first][0]
+            if inputs.commit_valid != 1 or inputs.commit_rob_id != RESTART_ROB or inputs.lhit_valid != 0b11:
+                raise RuntimeError(f"reset: no commit and load hits in the first cycle after reset, cycle {first}")
+        if kind == "flush" and not bench.history[first][0].flush_valid:
+            raise RuntimeError(f"reset: no flush in the first cycle after reset, cycle {first}")
+    note = require(bench, ["queue_older_than_shelf", "age_decided_across_wrap", "flush"])
     falls = ", ".join(str(c) for c in plan["falls"])
-    return bench, f"rst_n falls in cycles {falls} with queue entries waiting, the last with the queue full"
+    return bench, f"rst_n falls in cycles {falls}: queue entries waiting, the queue full, mid-traffic on every port, idle; {note}"
 
 
 def run_config():
