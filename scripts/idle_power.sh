@@ -95,13 +95,20 @@ iverilog -g2012 -o "$out/power_sim" -s power_dump "$out/power_dump.sv" tb/outcro
   "$out/cells.v" tb/cells/ICGx1_ASAP7_75t_L.v model/fakeregfile_32x46.sv >"$out/iverilog.log" 2>&1 ||
   { tail -n 20 "$out/iverilog.log"; fail "the netlist does not compile"; }
 
-# Run idle and sustained with their dumps
+# Run idle, sustained and shelf with their dumps
+# The sustained run places its shelf micro-ops straight into the head window, so the
+# shelf banks are never read. The full run's shelf-only window (marked 3 in its case
+# file) drains a backlog of about 120 micro-ops from the banks, and is measured too.
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-for run in idle sustained; do
-  window=$([ "$run" = sustained ] && echo 1 || echo 2)
+for run in idle sustained shelf; do
+  case $run in
+    idle) test=idle window=2 ;;
+    sustained) test=sustained window=1 ;;
+    shelf) test=full window=3 ;;
+  esac
   log="$out/$run.log"
-  echo "idle_power: running +test=$run on the netlist"
-  vvp -n "$out/power_sim" +test="$run" +period_ns="$period" +dump_window="$window" +dump_file="$out/$run.vcd" >"$log" 2>&1 ||
+  echo "idle_power: running +test=$test on the netlist for the $run window"
+  vvp -n "$out/power_sim" +test="$test" +period_ns="$period" +dump_window="$window" +dump_file="$out/$run.vcd" >"$log" 2>&1 ||
     { tail -n 20 "$log"; fail "the $run run stopped"; }
   grep "^FIGURE\|^power_dump" "$log" | sed "s/^/idle_power: $run: /"
   if grep -q "BENCH FAIL\|MISMATCH" "$log" || [ "$(grep -v '^tb/\|\$finish' "$log" | tail -n 1)" != "BENCH PASS" ]; then
@@ -110,21 +117,48 @@ for run in idle sustained; do
   fi
 
   # Check the dump against the bench's own window
-  start=$(awk '$1 == "FIGURE" && $2 == "'"$run"'_start_ns" {print $3}' "$log")
-  end=$(awk '$1 == "FIGURE" && $2 == "'"$run"'_end_ns" {print $3}' "$log")
+  # The bench gives no start and end for the shelf window, so its dump is held to the
+  # number of cycles that the case file marks.
   dumped=$(awk '$1 == "power_dump:" {print $6, $8}' "$log")
-  [ -n "$start" ] && [ -n "$end" ] && [ -n "$dumped" ] || fail "the $run run gives no measuring window"
-  echo "$start $end $dumped $period" | awk '{
-    if ($3 - $1 - $5 / 8 > 0.1 || $1 + $5 / 8 - $3 > 0.1 || $4 - $2 - 9 * $5 / 8 > 0.1 || $2 + 9 * $5 / 8 - $4 > 0.1)
-      exit 1
-    printf "idle_power: %s: %d cycles dumped\n", "'"$run"'", ($4 - $3) / $5 + 0.5
-  }' || fail "the $run dump does not cover the bench's window $start to $end ns"
+  [ -n "$dumped" ] || fail "the $run run gives no dump window"
+  if [ "$run" = shelf ]; then
+    marked=$(awk 'NR > 2 && $NF == '"$window"'' "tests/cases/$test.vec" | wc -l)
+    grep -q "^FIGURE shelf_issue_rate" "$log" || fail "the $run run gives no shelf_issue_rate"
+    echo "$dumped $period $marked" | awk '{
+      cycles = ($2 - $1) / $3
+      if ($4 == 0 || cycles - $4 > 0.1 || $4 - cycles > 0.1)
+        exit 1
+      printf "idle_power: %s: %d cycles dumped\n", "'"$run"'", cycles + 0.5
+    }' || fail "the $run dump ($dumped ns) does not cover the $marked cycles marked in tests/cases/$test.vec"
+  else
+    start=$(awk '$1 == "FIGURE" && $2 == "'"$run"'_start_ns" {print $3}' "$log")
+    end=$(awk '$1 == "FIGURE" && $2 == "'"$run"'_end_ns" {print $3}' "$log")
+    [ -n "$start" ] && [ -n "$end" ] || fail "the $run run gives no measuring window"
+    echo "$start $end $dumped $period" | awk '{
+      if ($3 - $1 - $5 / 8 > 0.1 || $1 + $5 / 8 - $3 > 0.1 || $4 - $2 - 9 * $5 / 8 > 0.1 || $2 + 9 * $5 / 8 - $4 > 0.1)
+        exit 1
+      printf "idle_power: %s: %d cycles dumped\n", "'"$run"'", ($4 - $3) / $5 + 0.5
+    }' || fail "the $run dump does not cover the bench's window $start to $end ns"
+  fi
 
   # Cut the dump at its end, where Icarus writes every signal unknown
   sed -i '/^\$dumpoff/,$d' "$out/$run.vcd"
+
+  # Count the rising edges of the shelf banks' read clocks in the dump
+  awk '
+    $1 == "$scope" { scope[++depth] = $3 }
+    $1 == "$upscope" { depth-- }
+    $1 == "$var" && $5 == "rclk" && scope[depth] ~ /^\\?u_shelf\.g_bank\[[0-9]\]\.u_ram\.u_macro$/ { clock[$4] = 1; banks++ }
+    $1 == "$enddefinitions" { body = 1; next }
+    body && /^1/ && (substr($0, 2) in clock) { edges++ }
+    END {
+      if (banks != 4)
+        exit 1
+      printf "idle_power: %s: %d rising edges on the four shelf banks\047 read clocks\n", run, edges
+    }' run="$run" "$out/$run.vcd" || fail "the $run dump does not hold the read clocks of four shelf banks"
 done
 
-# Measure both runs at the typical corner
+# Measure the three runs at the typical corner
 echo "idle_power: power in OpenROAD"
 POWER_ODB="$odb" POWER_OUT="$out" openroad -no_init -no_splash -exit -threads 2 scripts/idle_power.tcl 2>&1 | tee "$out/power.log"
 verdict=$(grep "^IDLE POWER \(PASS\|FAIL\)" "$out/power.log" || true)

@@ -63,20 +63,28 @@ proc measure {run} {
 
 set idle [measure idle]
 set sustained [measure sustained]
+set shelf [measure shelf]
 
-# Report both runs
+# Report the three runs
+set activity {
+    idle "+test=idle, 600 cycles without a valid micro-op"
+    sustained "+test=sustained, the sustained run"
+    shelf "+test=full, shelf-only drain from the banks"
+}
 puts ""
-puts [format "%-10s %10s %10s %18s %15s" run "total mW" "macros mW" "standard cells mW" "pins annotated"]
-foreach run {idle sustained} {
+puts "idle_power: corner TT, 0.7 V, 25 C"
+puts [format "%-10s %10s %10s %18s %15s  %s" run "total mW" "macros mW" "standard cells mW" "pins annotated" activity]
+foreach run {idle sustained shelf} {
     lassign [set $run] total macros cells share
-    puts [format "%-10s %10.3f %10.3f %18.3f %14.1f%%" $run $total $macros $cells $share]
+    puts [format "%-10s %10.3f %10.3f %18.3f %14.1f%%  %s" $run $total $macros $cells $share [dict get $activity $run]]
 }
 set ratio [expr {100.0 * [lindex $idle 2] / [lindex $sustained 2]}]
 puts [format "idle over sustained, standard cells: %.1f%% (at most 15%%)" $ratio]
+puts [format "idle over shelf, standard cells: %.1f%% (not judged, the shelf run is not the full load)" [expr {100.0 * [lindex $idle 2] / [lindex $shelf 2]}]]
 
 # Judge the ratio and the annotation
 set passed [expr {$ratio <= 15.0}]
-foreach run {idle sustained} {
+foreach run {idle sustained shelf} {
     if {[lindex [set $run] 3] < 95.0} {
         puts "idle_power: under 95% of the pins of the $run run have activity"
         set passed 0
