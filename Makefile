@@ -69,6 +69,7 @@ VIEWS_DB ?= $(RESULTS)/6_final.odb
 VIEWS_GDS ?= $(RESULTS)/6_final.gds
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEWS_CORNERS = slow typical fast
+VIEWS_MODES = func shift
 VIEWS_LOGS = $(abspath $(VIEWS_DIR))/logs
 VIEWS_RUN = $(ORFS) run LOG_DIR=$(VIEWS_LOGS) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 	VIEWS_SDC=$(VIEWS_LOGS)/func_model.sdc
@@ -76,9 +77,9 @@ VIEWS_RUN = $(ORFS) run LOG_DIR=$(VIEWS_LOGS) VIEWS_DB=$(abspath $(VIEWS_DB)) VI
 # Project checks that follow the sign-off command
 SIGNOFF_CHECKS = check-floorplan check-shares scan-sim idle-power bank-slack
 
-.PHONY: views views-gds views-lef views-timing views-netlist views-sdc signoff
+.PHONY: views views-gds views-lef views-timing views-netlist views-sdc views-context views-pins signoff
 
-views: views-gds views-lef views-timing views-netlist views-sdc
+views: views-gds views-lef views-timing views-netlist views-sdc views-context views-pins
 
 views-gds:
 	mkdir -p $(VIEWS_LOGS)
@@ -108,6 +109,26 @@ views-sdc:
 	mkdir -p $(VIEWS_LOGS)
 	cp constraints/func.sdc $(VIEWS_DIR)/outcrop_sch_func.sdc
 	cp constraints/shift.sdc $(VIEWS_DIR)/outcrop_sch_shift.sdc
+
+# Context SDC of each mode, for chip integration, from the SPEF that views-timing wrote
+views-context:
+	mkdir -p $(VIEWS_LOGS)
+	for mode in $(VIEWS_MODES); do \
+		$(VIEWS_RUN) VIEWS_MODE=$$mode VIEWS_MODE_SDC=$(CURDIR)/constraints/$$mode.sdc \
+			RUN_SCRIPT=$(CURDIR)/scripts/views/write_context.tcl RUN_LOG_NAME_STEM=context_$$mode || exit 1; \
+	done
+
+# Pins of the abstract against the pin order table of doc/integration.rst. The check must
+# also fail on a copy with three pins moved, each for its own reason.
+views-pins:
+	mkdir -p $(VIEWS_LOGS)
+	python3 scripts/check_pins_lef.py $(VIEWS_DIR)/outcrop_sch.lef doc/integration.rst
+	sed -f tests/cases/pins_lef_bad.sed $(VIEWS_DIR)/outcrop_sch.lef >$(VIEWS_LOGS)/pins_bad.lef
+	! python3 scripts/check_pins_lef.py $(VIEWS_LOGS)/pins_bad.lef doc/integration.rst >$(VIEWS_LOGS)/pins_bad.log
+	for name in 'iss_uop\[0\] at' 'flush_valid is on the east' 'disp_ready at .* off the'; do \
+		grep -q "FAIL $$name" $(VIEWS_LOGS)/pins_bad.log || { echo "views: the moved pins did not fail as '$$name'"; exit 1; }; \
+	done
+	echo "views: the pin check fails on the copy from tests/cases/pins_lef_bad.sed, as it should"
 
 # Rebuild to GDS from an empty work folder, then run the sign-off command, the views
 # and the project's own checks. A failed check does not stop the ones after it.
@@ -139,9 +160,12 @@ scan-sim:
 
 .PHONY: idle-power bank-slack
 
-# Idle against full-load standard-cell power, from the idle and sustained runs on the final netlist
+# Idle against full-load standard-cell power, from the idle and sustained runs on the final
+# netlist or another one (POWER_NETLIST, POWER_ODB), with the shelf run's power beside them
+POWER_NETLIST ?= $(RESULTS)/6_final.v
+POWER_ODB ?= $(RESULTS)/6_final.odb
 idle-power:
-	POWER_NETLIST=$(RESULTS)/6_final.v POWER_ODB=$(RESULTS)/6_final.odb scripts/idle_power.sh
+	POWER_NETLIST=$(POWER_NETLIST) POWER_ODB=$(POWER_ODB) scripts/idle_power.sh
 
 # Select-to-port slack of each payload bank at the slow corner
 bank-slack:
