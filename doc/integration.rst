@@ -1,15 +1,253 @@
 Outcrop-SCH integration notes
 =============================
 
-These notes are for the chip team that places six copies of ``outcrop_sch``.
-The ports and their cycle rules are in *Outcrop-SCH interface*, and the
-floorplan, clocking and budgets in *Outcrop-SCH plan*.
+The application processor holds six copies of ``outcrop_sch``, one in each
+core between rename and the execution cluster. These notes give what you need
+to place, clock, reset, constrain and supply them. The ports and their cycle
+rules are in *Outcrop-SCH interface*, and the floorplan and clocking in
+*Outcrop-SCH plan*.
+
+Every figure here comes from run ms, the routed database of commit 47b4677
+(run record *Full route and make signoff*). That database is not signed off:
+setup and hold miss at every corner, so the timing models below carry negative
+slack. The views will be built again from the next routed run.
+
+Clocking
+--------
+
+The block has one clock, ``clk``, on the east edge, and every flop and macro
+is clocked on its rising edge. In mode ``func`` it runs at 937.5 MHz
+(1.0667 ns), the LPDDR5X-7500 command clock, so each scheduler is
+ratio-synchronous to memory. Feed all six copies from the command clock's
+source, so that every path between a copy and its core or the memory side
+stays synchronous. The block contains no divider and no generated clock, and
+its only synchronizer is the reset's.
+
+In mode ``shift`` the same pin runs at 100 MHz (10 ns) with ``scan_en`` held
+high. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, 492 or 493
+flops each on run ms. The chip's test controller drives ``scan_en`` and the
+scan inputs, and in ``func`` it must hold ``scan_en`` low.
+
+The clock tree, with its region and fine clock gates, lies inside the block.
+The Liberty models give its insertion delay from the ``clk`` pin to the
+registers (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge).
+The budgets below count from the mean arrival at the registers, which the
+context SDCs report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - corner
+     - earliest register, ps
+     - latest register, ps
+     - mean, ``func`` (``shift``), ps
+   * - slow (SS, 0.63 V, 100 C)
+     - 471.0
+     - 698.7
+     - 574.7 (565.1)
+   * - typical (TT, 0.70 V, 25 C)
+     - 334.6
+     - 529.9
+     - 421.8 (416.7)
+   * - fast (FF, 0.77 V, 0 C)
+     - 258.0
+     - 432.7
+     - 335.4 (333.2)
+
+Balance the chip's tree so that the registers that launch into and capture
+from the block, in rename, the execution cluster and the core's retirement
+logic, are clocked at the block's mean arrival. The ``clk`` pin loads the
+chip's tree with about 7.1 fF.
+
+Reset
+-----
+
+Each copy has its own ``rst_n`` on the east edge, active low and asynchronous
+at the port. Inside, it passes a two-flop synchronizer with asynchronous
+assert and synchronous release, so you can drive it straight from the core's
+reset controller. ``disp_ready`` and every ``iss_valid`` bit fall as soon as
+``rst_n`` falls, through one gate after their registers, so that no transfer
+is accepted or issued while the block is in reset. ``disp_ready`` is high from
+cycle r+2 when ``rst_n`` rises in cycle r (*Outcrop-SCH interface*, Reset).
+
+Reset empties the block and returns its configuration to the reset value, so
+reset a copy together with its core's rename and reorder buffer, which must
+agree with it on the configuration and on the micro-ops in flight.
+
+The path from ``rst_n`` is bounded to one functional period, 1066.7 ps, in
+both modes, with no hold check. The Liberty models leave out the path from
+``rst_n`` through the reset gate to ``disp_ready`` and ``iss_valid``. Time it at
+the chip with the netlist and the context SDC.
+
+Interface budgets
+-----------------
+
+A budget is the part of the cycle that the chip uses outside the block. For an
+input it is the latest arrival at the pin, and for an output the time from the
+pin to the chip's register. Budgets count from the mean clock arrival at the
+block's registers (see Clocking), and the earliest arrival for hold is 0 at
+every port. In mode ``shift`` each interface keeps its share of the period,
+rounded to a whole nanosecond: 430 ps of 1066.7 ps is 40%, so 4 ns of 10 ns,
+and 530 ps is 50%, so 5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 8 21 21
+
+   * - ports
+     - edge
+     - dir
+     - ``func``, ps
+     - ``shift``, ns
+   * - ``disp_valid``, ``disp_uop``
+     - north
+     - in
+     - 430
+     - 4
+   * - ``disp_ready``
+     - north
+     - out
+     - 430
+     - 4
+   * - ``iss_valid``, ``iss_uop``
+     - south
+     - out
+     - 430
+     - 4
+   * - ``lhit_valid``, ``lhit_tag``
+     - south
+     - in
+     - 530
+     - 5
+   * - ``flush_valid``, ``commit_valid``, ``commit_rob_id``
+     - west
+     - in
+     - 530
+     - 5
+   * - ``scan_en``, ``scan_in``
+     - east
+     - in
+     - 530
+     - 5
+   * - ``scan_out``
+     - east
+     - out
+     - 430
+     - 4
+   * - ``rst_n``
+     - east
+     - in
+     - 1066.7, no hold
+     - 1.0667, no hold
+
+The rename bus abuts the block, while the load hits, flush and commit come
+from across the execution cluster and so have the larger budget. Every input
+is registered near its pin, except that ``flush_valid`` also clears the
+issue-port valid registers directly, and every output comes from a register
+through at most the reset gate.
+
+The views hold these budgets as SDC, one file a mode
+(``outcrop_sch_context_func.sdc`` and ``outcrop_sch_context_shift.sdc``),
+written by ``scripts/views/write_context.tcl`` from ``constraints/``. Each
+holds the clock, the drivers and loads that sign-off assumed
+(``BUFx2_ASAP7_75t_R`` and 5 fF at every port), the budgets and the reset
+bound, without the block's derates. The budgets count from a reference
+register whose clock arrives within 3 ps of the mean at every corner
+(on run ms ``u_queue.g_entry[17].word_q[31]$_DFF_P_`` in ``func`` and
+``u_scoreboard.reserved_q[68]$_SDFF_PP0_`` in ``shift``). Read the file with the
+block's netlist and SPEF, at the chip after ``current_instance`` for each
+copy. With the Liberty model, which has no inner pins, add the mean arrival to
+each input delay and subtract it from each output delay instead. OpenSTA read
+the ``func`` file of run ms with the views' netlist and slow SPEF with no
+error and no warning about the SDC.
+
+The generator also gives the block's own worst slack against each budget in
+mode ``func``, with its derates and driving cells, from one OpenROAD session
+that loads all three corners. On run ms the commit inputs and the load hits
+miss setup at the slow corner, and the rename bus, the load hits and the scan
+inputs miss hold by up to 21 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - interface
+     - slow setup, ps
+     - slow hold, ps
+     - typical setup, ps
+     - typical hold, ps
+     - fast setup, ps
+     - fast hold, ps
+   * - rename in
+     - 0.3
+     - -3.2
+     - 151.0
+     - -14.0
+     - 231.1
+     - -18.6
+   * - rename out
+     - 277.3
+     - 112.6
+     - 373.7
+     - 78.0
+     - 429.1
+     - 57.8
+   * - issue ports
+     - 88.5
+     - 112.1
+     - 268.3
+     - 82.3
+     - 363.1
+     - 63.4
+   * - load hits
+     - -39.1
+     - -1.3
+     - 119.8
+     - -14.7
+     - 190.0
+     - -20.8
+   * - flush
+     - 103.8
+     - 77.2
+     - 229.0
+     - 56.0
+     - 290.5
+     - 41.7
+   * - commit
+     - -121.6
+     - 164.5
+     - 17.2
+     - 108.4
+     - 94.3
+     - 76.7
+   * - scan in
+     - 247.7
+     - -18.7
+     - 318.8
+     - -20.9
+     - 351.8
+     - -19.5
+   * - scan out
+     - 401.4
+     - 87.9
+     - 455.9
+     - 61.8
+     - 480.4
+     - 43.6
+
+In mode ``shift`` the clock gates' test enable is held at 1, and OpenSTA then
+passes no clock through the gates. That session therefore clocks only the 343
+registers on the free clock, its mean arrival in the clock table is theirs,
+and it gives no slack.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database into
-``build/views``.
+``make views`` writes every view into ``build/views`` from the final database,
+or from the database that ``VIEWS_DB`` and ``VIEWS_GDS`` name. On run ms it
+took 11 minutes with three threads, about 4 of them in the two context
+sessions, which load all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -21,72 +259,252 @@ Hand-off views
      - the layout; the macros' cells are empty, since the kit ships no layout
        for ``fakeregfile_32x46``
    * - ``outcrop_sch.lef``
-     - the abstract, pins on their edges, supply pins on M9
-   * - ``outcrop_sch_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models, one OpenROAD session a corner, with parasitics
-       extracted from the layout and the clock propagated
-   * - ``outcrop_sch_slow.spef`` and so on
-     - parasitics at each corner
+     - the abstract (see Pin order)
    * - ``outcrop_sch.v``
      - the final netlist without physical-only cells
+   * - ``outcrop_sch_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF, one OpenROAD session a corner, with
+       parasitics extracted from the layout and the clock propagated
+   * - ``outcrop_sch_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics at each corner; the kit has one set of extraction rules, so
+       the three files hold the same RC
    * - ``outcrop_sch_func.sdc``, ``outcrop_sch_shift.sdc``
-     - the block's constraints by mode
-
-The LEF lists the pins in name order. Their positions follow the interface:
-rename on the north edge, each issue port under its own payload group and the
-load-hit tags between ports 1 and 2 on the south edge, flush and commit on
-the west edge, and clock, reset and scan on the east edge.
+     - the block's constraints by mode, as sign-off reads them
+   * - ``outcrop_sch_context_func.sdc``, ``_shift.sdc``
+     - the budgets and environment by mode, without the sign-off helper (see
+       Interface budgets)
 
 The timing models are written from an SDC without ``set_driving_cell``, and
 they carry the block's 5% derate on its own paths (10% on the macros). Do not
-derate the block's arcs again at the top. The path from ``rst_n`` through the
-reset gate to ``disp_ready`` and ``iss_valid`` is not in the models.
+derate the block's arcs again at the top. On run ms the sessions that wrote
+them gave a worst setup slack of -859.2, -460.0 and -259.1 ps and a worst hold
+slack of -207.8, -161.8 and -142.9 ps at the slow, typical and fast corners.
+The models' ``area`` of 9,752.8 um2 is not the block's footprint, which you
+take from the abstract.
 
-Interface budgets
------------------
+The block's own constraints source the sign-off command's helper for the mean
+clock arrival, so read them only where that command is installed. The context
+SDCs need only the block's netlist and SPEF.
 
-The budgets count from the mean clock arrival at the block's registers, in
-mode ``func`` at 1.0667 ns.
+Pin order
+---------
+
+The abstract is a ``CLASS BLOCK`` macro of 180.684 x 114.48 um, the frozen
+die. It blocks M1 to M9 and the threshold-voltage layers over the whole
+block, so the chip routes around it and meets it only at its pins. Each
+signal pin is a rectangle 0.024 um wide that reaches 0.084 um in from the
+edge.
+
+Along each edge the interfaces follow in the order of the table, from west to
+east on the north and south edges and from south to north on the west and
+east edges, and each interface's pins lie within its span. ``flow/pins.tcl``
+derives the spans from the macro positions: the rename bus west of the shelf
+tag banks, each issue port under its own payload group, and the load hits
+within 3 um of the boundary between the groups of ports 1 and 2, where they
+can mix with the nearest pins of those two ports. Pins sit on the routing
+tracks, at least one pitch apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 8 16 28 8 10 10 10 10
 
-   * - ports
+   * - edge
+     - interface
+     - ports
+     - layer
+     - from, um
+     - to, um
+     - pitch, um
+     - first track, um
+   * - north
+     - rename
+     - ``disp_valid``, ``disp_uop``, ``disp_ready``
+     - M5
+     - 0
+     - 108.004
+     - 0.096
+     - 0.012
+   * - south
+     - issue port 0
+     - ``iss_valid[0]``, ``iss_uop[0:75]``
+     - M5
+     - 36.16
+     - 63.32
+     - 0.096
+     - 0.012
+   * - south
+     - issue port 1
+     - ``iss_valid[1]``, ``iss_uop[76:151]``
+     - M5
+     - 63.32
+     - 90.48
+     - 0.096
+     - 0.012
+   * - south
+     - load hits
+     - ``lhit_valid``, ``lhit_tag``
+     - M5
+     - 87.48
+     - 93.48
+     - 0.096
+     - 0.012
+   * - south
+     - issue port 2
+     - ``iss_valid[2]``, ``iss_uop[152:227]``
+     - M5
+     - 90.48
+     - 117.64
+     - 0.096
+     - 0.012
+   * - south
+     - issue port 3
+     - ``iss_valid[3]``, ``iss_uop[228:303]``
+     - M5
+     - 117.64
+     - 144.8
+     - 0.096
+     - 0.012
+   * - west
+     - flush and commit
+     - ``flush_valid``, ``commit_valid``, ``commit_rob_id``
+     - M4
+     - 0
+     - 114.48
+     - 0.096
+     - 0.012
+   * - east
+     - clock, reset and scan
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M4
+     - 0
+     - 114.48
+     - 0.096
+     - 0.012
+
+Within an interface the pins are not in bit order. The pin placer puts each
+bit on a free track near its logic, so take each bit's position from the
+abstract, and give the abutting rename block the same order on its south
+edge. On run ms the pins took these stretches of their edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - interface
      - edge
-     - input, ps
-     - output, ps
-   * - ``disp_valid``, ``disp_uop``, ``disp_ready``
+     - pins
+     - from, um
+     - to, um
+   * - rename
      - north
-     - 430
-     - 430
-   * - ``lhit_valid``, ``lhit_tag``
+     - 389
+     - 43.308
+     - 107.916
+   * - issue port 0
      - south
-     - 530
-     -
-   * - ``flush_valid``, ``commit_valid``, ``commit_rob_id``
+     - 77
+     - 36.204
+     - 63.276
+   * - issue port 1
+     - south
+     - 77
+     - 74.508
+     - 90.444
+   * - load hits
+     - south
+     - 16
+     - 87.564
+     - 93.420
+   * - issue port 2
+     - south
+     - 77
+     - 101.868
+     - 117.612
+   * - issue port 3
+     - south
+     - 77
+     - 123.372
+     - 144.780
+   * - flush and commit
      - west
-     - 530
-     -
-   * - ``iss_valid``, ``iss_uop``
-     - south
-     -
-     - 430
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 9
+     - 60.684
+     - 90.156
+   * - clock, reset and scan
      - east
-     - 530
-     - 430
+     - 19
+     - 0.780
+     - 56.364
 
-In mode ``shift`` at 10 ns each interface keeps its share of the period: 4 ns
-for the rename bus, the issue ports and ``scan_out``, 5 ns for the other
-inputs. ``rst_n`` is asynchronous and is bounded to one functional period.
+``make views-pins`` runs ``scripts/check_pins_lef.py``, which reads the
+abstract and the table above and checks that every pin is on its edge and
+layer, inside its interface's span, on the track grid and at least one pitch
+from its neighbours, and that the interfaces come in the table's order. It
+then runs the check on a copy of the abstract in which
+``tests/cases/pins_lef_bad.sed`` moves three pins, and fails unless the check
+reports each of them: ``iss_uop[0]`` under port 3, ``flush_valid`` on the east
+edge and ``disp_ready`` off its track.
+
+Power
+-----
+
+Power is measured at the typical corner (TT, 0.7 V, 25 C) from gate-level
+runs of the testbench on the final netlist, with parasitics extracted from
+the layout (``make idle-power``, run ms):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 16 16 16
+
+   * - run
+     - activity
+     - standard cells, mW
+     - macros, mW
+     - total, mW
+   * - idle
+     - ``+test=idle``, 600 cycles with no valid micro-op, load hits and
+       a flush arriving
+     - 1.393
+     - 2.578
+     - 3.971
+   * - sustained
+     - ``+test=sustained``, 2,678 cycles at 4.000 issues a cycle
+     - 26.563
+     - 27.994
+     - 54.557
+   * - shelf
+     - ``+test=full``, the 30 cycles in which a backlog of about 120
+       micro-ops drains from the shelf banks at 3.933 issues a cycle
+     - 6.727
+     - 21.255
+     - 27.982
+
+The idle run's standard-cell power is 5.2% of the sustained run's, against the
+specification's limit of 15%. The sustained run places its shelf micro-ops
+straight into the head window, and its dump shows no edge on the shelf banks'
+read clocks, so the shelf run is measured beside it (107 read-clock edges in
+its 30 cycles). It stays well under the sustained run, since no group is
+dispatched and the queue is empty while the shelf drains. The macro
+figures rest on the kit's typical view of ``fakeregfile_32x46`` and are
+estimates.
 
 Supply
 ------
 
-The block's supply pins are the M9 straps, 1.6 um wide at a 20 um pitch. The
-plan assumes the chip's bumps 50 um apart for each rail (*Outcrop-SCH plan*,
-Power grid); the IR check feeds the grid at one point a bump.
+VDD and VSS enter the block only through its M9 straps, which are the supply
+pins of the abstract: 1.96 um wide, alternating VDD and VSS, 6 um apart for
+each rail, over the whole height of the core. Feed them from bumps above the
+block. The plan assumes bumps 50 um apart for each rail, with the VSS bumps
+offset by half a pitch, so eight VDD and six VSS bumps fall on each copy, each
+on a 20 um pad over two or three straps of its rail (*Outcrop-SCH plan*, Power
+grid).
+
+The sign-off IR check fed the straps at the 400 points under those pads, with
+the block drawing 84.5 mW at the typical corner (the sustained run, and 1.5 mW
+added for each macro). The static drop was 11.4 mV (1.62%) on VDD and
+19.1 mV (2.73%) on VSS, against the specification's 3% (run ms). The chip's
+drop in its bumps and package adds to the block's, so the two levels share the
+limit. Six copies at that load draw about 507 mW.
 
 Select to issue port
 --------------------
