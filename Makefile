@@ -14,7 +14,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final check-floorplan ci layout-picture check-shares scan-sim congestion
+.PHONY: synth floorplan place cts route eco final check-floorplan ci layout-picture check-shares scan-sim congestion
 
 synth:
 	$(ORFS) synth
@@ -35,8 +35,17 @@ cts: place
 route: cts
 	$(ORFS) route
 
+# Post-route ECO: repair with extracted parasitics and route the changed nets again
+# (flow/eco.tcl). It rewrites 5_2_route.odb, so the flow's fill stage runs again after
+# it; the stamp keeps a second make from repeating it on the same route.
+ECO_STAMP = $(RESULTS)/5_2_route_eco.done
+eco: route
+	if [ ! -f $(ECO_STAMP) ] || [ $(RESULTS)/5_1_grt.odb -nt $(ECO_STAMP) ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && touch $(ECO_STAMP); \
+	fi
+
 # Fill, final database, DEF, netlist and GDS
-final: route
+final: eco
 	$(ORFS) finish
 
 check-floorplan:

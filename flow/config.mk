@@ -58,16 +58,19 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Placement
+# The macros' clock gates are placed beside their clock pins and locked before global
+# placement, and the other clock gates move to the centres of their sinks after it
+# (flow/clock_gates.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
-# One site of padding on each side of every cell, in global and detailed placement.
-# Abutting cells left the router too few ways into their pins: in run vC, with no
-# padding and the platform's density of 0.60, the cells crowded the middle of the die,
-# the west edge stayed nearly empty, and detailed routing left 16,825 violations after
-# two rounds. The padding takes the cells from about 43% of the free area to about 55%,
-# so the density of 0.62 spreads them over the whole core.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+# One site of padding on each side of every cell in detailed placement only. Padding in
+# global placement as well (run ms) spread the wakeup-select loop: -116.9 ps placed and
+# -659.9 ps at global route, against -14.2 and -319.9 ps with padding in detailed
+# placement only (run pX). Abutting cells with no padding at all (run vC) left the
+# router too few ways into their pins.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 
 # Clock tree
@@ -80,10 +83,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
-# Setup repair after the tree went from -96.7 to about -32 ps in two and a half
-# hours without converging. Most of the loss is skew between the gated and the free
-# branches of the tree, so repair waits for a tree built for it and is left out here.
-export POST_CTS_SETUP_REPAIR = 0
+# Setup repair after the tree. With the macro gates beside their macros and the other
+# gates at the centres of their sinks, the tree of run q1 left -86.9 ps before repair,
+# 87 ps of it skew between a free launch and a gated capture (runs/r08_clock_gates.rst).
+export POST_CTS_SETUP_REPAIR = 1
+# Moves of each setup repair after the tree, at global route and in the ECO
+export SETUP_REPAIR_ITERATIONS = 80
 export HOLD_SLACK_MARGIN = 15
 
 # Repair the worst tenth of the failing endpoints in each round. A repair of every
@@ -94,9 +99,14 @@ export TNS_END_PERCENT = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Resistance-aware layer assignment takes the critical nets up to M6 and M7, where a um
+# costs a fraction of M2 and M3's resistance. On the tree of run q1, before repair, it
+# took the worst setup slack at global route from -219.7 to -106.0 ps and the total from
+# -209.7 to -92.8 ns, and left M2 to M4 less crowded (runs/r08_clock_gates.rst).
+export ENABLE_RESISTANCE_AWARE = 1
 
-# No timing repair at global route either, until the tree's skew is fixed
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair slew, capacitance, setup and hold again at global route, on its parasitics
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Reports: the project writes its own (flow/report_timing.tcl)
 export SKIP_REPORT_METRICS = 1

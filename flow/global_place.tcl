@@ -1,5 +1,9 @@
 # After global placement
 
+# Move each register group's clock gate to the centre of its sinks
+source $::env(FLOW_DIR)/clock_gates.tcl
+centre_register_gates
+
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

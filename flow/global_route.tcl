@@ -1,12 +1,29 @@
 # Before global route
 
-# Leave the detailed router room on the lower layers. With the platform's flat 0.25
-# the global route of run vC used 57% of M2, 50% of M3 and M4 and 8% of M7, and the
-# detailed router's first round left 49,914 violations, most of them end-of-line
-# keep-out, spacing and shorts on M2 to M4 next to the cells' pins; its later rounds
-# took over 30 minutes each. Global route now leaves more of M2 to M4 free and
-# moves wires up to M5 to M7, which had room.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.30
+# Layer adjustments, set per layer from the global route of run q1 (padding in detailed
+# placement only). With the platform's flat 0.25 the lower layers took most of the
+# wiring, and the detailed router's first rounds find most of their violations on M2 to
+# M4 beside the cells' pins (runs vC and ms). M2 and M3 therefore keep more room free;
+# M5 to M7 had room (28%, 46% and 9% of their resources used with these settings, and no
+# overflow on any layer). The tighter settings of run ms (0.45, 0.35, 0.30) overflowed
+# on the unpadded placement of run pX (697 after 15 rounds).
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
+
+# The flow's repair at global route (SKIP_INCREMENTAL_REPAIR = 0) calls repair_timing_helper
+# once for setup and hold together. The wrapper runs setup repair, bounded to
+# SETUP_REPAIR_ITERATIONS moves as after the tree (flow/post_cts.tcl), and then hold repair.
+# The hook is sourced inside a procedure, so the wrapper is defined in the global namespace.
+if {[info commands ::flow_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::flow_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        if {[lsearch -exact $args -setup] < 0 && [lsearch -exact $args -hold] < 0} {
+            ::flow_repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS) {*}$args
+            ::flow_repair_timing_helper -hold {*}$args
+        } else {
+            ::flow_repair_timing_helper {*}$args
+        }
+    }
+}

@@ -60,3 +60,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_sustained_issue_rate"
 min = 3.6
+
+# outline fixed at RTL freeze: core 176.364 x 110.160 um at 48%, 1.6:1, die with a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+min = 20684.0
+max = 20685.5
