@@ -550,6 +550,10 @@ at the slow corner with extracted parasitics:
      - 408.4 to 582.1
      - 650.5 to 689.5
 
-The script reported 392 drivers without extracted parasitics on this fully
-routed database (385 on the two-round route of run vC); their cause has not
-been looked into.
+Every net on the 32 measured paths and on their capture clocks has extracted
+parasitics, and the script fails when one has none. The 392 drivers that
+OpenSTA lists without parasitics on this database drive no load. 356 are the
+dummy loads that the tree builder adds (``clkload*``), whose outputs have no
+net, and 36 are the read data outputs 37 to 45 of the four shelf tag banks,
+which the shelf leaves unused. The figures above are from the script in its
+present form, run again on run ms.

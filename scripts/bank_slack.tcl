@@ -54,10 +54,49 @@ if {$spef ne ""} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     set spef $out/outcrop_sch.spef
+    file delete $spef
     write_spef $spef
+    if {![file exists $spef]} {
+        give_up "extraction wrote no SPEF, as it does on a database without routed wires"
+    }
 }
 read_spef $spef
-report_parasitic_annotation
+
+# List the drivers without parasitics, from OpenSTA's annotation report
+# The routed database of run ms has 392, none with a load: the tree builder's dummy loads
+# (clkload*), whose outputs have no net, and the shelf tag banks' unused data outputs 37 to 45.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set unannotated [dict create]
+set expected 0
+foreach line [split $report \n] {
+    if {[regexp {^Found (\d+) (?:partially )?unannotated drivers\.$} $line -> count]} {
+        incr expected $count
+    } elseif {[regexp {^ (\S+)$} $line -> name]} {
+        dict set unannotated [string map {\\ {}} $name] 1
+    } elseif {[regexp {^\s{2,}\S+$} $line] || $line eq ""} {
+        continue
+    } else {
+        give_up "unparsed line in the annotation report: $line"
+    }
+}
+if {$expected != [dict size $unannotated]} {
+    give_up "the annotation report lists [dict size $unannotated] drivers, not the $expected that it counts"
+}
+set loaded 0
+dict for {name _} $unannotated {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        incr loaded
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr loaded
+    }
+}
+puts "bank_slack: [dict size $unannotated] drivers without parasitics, $loaded of them with loads"
 
 # Find the banks and the registers on each side
 set block [ord::get_db_block]
@@ -87,16 +126,30 @@ foreach port {0 1 2 3} {
 }
 puts "bank_slack: IS2 and issue-port registers, [join $counts {, }]"
 
-# Find the worst setup slack of the paths given, empty where there is none
+# Find the worst setup slack of the paths given, empty where there is none, and note
+# each driver without parasitics on the path or its capture clock
+set bare {}
 proc worst_slack {args} {
     set ends [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
     if {[llength $ends] == 0} {
         return ""
     }
-    return [get_property [lindex $ends 0] slack]
+    set end [lindex $ends 0]
+    set pins [[$end path] pins]
+    if {[$end target_clk_path] ne "NULL"} {
+        lappend pins {*}[[$end target_clk_path] pins]
+    }
+    foreach pin $pins {
+        if {[dict exists $::unannotated [get_full_name $pin]]} {
+            lappend ::bare [get_full_name $pin]
+        }
+    }
+    incr ::measured
+    return [get_property $end slack]
 }
 
 # Time each bank
+set measured 0
 puts ""
 puts "bank_slack: worst setup slack in ps, and the lower-left corner of each macro in um"
 puts [format "%-4s %-4s %8s %8s %12s %12s" port bank "x um" "y um" "address ps" "data ps"]
@@ -140,11 +193,24 @@ foreach port {0 1 2 3} {
     }
 }
 
+# Check that every net on the measured paths has parasitics
+set bare [lsort -unique $bare]
+if {[llength $bare] > 0} {
+    foreach name [lrange $bare 0 19] {
+        puts "bank_slack: no parasitics at $name"
+    }
+    puts "bank_slack: [llength $bare] drivers on the measured paths have no parasitics"
+} else {
+    puts "bank_slack: every net on the $measured measured paths and their capture clocks has parasitics"
+}
+
 # Give the verdict
-if {$failures == 0} {
+if {$failures > 0} {
+    puts "bank_slack: $failures figures are negative or have no path"
+}
+if {$failures == 0 && [llength $bare] == 0} {
     puts "BANK SLACK PASS"
 } else {
-    puts "bank_slack: $failures figures are negative or have no path"
     puts "BANK SLACK FAIL"
     exit 1
 }
