@@ -84,7 +84,7 @@ VIEWS_RUN = $(ORFS) run LOG_DIR=$(VIEWS_LOGS) VIEWS_DB=$(abspath $(VIEWS_DB)) VI
 	VIEWS_SDC=$(VIEWS_LOGS)/func_model.sdc
 
 # Project checks that follow the sign-off command
-SIGNOFF_CHECKS = check-floorplan check-shares scan-sim idle-power bank-slack
+SIGNOFF_CHECKS = check-floorplan check-shares scan-sim idle-power bank-slack clock-skew
 
 .PHONY: views views-gds views-lef views-timing views-netlist views-sdc views-context views-pins signoff
 
@@ -167,7 +167,7 @@ signoff:
 scan-sim:
 	NETLIST=$(RESULTS)/6_final.v scripts/scan_shift_sim.sh
 
-.PHONY: idle-power bank-slack
+.PHONY: idle-power bank-slack clock-skew
 
 # Idle against full-load standard-cell power, from the idle and sustained runs on the final
 # netlist or another one (POWER_NETLIST, POWER_ODB), with the shelf run's power beside them
@@ -179,3 +179,13 @@ idle-power:
 # Select-to-port slack of each payload bank at the slow corner
 bank-slack:
 	BANK_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads 2 scripts/bank_slack.tcl
+
+# Clock arrival by group against the clock budgets, at the slow and the fast corner in
+# a session each, on the final database or another one (SKEW_ODB)
+SKEW_ODB ?= $(RESULTS)/6_final.odb
+clock-skew:
+	status=0; \
+	for corner in slow fast; do \
+		SKEW_ODB=$(SKEW_ODB) SKEW_CORNER=$$corner openroad -no_init -no_splash -exit -threads 2 scripts/clock_skew.tcl || status=1; \
+	done; \
+	exit $$status

@@ -281,6 +281,47 @@ commit input registers. A load hit or flush that arrives while the block is
 idle is therefore never lost. Of the 3,941 flops of the synthesized netlist,
 3,598 (91.3%) sit behind a gate, against the required 90%.
 
+Clock budgets
+~~~~~~~~~~~~~
+
+The tree's budgets come from the wakeup-select loop (Timing, The loop). Of
+the 868 ps that the loop keeps after uncertainty, derate, clock to output and
+setup, its chain takes 806 ps, so skew between the loop's flops can take the
+62 ps left, rounded down to 60 ps. A path from one clock branch to another
+sees the offset between the branches' mean arrivals and at most the spread of
+each, and those three share the 60 ps equally. The port registers keep the
+sign-off rule for ASAP7, 5% of the period about the mean of all flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 66 16 18
+
+   * - figure
+     - budget
+     - from
+   * - spread of the queue's, the select logic's and the shelf head window's
+       flops, each group and all three together
+     - 60 ps
+     - loop margin
+   * - spread of one branch (the flops and macro clock pins of one clock
+       gate, or the flops with no gate on their clock path)
+     - 20 ps
+     - a third of 60 ps
+   * - mean arrival of a gated branch less that of the ungated branch
+     - within 20 ps
+     - a third of 60 ps
+   * - arrival of a port register less the mean of all flops
+     - within 53.3 ps
+     - sign-off rule
+
+Arrivals are taken midway between the early and the late arrival, because the
+loop budget counts the 5% derate apart. The same budgets hold at the fast
+corner, where the tree is faster and the slow corner binds. ``make clock-skew``
+measures them on the routed database with extracted parasitics, one session a
+corner, and fails on a miss, on an empty group and on a clock net without
+parasitics. The clock-pin slew limit (60 ps at typical) is judged by the
+sign-off command.
+
 Reset
 -----
 
