@@ -69,9 +69,11 @@ SHARES_NETLIST ?= $(RESULTS)/6_final.v
 check-shares:
 	python3 scripts/netlist_shares.py $(SHARES_NETLIST)
 
-# Layout picture of the final block
+# Layout picture of the final block, or of another DEF (LAYOUT_DEF) into another file (LAYOUT_PNG)
+LAYOUT_DEF ?= $(RESULTS)/6_final.def
+LAYOUT_PNG ?= runs/layout.png
 layout-picture:
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_HOME) $(RESULTS)/6_final.def runs/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_HOME) $(LAYOUT_DEF) $(LAYOUT_PNG)
 
 # Hand-off views, from the final database unless VIEWS_DB and VIEWS_GDS name others
 VIEWS_DB ?= $(RESULTS)/6_final.odb

@@ -611,40 +611,71 @@ sign-off configuration.
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every cell has one site of padding on each side in global and detailed
-placement, at a density of 0.62, and global route leaves more of M2 to M4 free
-(layer adjustments of 0.45, 0.35 and 0.30, and 0.15 on M5 to M7). On the
-frozen outline that spreads the cells over the whole core, and the detailed
-route of run ms converged to no violation in eight rounds (33,888 after the
-first, 187 after the fourth). The same spreading stretches the wakeup-select
-loop: run ms placed at -116.9 ps, against -14.2 ps with padding in detailed
-placement only (run pX), and the tighter adjustments add detours at global
-route (run record *Full route and make signoff*). This trade is not settled:
-the next runs keep the padding in detailed placement, return to the platform's
-adjustments, and let the detailed route run all its rounds.
+Before global placement, ``flow/clock_gates.tcl`` puts each macro's read and
+write gate beside the macro's clock pins (below, Clock tree) and locks them.
+Global placement runs at a density of 0.60 without padding, timing-driven,
+and its setup repair (ideal clocks) sizes, buffers and swaps the
+wakeup-select loop's paths to SLVT. After it every other clock gate moves to
+the centre of its sinks, and detailed placement, with one site of padding on
+each side of every cell, legalizes the whole. Padding in global placement as
+well (run ms) spread the loop: -116.9 ps placed and -659.9 ps at global route,
+against +0.1 ps placed for run q1 without it (run records *Full route and
+make signoff* and *Clock gates, placement and global route on the frozen
+RTL*). With no padding at all (run vC) abutting cells left the router too few
+ways into their pins.
+
+Global route is resistance-aware and leaves the detailed router room on the
+lower layers: adjustments of 0.35, 0.30 and 0.25 on M2, M3 and M4 and 0.15 on
+M5 to M7. On run q1's tree that used 53%, 44% and 47% of M2 to M4 and moved
+the critical nets up to M6 and M7 (57% and 20% used), with no overflow; the
+worst setup slack at global route went from -219.7 ps with the same
+adjustments and no resistance awareness to -106.0 ps. After global route the
+flow repairs slew and capacitance, then setup (at most 80 moves) and hold,
+with the global route's parasitics.
+
+After detailed routing, ``flow/eco.tcl`` (``make eco``) repairs the routed
+database with extracted parasitics at both corners, legalizes only the new and
+resized cells, routes their nets again and extracts again, before fill cells.
 
 Clock tree
 ~~~~~~~~~~
 
-TritonCTS builds the tree from LVT buffers of x4 to x12 drive, with clock wires
-estimated on M5. It treats the clock gates as sinks of the tree above them and
-builds a tree below each gate, and balances the latency to the registers
-across the gate levels. The macros' clock pins are each driven by their own
-read or write gate, so they hang on the register tree at the same depth as
-the fine gates' registers.
+The clock gates are placed by query. Each macro's read and write clocks come
+from its own gate, which drives the 25 fF clock pin alone; an ``ICGx1`` placed
+anywhere (run ms: 13.6 to 105.4 um away) gave up to 623 ps of slew at the pin
+and a macro clock about 200 ps late, the cause of run ms's hold misses at the
+payload write data. The flow makes each macro gate an ``ICGx4`` and puts it in
+the row of the macro's clock pin, on the pin's side, at the first site clear of
+the keep-out and the taps; all 40 land 0.4 to 1.7 um from their pins. Every
+other gate moves to the centre of the registers or gates that it clocks,
+deepest first, so that a region gate sees its fine gates where they end up;
+on run q1 the 63 gates moved 42 um on average.
+
+TritonCTS builds the tree from LVT buffers of x4 to x12 drive, with clock
+wires estimated on M5. It treats each clock gate as a sink of the tree above
+it, builds a tree below each gate, and balances the latency to the registers
+across the gate levels with delay buffers on the shallower branches. On run
+q1's placement the registers' clock arrived at 502 to 571 ps (late, SS), the
+free registers at 543.8 ps on average behind eight balancing buffers, the
+gated groups within about 60 ps of them, the IP registers at 505 ps, and the
+macros' clock pins with their registers (run record *Clock gates, placement
+and global route on the frozen RTL*). Smaller or larger sink clusters and
+stronger buffers were tried and gave more skew.
+
+What the tree still costs is its depth: a free launch and a gated capture share
+nothing below the clock port, so the 5% early and late derates act on about
+530 ps of insertion on each side, about 53 ps of the loop's period. A shallower
+tree, with the region gates as the true first level next to the clock port and
+the free registers behind a branch of the same depth, is the next step; the
+budgets that it has to meet are under Clock budgets.
 
 After the tree the flow reads the SDC again with ``::clock_tree_built`` set,
 so the port budgets count from the built tree's mean arrival
 (``flow/post_cts.tcl``). It then leaves ``scan_en`` free, so that hold repair
-also covers the scan paths that shift mode uses, buffers it, and repairs hold
-at the slow and fast corners with a 15 ps hold margin. On the first tree of
-the full design the registers' clock arrived at 557 to 658 ps (mean 601 ps)
-at the slow corner, and the region gates' clock pins at about 200 ps
-(run record *First pass past placement*). Setup repair after the tree and at
-global route is left out (``POST_CTS_SETUP_REPAIR = 0``): on the tree of commit
-9a455a2 setup missed by 96.7 ps, mostly skew between the gated and the free
-branches, and repair reached about -32 ps in two and a half hours without
-converging. Hold repair stops at 3% of the instances in buffers.
+also covers the scan paths that shift mode uses, buffers it, repairs setup (at
+most 80 moves: on q1's tree a move took about 11 s, and 110 moves gained 8 ps)
+and hold at the slow and fast corners with a 15 ps hold margin. Hold repair
+stops at 3% of the instances in buffers.
 
 Scan
 ~~~~
@@ -700,8 +731,10 @@ issue port exactly three cycles later.
      - flushes with every stage occupied, groups on the bus in f and f+1,
        packets at the flush, rename restarting after it
    * - ``reset``
-     - reset falling mid-cycle with a group on the bus, with the queue
-       waiting or full, and a transfer in the first cycle after reset
+     - seven resets after power-up: falling mid-cycle with a group on the
+       bus, with the queue waiting or full, in mid-traffic on every port, and
+       with the block idle; a transfer, a commit and a flush in the first
+       cycle after reset (table *Reset cases* in the design review)
    * - ``config``
      - packets in every slot, mask changes with bound entries waiting, mask
        00 and reserved-bit packets, shelf disabled, override
@@ -770,3 +803,15 @@ their reasons in the verification run record. They are changes that show only
 in ``iss_uop`` between a reset and the first issue on the port, where its
 value is undefined, and logic that no sequence of inputs reaches, such as a
 direct write in a cycle with four bank reads.
+
+The macro model (``model/fakeregfile_32x46.sv``) stops with an assertion on a
+read of a row that was never written, from the fifth cycle of a run on: each
+macro's read gate takes the exact read enable, so a macro is read only where a
+micro-op was written. That catches a payload read enable widened to every
+grant of its port (the mutant that survived on run ms), which no port shows.
+Two control mutants still survive the signoff mutants check: the clock-gate
+enables of one window slot and of one queue entry held at 1. Each only clocks
+a register that is not read while its word is empty, so no port and no
+read can show it; the signoff proof of equivalence ran out of its time on
+both. Catching them needs an assertion on the gate enables in the RTL, at the
+next RTL change.

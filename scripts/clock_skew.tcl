@@ -8,8 +8,9 @@ set loop_spread_budget 60.0
 # Those three share the loop's 60 ps equally.
 set branch_spread_budget 20.0
 set branch_offset_budget 20.0
-# Sign-off's rule for ASAP7: every port register within 5% of the period of the mean
-# arrival of all flops, at every corner.
+# Sign-off's rule for ASAP7, shown beside the port registers' figures and judged by
+# sign-off alone: every port register within 5% of the period of the mean arrival of
+# all flops, at every corner.
 set period 1066.7
 set port_budget [expr {0.05 * $period}]
 
@@ -297,9 +298,12 @@ foreach {group label} {queue "loop: queue (u_queue)" select "loop: select (u_sel
     line $label [dict get $groups $group] [format "spread %.1f, at most %.1f" $spread $loop_spread_budget] [expr {$spread <= $loop_spread_budget}]
 }
 
+# The port registers' skew is sign-off's own check (clocks): shown here beside the
+# loop's figures, and judged only there.
 lassign [figures [dict get $groups port]] count least mean most
 set off [expr {max($most - $all_mean, $all_mean - $least)}]
-line "port registers" [dict get $groups port] [format "from all flops' mean %.1f, at most %.1f" $off $port_budget] [expr {$off <= $port_budget}]
+puts [format "%-50s %5d %7.1f %7.1f %7.1f %7.1f  %-36s %s" "port registers" $count $least $mean $most [expr {$most - $least}] \
+    [format "from all flops' mean %.1f (%.1f)" $off $port_budget] "judged by signoff"]
 
 lassign [figures [dict get $branch free]] count least free_mean most
 set spread [expr {$most - $least}]
