@@ -169,6 +169,13 @@ signoff:
 scan-sim:
 	NETLIST=$(RESULTS)/6_final.v scripts/scan_shift_sim.sh
 
+# Hop lengths and clock branch changes along each scan chain, on the final database or
+# another one (SCAN_ODB), against the hop budget in scripts/scan_hops.tcl
+.PHONY: scan-hops
+SCAN_ODB ?= $(RESULTS)/6_final.odb
+scan-hops:
+	SCAN_ODB=$(SCAN_ODB) openroad -no_init -no_splash -exit -threads 2 scripts/scan_hops.tcl
+
 .PHONY: idle-power bank-slack clock-skew
 
 # Idle against full-load standard-cell power, from the idle and sustained runs on the final

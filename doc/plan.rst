@@ -692,6 +692,22 @@ paths inside one branch and cut the failing hold endpoints after the tree from
 2,661 to 1,636 (run record *Routing pass*). ``SDFHx*`` has only the inverted output, so a chain inverts
 once per flop, and the chain's output buffer sets its parity.
 
+``make scan-hops`` (``scripts/scan_hops.tcl``) follows each chain from
+``scan_in`` to ``scan_out`` and measures the Manhattan hop from each driver to
+the next scan input, through any buffers on the way. Its budget of 125 um is
+the M2 hop at which an ``SDFHx1`` output reaches the 320 ps slew limit at SS,
+from the kit's Liberty and the platform's wire estimates. On run ms's final
+database every chain is intact with 492 or 493 flops, and the hops add up to
+36.4 mm (9.25 um on average). Of these, 313 are longer than 20 um, 149 longer
+than 50 um and 31 over the budget, the longest 181.6 um. Chains 2 and 3, in
+the queue's bands, hold 17.6 mm of it and 100 of the hops over 50 um, because
+the flops behind one queue entry's gate spread across the band and the
+stitching visits each gate's flops in one sweep. The sign-off record of run ms
+has 105 scan inputs over the slew limit at SS, and 72 of them follow a hop of
+50 um or more. Of the 54 unbuffered hops of 75 to 125 um, 50 fail, because
+their routes ran a median 1.8 times the hop. Treat the budget as an upper
+bound and keep hops well under 50 um.
+
 Verification
 ------------
 
