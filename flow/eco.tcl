@@ -1,101 +1,86 @@
 # Post-route ECO on the routed database, before fill cells
 #
-# Extracts the routed parasitics, repairs slew and capacitance, setup and then hold at
-# both corners, legalizes only the new and resized cells, routes their nets again
-# incrementally, extracts again and reports. Reads and writes 5_2_route.odb; the flow's
-# fill, final report and GDS stages follow (make eco, then make final).
+# Extracts the routed parasitics, reads them at both corners and repairs setup by
+# threshold-voltage swaps only. An ASAP7 cell and its LVT, RVT and SLVT twins share
+# the footprint and the pin shapes, so a swap changes no placement and no wire: the
+# routed database stays as it is, the final stages stream the GDS again, and sign-off
+# extracts afresh. The stage checks that no cell was added, removed, moved or resized.
+# Reads and writes 5_2_route.odb; the flow's fill, final report and GDS stages follow
+# (make eco, then make final).
+#
+# Repairs that insert buffers or resize cells (hold, slew, capacitance) need an
+# incremental route; the trial of one (run record *Clock gates, placement and global
+# route on the frozen RTL*, trial e1) did not converge, so they are done at global
+# route instead.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
-source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-define_process_corner -ext_model_index 0 X
 
 # Extract and annotate both corners (the kit has one set of extraction rules)
-proc eco_extract {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
 }
 
 proc eco_report {label} {
     puts [format "ECO %s: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF, %d slew, %d capacitance violations" \
         $label [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] \
-        [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+        [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
     report_tns
 }
-
-eco_extract $spef
 eco_report "before"
 
-# Masters and locations before the repair, to find what it changed
+# Footprint, location and master of every instance before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    set master [$inst getMaster]
+    dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight] \
+        [$inst getLocation] [$inst getOrient]]
 }
 
+# Threshold-voltage swaps on the failing paths, no other move. The global router follows
+# every swap through the database's callbacks, so it is set up for incremental routing
+# around the repair (without it the first swap stops the tool); a swap changes no wire,
+# so it leaves the routes as they are.
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-
-repair_design_helper
-repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
-if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
-    puts "Hold repair stopped: $message"
-}
-
-# Legalize only the new and resized cells: every other cell is locked meanwhile
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Route again every net on a changed cell
-set nets [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-utl::info FLW 950 "ECO changed [llength $changed] cells and routes [dict size $nets] nets again."
+repair_timing -setup -sequence vt_swap -setup_margin 0 \
+    -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
+    -skip_last_gasp -verbose
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+# Every instance keeps its footprint, location and orientation
+set swapped 0
+set count 0
+foreach inst [$block getInsts] {
+    incr count
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        utl::error FLW 951 "ECO added $name."
+    }
+    set master [$inst getMaster]
+    lassign [dict get $before $name] old_master width height location orient
+    if {[$master getWidth] != $width || [$master getHeight] != $height ||
+        [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        utl::error FLW 952 "ECO moved or resized $name ($old_master to [$master getName])."
+    }
+    if {[$master getName] ne $old_master} {
+        incr swapped
+    }
 }
-detailed_route {*}$route_args
-
-eco_extract $spef
+if {$count != [dict size $before]} {
+    utl::error FLW 953 "ECO removed [expr {[dict size $before] - $count}] instances."
+}
+utl::info FLW 954 "ECO swapped the threshold voltage of $swapped cells, and moved or resized none."
 eco_report "after"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
