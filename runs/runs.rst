@@ -262,6 +262,96 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - 0 markers, 0 shorts
      - 8,105 cells
+   * - q1 place
+     - 9a455a2, depth 25, flow 6302efc on ms's floorplan
+     - global placement with repair
+     - +0.1
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - q1 cts v1
+     - 9a455a2, depth 25, q1 placement, flow's tree
+     - clock tree, no repair
+     - -86.9
+     - -56,273
+     - -53.1
+     - -
+     - -
+     - -
+   * - q1 grt b
+     - 9a455a2, depth 25, q1 tree, 0.35/0.30/0.25/0.15
+     - global route, no repair
+     - -219.7
+     - -209,739
+     - -
+     - 0
+     - -
+     - -
+   * - q1 grt c
+     - 9a455a2, depth 25, q1 tree, as b, resistance-aware
+     - global route, no repair
+     - -106.0
+     - -92,837
+     - -
+     - 0
+     - -
+     - -
+   * - e1
+     - ms routed database, first ECO (buffers, incremental route)
+     - stopped in the detailed route's first round
+     - -525.4 before the route
+     - -
+     - -185.1
+     - -
+     - 1,461,632 at 30% of round 0
+     - -
+   * - e2
+     - ms routed database, threshold-voltage ECO
+     - ECO, no route
+     - -777.7
+     - -714,429
+     - -207.8
+     - -
+     - -
+     - -
+   * - s1 place
+     - 9a455a2, depth 25, flow 6302efc
+     - global placement with repair
+     - +0.3
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - s1 cts
+     - 9a455a2, depth 25, flow 6302efc
+     - clock tree, setup repair, hold repair capped at 3%
+     - -44.1
+     - -
+     - -19.1
+     - -
+     - -
+     - -
+   * - s1 grt
+     - 9a455a2, depth 25, flow 6302efc
+     - global route, repair of slew, setup and hold
+     - -30.6
+     - -3,099
+     - met with its margin
+     - 0
+     - -
+     - -
+   * - s1 route
+     - 9a455a2, depth 25, flow 6302efc
+     - detailed route, stopped in its fifth round
+     - -
+     - -
+     - -
+     - 0
+     - 5,878 after four rounds
+     - -
 
 Records:
 
@@ -273,5 +363,8 @@ Records:
 - ``r06_routing_pass.rst``: write-gate change, scan by clock branch, payload grid, global route without overflow, the two-round route and the whole sign-off run
 - ``r07_full_route.rst``: top straps and bump-pad feed points, padded placement, the first
   converged detailed route, ``make signoff`` (run ms) and the side runs pX and pM
+- ``r08_clock_gates.rst``: macro clock gates beside their macros, gates at their sinks'
+  centres, padding in detailed placement only, clock-tree and global-route variants on
+  run q1, the ECO trials e1 and e2, and ``make signoff`` on the changed flow (run s1)
 - ``signoff.csv``: the figures of the whole sign-off run on run ms, written by
   ``signoff run signoff/outcrop_sch.toml --record``

@@ -8,38 +8,59 @@ ports fed from sixteen payload macros. It is one flat ASAP7 block,
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of run ms (commit 47b4677, `make layout-picture`
-on its final DEF, without the M8 and M9 straps, which cover two thirds of the
-block): payload macros along the south edge, shelf tag banks at the north-east,
-the cells spread over the whole core.
+The picture is the routed block of run ms (commit 47b4677, the last run that
+reached GDS), drawn by `make layout-picture` of commit c71d391 from its final
+DEF: the die and core outlines, the twenty macros outlined and labelled
+(payload port and bank along the south edge, shelf tag banks at the
+north-east), and every standard cell coloured by its unit, by the unit in its
+instance name or else by the unit of the nets and cells that it connects to,
+since synthesis flattens the design and most logic cells have generated names.
+Signal routing on M2 to M7 shows faintly below; M8, M9 and the power grid are
+left out. Run ms's padded placement spread the queue over the whole south half.
 
 ## Status
 
-Not signed off: timing is open. `make signoff` ran once from a clean worktree
-of commit 47b4677 on this machine (run ms, `NUM_CORES=10`, 3 h 13 min 38 s,
-2 h 12 min of it in detailed routing, with side runs sharing the machine for
-part of the time): synthesis to GDS with a detailed route that converged to no
-violation, the whole `signoff run signoff/outcrop_sch.toml` in both modes
-(`func`, `shift`) at every corner, the reset simulation, the hand-off views and
-the project's own checks, which all pass. Routing (0 violations, opens or
-shorts), DRC (0 markers on the 46 of 228 windows the deck ran), LVS (0 shorts
-or opens) and static IR drop (VDD 1.62%, VSS 2.73%, at most 3%) now pass, with
-21 other checks. Setup (-859.2 ps at SS), hold (-207.8 ps at SS), clock slew
-and port skew, and signal slew fail and are listed in `signoff/pending` with
-their figures and causes: the padding in global placement, which halved the
-router's violations in its first rounds, also spread the wakeup-select loop and
-each gate's flops, and each payload macro's write gate drives the macro's clock
-pin over a long wire. Side runs pX and pM separate the causes
-(`runs/r07_full_route.rst`). The sign-off verdict inside `make signoff` was
-FAIL, since its pending list was still the one written for the previous run
-and `record` compared with that run's figures; with this commit's pending list,
-`signoff run --record` on the same files gave `SIGNOFF OPEN` (25 passed; open:
-slack, clocks, electrical) and wrote `runs/signoff.csv`.
-CI (`.ci/run`, which calls `make ci`) took 25 minutes 8 seconds in a clean
-clone of commit 52b7da4 on this machine with an empty HOME, over the 20-minute
-aim: global placement now takes 14 minutes, since the padded placement leaves
-2,071 endpoints for setup repair where the previous flow left about 500
-(18 minutes 30 seconds for commit c43dea6).
+Not signed off: timing is open. The last run that reached GDS and went through
+the whole sign-off is still run ms (commit 47b4677, `make signoff`, 3 h 13 min
+38 s; `runs/r07_full_route.rst`): routing, DRC, LVS and static IR drop pass with
+21 other checks; setup (-859.2 ps at SS), hold (-207.8 ps at SS), clock slew and
+port skew, and signal slew are open and listed in `signoff/pending`, and the
+figures in the targets table below are run ms's unless a row names another
+run. `runs/signoff.csv` is run ms's record.
+
+The flow changed at commit 6302efc, from the causes found on run ms
+(`runs/r08_clock_gates.rst`): each macro's read and write clock gate is placed
+beside the macro's clock pin as an `ICGx4` and locked before global placement
+(run ms: `ICGx1` gates 13.6 to 105.4 um away, 623 ps of slew at the macro's
+clock pin), every other clock gate moves to the centre of its sinks, padding
+is in detailed placement only, setup is repaired after the tree and at global
+route, and global route is resistance-aware. The ECO stage (commit 9537df0)
+swaps threshold voltages on the routed database with extracted parasitics.
+`make signoff` on commit 6302efc (run s1, with the ECO script of 9537df0)
+placed at +0.3 ps with ideal clocks, reached -44.1 ps after the tree and its
+repair and -30.6 ps at global route after repair (run ms: -659.9 ps), with
+hold met there with its 15 ps margin and no overflow, against the same RTL and
+outline. Its detailed route converges more slowly than run ms's (52,759,
+21,599 and 22,352 violations after its first three rounds, against 33,888,
+7,968 and 6,996) and was stopped in its fifth round (5,878 violations after the fourth; run ms:
+187), before GDS, so run s1 has no
+sign-off figures.
+
+Open, with their causes in `runs/r08_clock_gates.rst` and `signoff/pending`:
+a detailed route of the unpadded placement that converges within the run time;
+the tree's depth (about 530 ps of insertion, whose derate costs the loop about
+53 ps where free launch meets gated capture); hold repair at the tree, which
+reaches its 3% cap on the rename bus's inputs to the D0 skid and group
+registers (clocked 15 to 27 ps after the mean); scan chains with hops of up to
+182 um and scan inputs bunched at one corner (`make scan-hops`); the rename and
+issue buses' bit order on their edges; and an ECO that inserts buffers on the
+routed database (the one tried did not converge).
+
+CI (`.ci/run`, which calls `make ci`) took 21 minutes in a clean clone of
+commit fe3f572 on this machine with an empty HOME (1,258 s), against the
+20-minute aim; global placement is the longest step (11 minutes: 6 for the
+timing-driven placement and most of the rest for its setup repair), then
+synthesis (5.5 minutes).
 
 ### RTL freeze
 
@@ -70,17 +91,20 @@ It has 57,087 cells after synthesis, and the flow keeps the frozen outline
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
 | sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, commit 9a455a2 | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 29/30 and 18/20 | signoff `--only lock,design,bench,coverage,mutants`, commit 9a455a2 | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20 (the two control survivors, clock-gate enables held at 1, change no port or read; the signoff proof ran out of time on both) | signoff `--only lock,design,bench,coverage,mutants`, commit 9938d80 | met |
+| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename, issue, load hits, flush and commit covered (table *Reset cases* in `doc/design_review.rst`) | signoff bench, commit 9938d80 | met |
 | four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit 9a455a2 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -859.2 ps at SS (-215.1 ps after the tree from placement estimates, -116.9 ps placed); hold -207.8 ps at SS, at the payload macros' write data; run vC before it: setup -267.5 ps on a two-round route | signoff slack, ms (`runs/r07_full_route.rst`) | open |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -859.2 ps at SS (-215.1 ps after the tree from placement estimates, -116.9 ps placed); hold -207.8 ps at SS, at the payload macros' write data. Run s1 (flow 6302efc): +0.3 ps placed, -44.1 ps after the tree, -30.6 ps at global route after repair, hold met at global route; no route | signoff slack, ms (`runs/r07_full_route.rst`); s1 from its flow logs (`runs/r08_clock_gates.rst`) | open |
 | logic cells | about 50,000 | 49,207 logic cells at `QUEUE_DEPTH` 25 (57,087 cells in all at 9a455a2) | freeze-c446487 synthesis | met |
 | outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), 48.03% at freeze, 48.09% at 9a455a2 | `make check-floorplan`, freeze-c446487 and vC | met, frozen |
 | pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, ms | met |
 | scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops, stitched by clock branch; the shift simulation passes on the final netlist | `make check-floorplan`, `make scan-sim`, ms | met |
 | SLVT share | at most 32% of cells | 13.9% of 63,960 cells in the final netlist (21.6% after synthesis) | `make check-shares`, ms | met |
 | clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) in the final netlist | `make check-shares`, ms | met |
-| idle power | at most 15% of full load | 5.2% of standard-cell power (1.393 against 26.563 mW at TT), final netlist with extracted parasitics | `make idle-power`, ms | met |
-| select-to-port slack per bank | every bank at least 0 | address 328.5 to 582.6 ps, data 483.7 to 736.9 ps, every bank (392 drivers without parasitics, cause not looked into) | `make bank-slack`, ms | met |
+| idle power | at most 15% of full load | 5.2% of standard-cell power (1.393 against 26.563 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window of `+test=full`, which the sustained run lacks, 6.727 mW | `make idle-power` of commit 0cb9cdb, ms | met |
+| select-to-port slack per bank | every bank at least 0 | address 328.5 to 582.1 ps, data 483.7 to 736.9 ps, every bank; every net on the 32 measured paths has parasitics (the 392 drivers without them drive no load) | `make bank-slack` of commit 41384d4, ms | met |
+| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 117.3 ps apart at SS; 77 groups miss at SS, 67 at FF | `make clock-skew` of commit a4f12f9, ms | open |
+| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built in 11 minutes; the abstract's 743 pins pass the pin-order check | `make views` of commit d22b441, ms | met |
 | static IR drop | 3% per rail at 1.5 mW per macro | VSS 2.73% (19.1 mV, payload port 2 bank 0), VDD 1.62% (11.4 mV), from 400 feed points under the 14 bump pads | signoff ir, ms | met |
 | routing, antenna, DRC, LVS | clean | detailed route converged to 0 violations in 8 rounds; 0 opens and 0 shorts; 0 DRC markers on the 46 windows the deck ran; LVS trace with 0 shorts and 0 opens; the kit has no antenna rules | signoff routing, drc, lvs, ms | met |
 | sign-off | `SIGNOFF PASS` | whole run, both modes: 25 checks pass, routing, drc, lvs and ir among them; slack, clocks and electrical are open | signoff, ms (`runs/r07_full_route.rst`) | open |
@@ -116,10 +140,11 @@ outside the checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks, case files against the model, reset simulation, flow through global placement, floorplan check, early sign-off |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages into `build/flow`, to GDS |
-| `make views` | hand-off views from the final database: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, to GDS; `make eco` swaps threshold voltages on the routed database before fill |
+| `make views` | hand-off views from the final database: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode, and the abstract's pin-order check |
 | `make signoff` | rebuilds from an empty work folder to GDS, then runs `signoff`, the reset simulation, the views and the checks below |
-| `make scan-sim`, `make idle-power`, `make bank-slack`, `make check-shares` | the project's own target checks on the final database |
+| `make scan-sim`, `make idle-power`, `make bank-slack`, `make clock-skew`, `make check-shares` | the project's own target checks on the final database |
+| `make scan-hops` | each scan chain traced from port to port, its hop lengths and clock-branch changes against a slew budget |
 | `make congestion` | global-route overflow of the placed database by layer and 10 um square, before congestion repair |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 | `python3 model/gen_cases.py` | rewrites the case files from the reference model |
