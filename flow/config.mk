@@ -87,7 +87,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # gates at the centres of their sinks, the tree of run q1 left -86.9 ps before repair,
 # 87 ps of it skew between a free launch and a gated capture (runs/r08_clock_gates.rst).
 export POST_CTS_SETUP_REPAIR = 1
-# Moves of each setup repair after the tree, at global route and in the ECO
+# Passed as repair_timing's -max_iterations to each setup repair after the tree, at
+# global route and in the ECO. It did not stop the repair at that count (runs e1 and s1
+# logged 380 and 320 iterations, 23 and 14 minutes in run s1), so what bounds the repair
+# in practice is TNS_END_PERCENT (runs/r08_clock_gates.rst).
 export SETUP_REPAIR_ITERATIONS = 80
 export HOLD_SLACK_MARGIN = 15
 

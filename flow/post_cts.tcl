@@ -32,10 +32,11 @@ report_clock_min_period
 # (flow/scan_stitch.tcl), which leaves far fewer such paths.
 # Reaching the cap stops repair_timing with RSZ-0060; the message is printed and the
 # stage goes on, and the hold slack that remains is reported below.
-# Setup repair is bounded to SETUP_REPAIR_ITERATIONS moves: on the tree of run q1 it took
-# about 11 s a move and had brought the worst slack from -74 to -66 ps after 110 moves
-# (20 minutes), since most of what is left is clock-tree skew and derate, not logic
-# (runs/r08_clock_gates.rst). POST_CTS_SETUP_REPAIR = 0 leaves it out.
+# Setup repair gets -max_iterations SETUP_REPAIR_ITERATIONS, which did not bound it in
+# runs e1 and s1 (flow/config.mk): on the tree of run q1 it took about 11 s a move and had
+# brought the worst slack from -74 to -66 ps after 110 moves (20 minutes), since most of
+# what is left is clock-tree skew and derate, not logic; in run s1 it took 23 minutes
+# from -83 to -44.1 ps (runs/r08_clock_gates.rst). POST_CTS_SETUP_REPAIR = 0 leaves it out.
 if {![info exists ::env(POST_CTS_SETUP_REPAIR)] || $::env(POST_CTS_SETUP_REPAIR)} {
     repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
     estimate_parasitics -placement
