@@ -185,9 +185,11 @@ POWER_ODB ?= $(RESULTS)/6_final.odb
 idle-power:
 	POWER_NETLIST=$(POWER_NETLIST) POWER_ODB=$(POWER_ODB) scripts/idle_power.sh
 
-# Select-to-port slack of each payload bank at the slow corner
+# Select-to-port slack of each payload bank at the slow corner, on the final database or
+# another one (BANK_ODB)
+BANK_ODB ?= $(RESULTS)/6_final.odb
 bank-slack:
-	BANK_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads 2 scripts/bank_slack.tcl
+	BANK_ODB=$(BANK_ODB) openroad -no_init -no_splash -exit -threads 2 scripts/bank_slack.tcl
 
 # Clock arrival by group against the clock budgets, at the slow and the fast corner in
 # a session each, on the final database or another one (SKEW_ODB)

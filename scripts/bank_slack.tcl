@@ -7,98 +7,24 @@ proc give_up {why} {
     exit 1
 }
 
-# Take a setting from the environment
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source [file join [file dirname [info script]] sta_routed.tcl]
+set sta_tag bank_slack
 
-# Read the design
+# Read the design, the slow corner alone, the constraints and the routed parasitics
+# The routed database of run ms has 392 drivers without parasitics, none with a load: the
+# tree builder's dummy loads (clkload*), whose outputs have no net, and the shelf tag banks'
+# unused data outputs 37 to 45.
 set odb [setting BANK_ODB build/flow/results/asap7/outcrop_sch/base/6_final.odb]
 set sdc [setting BANK_SDC constraints/func.sdc]
 set out [setting BANK_OUT build/bank_slack]
-foreach file [list $odb $sdc] {
-    if {![file exists $file]} {
-        give_up "$file is missing"
-    }
-}
+sta_read_design $odb $sdc
 file mkdir $out
 set csv $out/bank_slack.csv
 file delete $csv $csv.part
-puts "bank_slack: database $odb"
-read_db $odb
-
-# Read the slow corner alone: WC (SS, 0.63 V, 100 C)
-# The kit's Liberty warns of timing groups on output pins at every read, so that warning is silenced.
-suppress_message STA 1212
-set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries [lsort [glob $nldm/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_2*.lib*]]
-lappend libraries $nldm/fakeregfile_32x46.lib
-foreach library $libraries {
-    read_liberty $library
-}
-puts "bank_slack: corner WC, SS, 0.63 V, 100 C, from [llength $libraries] Liberty files (RVT, LVT, SLVT and the macro)"
-
-# Read the constraints with the clock tree built
-puts "bank_slack: constraints $sdc"
-set ::clock_tree_built 1
-read_sdc $sdc
-puts [format "bank_slack: clock period %.1f ps, propagated %s" [get_property [get_clocks clk] period] [get_property [get_clocks clk] is_propagated]]
-
-# Extract parasitics unless a SPEF is given
-set spef [setting BANK_SPEF ""]
-if {$spef ne ""} {
-    puts "bank_slack: parasitics from $spef"
-} else {
-    puts "bank_slack: extracting parasitics"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    set spef $out/outcrop_sch.spef
-    file delete $spef
-    write_spef $spef
-    if {![file exists $spef]} {
-        give_up "extraction wrote no SPEF, as it does on a database without routed wires"
-    }
-}
-read_spef $spef
-
-# List the drivers without parasitics, from OpenSTA's annotation report
-# The routed database of run ms has 392, none with a load: the tree builder's dummy loads
-# (clkload*), whose outputs have no net, and the shelf tag banks' unused data outputs 37 to 45.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set report [sta::redirect_string_end]
-set unannotated [dict create]
-set expected 0
-foreach line [split $report \n] {
-    if {[regexp {^Found (\d+) (?:partially )?unannotated drivers\.$} $line -> count]} {
-        incr expected $count
-    } elseif {[regexp {^ (\S+)$} $line -> name]} {
-        dict set unannotated [string map {\\ {}} $name] 1
-    } elseif {[regexp {^\s{2,}\S+$} $line] || $line eq ""} {
-        continue
-    } else {
-        give_up "unparsed line in the annotation report: $line"
-    }
-}
-if {$expected != [dict size $unannotated]} {
-    give_up "the annotation report lists [dict size $unannotated] drivers, not the $expected that it counts"
-}
-set loaded 0
-dict for {name _} $unannotated {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-        incr loaded
-        continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr loaded
-    }
-}
-puts "bank_slack: [dict size $unannotated] drivers without parasitics, $loaded of them with loads"
+sta_read_corner slow
+sta_read_constraints $sdc
+sta_read_parasitics [setting BANK_SPEF ""] $out outcrop_sch
+set unannotated [sta_unannotated_drivers]
 
 # Find the banks and the registers on each side
 set block [ord::get_db_block]

@@ -21,123 +21,23 @@ proc give_up {why} {
     exit 1
 }
 
-# Take a setting from the environment
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source [file join [file dirname [info script]] sta_routed.tcl]
+set sta_tag clock_skew
 
-# Read the design
+# Read the design, one corner alone, the constraints and the routed parasitics
 set odb [setting SKEW_ODB build/flow/results/asap7/outcrop_sch/base/6_final.odb]
 set sdc [setting SKEW_SDC constraints/func.sdc]
 set out [setting SKEW_OUT build/clock_skew]
 set corner [setting SKEW_CORNER slow]
-foreach file [list $odb $sdc] {
-    if {![file exists $file]} {
-        give_up "$file is missing"
-    }
-}
+sta_read_design $odb $sdc
 file mkdir $out
-puts "clock_skew: database $odb"
-read_db $odb
-
-# Read one corner alone: slow (SS, 0.63 V, 100 C) or fast (FF, 0.77 V, 0 C)
-# The kit's Liberty warns of timing groups on output pins at every read, so that warning is silenced.
-# The date in the pattern leaves out the kit's second SIMPLE_RVT_FF file.
-switch -- $corner {
-    slow {
-        set kit_corner SS
-        set conditions "SS, 0.63 V, 100 C"
-    }
-    fast {
-        set kit_corner FF
-        set conditions "FF, 0.77 V, 0 C"
-    }
-    default {
-        give_up "SKEW_CORNER is $corner, not slow or fast"
-    }
+sta_read_corner $corner
+sta_read_constraints $sdc
+if {abs([get_property [get_clocks clk] period] - $period) > 0.05} {
+    give_up "clk has a period of [get_property [get_clocks clk] period] ps, not the $period ps that the budgets come from"
 }
-suppress_message STA 1212
-set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries [lsort [glob -nocomplain $nldm/asap7sc7p5t_*_{RVT,LVT,SLVT}_${kit_corner}_nldm_2\[12\]*.lib*]]
-if {[llength $libraries] != 15} {
-    give_up "[llength $libraries] of the 15 standard-cell Liberty files of $kit_corner found"
-}
-lappend libraries $nldm/fakeregfile_32x46.lib
-foreach library $libraries {
-    read_liberty $library
-}
-puts "clock_skew: corner $corner ($conditions), from [llength $libraries] Liberty files (RVT, LVT, SLVT and the macro)"
-
-# Read the constraints with the clock tree built
-puts "clock_skew: constraints $sdc"
-set ::clock_tree_built 1
-read_sdc $sdc
-set clock [get_clocks -quiet clk]
-if {[llength $clock] != 1 || ![get_property $clock is_propagated]} {
-    give_up "clk is missing or not propagated"
-}
-if {abs([get_property $clock period] - $period) > 0.05} {
-    give_up "clk has a period of [get_property $clock period] ps, not the $period ps that the budgets come from"
-}
-
-# Extract parasitics unless a SPEF is given
-# Extraction takes wire resistance and capacitance from the rules, so the layer
-# settings of flow/layer_rc.tcl, which serve estimates, are not needed here.
-set spef [setting SKEW_SPEF ""]
-if {$spef ne ""} {
-    if {![file exists $spef]} {
-        give_up "$spef is missing"
-    }
-    puts "clock_skew: parasitics from $spef"
-} else {
-    puts "clock_skew: extracting parasitics"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    set spef $out/outcrop_sch_$corner.spef
-    file delete $spef
-    write_spef $spef
-    if {![file exists $spef]} {
-        give_up "extraction wrote no SPEF, as it does on a database without routed wires"
-    }
-}
-read_spef $spef
-
-# List the drivers without parasitics, from OpenSTA's annotation report
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set report [sta::redirect_string_end]
-set unannotated [dict create]
-set expected 0
-foreach line [split $report \n] {
-    if {[regexp {^Found (\d+) (?:partially )?unannotated drivers\.$} $line -> count]} {
-        incr expected $count
-    } elseif {[regexp {^ (\S+)$} $line -> name]} {
-        dict set unannotated [string map {\\ {}} $name] 1
-    } elseif {[regexp {^\s{2,}\S+$} $line] || $line eq ""} {
-        continue
-    } else {
-        give_up "unparsed line in the annotation report: $line"
-    }
-}
-if {$expected != [dict size $unannotated]} {
-    give_up "the annotation report lists [dict size $unannotated] drivers, not the $expected that it counts"
-}
-set loaded 0
-dict for {name _} $unannotated {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-        incr loaded
-        continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr loaded
-    }
-}
-puts "clock_skew: [dict size $unannotated] drivers without parasitics, $loaded of them with loads"
+sta_read_parasitics [setting SKEW_SPEF ""] $out outcrop_sch_$corner
+set unannotated [sta_unannotated_drivers]
 
 # Find the clock pins: every flop, and each macro's read and write clocks
 sta::worst_slack_cmd max
