@@ -825,9 +825,48 @@ read of a row that was never written, from the fifth cycle of a run on: each
 macro's read gate takes the exact read enable, so a macro is read only where a
 micro-op was written. That catches a payload read enable widened to every
 grant of its port (the mutant that survived on run ms), which no port shows.
-Two control mutants still survive the signoff mutants check: the clock-gate
-enables of one window slot and of one queue entry held at 1. Each only clocks
-a register that is not read while its word is empty, so no port and no
-read can show it; the signoff proof of equivalence ran out of its time on
-both. Catching them needs an assertion on the gate enables in the RTL, at the
-next RTL change.
+Two control mutants survive the signoff mutants check, and the sign-off
+testbench cannot catch them. One lets window slot 6 count as reachable from
+every fetch slot, the other lets queue entry 10 count as reachable while
+entries 6 to 9 are free. Each only opens a fine clock gate in front of a word
+that is not read while it is empty, so no port shows it, and the signoff proof
+of equivalence ran out of its time on both. The sign-off testbench may not
+reach inside the design (signoff's design check counts every such place), and
+the mutants check runs it on a flattened copy of the RTL, so it cannot watch a
+gate enable.
+
+The gate enables are therefore checked apart from sign-off, against the gate
+table in Clocking. ``scripts/gate_enable_sim.sh`` builds
+``tb/gate_enable_tb.sv`` in Verilator. It instantiates the testbench, reads
+the enables of all 103 gates by hierarchical path and replays the twelve case
+files. From the ports and the model's selects it finds the cycles in which the
+queue and the shelf hold no micro-op, which is the case when every micro-op
+transferred up to two cycles earlier has been granted since the last reset or
+flush. The synchronized reset opens every gate, so no cycle is judged before
+the first cycle after reset. These are the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - cycle
+     - gates
+   * - queue and shelf empty
+     - every entry gate from entry 4 up closed, and the slot gates either all
+       closed or open on exactly four consecutive slots
+   * - queue and shelf empty, no flush in this or the three cycles before
+     - the age gate, entry gates 0 to 3, every hazard row gate and the slot
+       gates open exactly when a group was transferred in the cycle before,
+       since D1 then holds that group and no other
+   * - idle: queue and shelf empty in this and the cycle before, no transfer
+       for four cycles, no grant for six, no flush for five, and at least the
+       second cycle after reset
+     - every gate closed
+
+Every run must judge at least one empty cycle with a group in D1, and the
+``idle`` run at least one idle cycle. The script passes only when the RTL
+passes every run and each case in ``tests/cases/gate_*_bad.sed`` fails at
+least one with a wrong gate enable. Two cases make the two surviving mutants
+in a copy of the RTL, and a third sets the enable flop of the shelf region gate
+in every cycle, which only the idle rule catches. The check does not raise the
+signoff mutant counts, and it is not yet part of CI or ``make signoff``.

@@ -218,3 +218,156 @@ Not run
 
 Gate-level simulation, equivalence and the whole sign-off run were not run
 on these case files.
+
+Clock-gate enable check, 2026-12-21
+-----------------------------------
+
+The default draw of the mutants check left two control survivors on the
+frozen RTL, and the signoff proof ran out of its time on both.
+
+.. code-block:: text
+
+   survivor 106 (control): rtl/sch_shelf.sv:254: 'distance < (drained ? 4'd4 : 4'd8)' stuck at 1 ... u_shelf.g_slot[6].reachable
+   survivor 109 (control): rtl/sch_queue.sv:196: u_queue.g_entry[10].reachable stuck at 1
+
+Each opens the fine gate of one window slot or one queue entry while D1 holds
+a group, in cycles where the plan's gate table keeps it closed. The word behind
+the gate is empty then and is written before it is read, so no port shows
+the change, and only the enable itself can catch it.
+
+A reference to the entry 10 enable was first added to the sign-off testbench
+in a scratch clone. The design check then failed.
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 5 s
+           fail bench/inside: 1 places where the bench reaches inside the design: tb/outcrop_sch_tb.sv:47 dut.u_queue
+
+The mutants check also runs the testbench on a flattened netlist of the RTL
+(``mutants/mutated.v`` in its folder), in which only the clock-gate cells keep
+their hierarchical names, so a path into the RTL hierarchy would not resolve
+there. The check was therefore written as ``tb/gate_enable_tb.sv``, which
+instantiates the unchanged testbench and reads the 103 gate enables by path,
+and ``scripts/gate_enable_sim.sh``, which builds it in Verilator and runs the
+twelve case files. Its rules are in *Outcrop-SCH plan*, Coverage and mutants.
+The whole script took 103 s with four builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - run
+     - empty cycles
+     - of them with a group in D1
+     - idle cycles
+   * - sustained
+     - 12
+     - 1
+     - 5
+   * - idle
+     - 839
+     - 3
+     - 813
+   * - backtoback
+     - 7
+     - 1
+     - 0
+   * - hazard
+     - 558
+     - 95
+     - 69
+   * - wakeup
+     - 907
+     - 139
+     - 98
+   * - latency
+     - 11
+     - 2
+     - 3
+   * - flush
+     - 150
+     - 47
+     - 9
+   * - reset
+     - 40
+     - 6
+     - 7
+   * - config
+     - 167
+     - 27
+     - 4
+   * - full
+     - 299
+     - 54
+     - 44
+   * - wrap
+     - 612
+     - 34
+     - 401
+   * - random
+     - 460
+     - 31
+     - 242
+
+The RTL passes every run. Each case in ``tests/cases`` was applied to a copy
+of the RTL and failed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - case
+     - runs failed
+     - first line
+   * - ``gate_slot_reach_bad.sed`` (survivor 106)
+     - 12 of 12
+     - ``shelf empty, slot gates open: slot[0] slot[1] slot[2] slot[3] slot[6]``
+   * - ``gate_entry_reach_bad.sed`` (survivor 109)
+     - 12 of 12
+     - ``queue empty, entry gates open: entry[0] entry[1] entry[2] entry[3] entry[10]``
+   * - ``gate_region_held_bad.sed``
+     - 11 of 12
+     - ``block idle, open: region[1]`` (``backtoback`` has no idle cycle)
+
+As a spot check that is not kept, the enables of the slot 6 and entry 10
+gates were also held at 1, and each copy failed all twelve runs.
+
+The sign-off testbench is unchanged, so the signoff figures stay as they were.
+Both runs below were made from the main checkout with two threads.
+
+.. code-block:: text
+
+   signoff run signoff/outcrop_sch.toml --only mutants -j 2 --out build/h9/so_mut
+   PASS  mutants      2 of 2 items passed, 263 s
+   signoff run signoff/outcrop_sch.toml --only bench,coverage -j 2 --out build/h9/so_bench
+   PASS  bench        15 of 15 items passed, 69 s
+   PASS  coverage     3 of 3 items passed, 69 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - default draw
+     - before
+     - after
+     - bar
+   * - all
+     - 30 of 30
+     - 30 of 30
+     - 26 of 30
+   * - control
+     - 18 of 20
+     - 18 of 20
+     - 14 of 20
+
+"Before" is the last mutants run of the default draw ahead of this work, in
+``build/signoff/outcrop_sch``. In both runs two further control mutants were
+proved equivalent and replaced, and 106 and 109 survived. Coverage is 376 of 376 lines and 122 of
+122 branches. The design check passes with the new files in the checkout.
+
+Gate-level simulation, other seeds of the mutants check and ``make signoff``
+were not run. The gate check runs on the RTL only, and neither CI nor
+``make signoff`` runs it yet. It judges the entry and slot gates only while
+the queue and the shelf are empty, because *Outcrop-SCH interface* does not
+say which queue entry or window slot a micro-op takes, and it does not judge
+the reset term of any enable.
