@@ -86,7 +86,7 @@ VIEWS_RUN = $(ORFS) run LOG_DIR=$(VIEWS_LOGS) VIEWS_DB=$(abspath $(VIEWS_DB)) VI
 	VIEWS_SDC=$(VIEWS_LOGS)/func_model.sdc
 
 # Project checks that follow the sign-off command
-SIGNOFF_CHECKS = check-floorplan check-shares scan-sim idle-power bank-slack clock-skew
+SIGNOFF_CHECKS = check-floorplan check-shares scan-sim gate-enable idle-power bank-slack clock-skew
 
 .PHONY: views views-gds views-lef views-timing views-netlist views-sdc views-context views-pins signoff
 
@@ -164,6 +164,12 @@ signoff:
 	echo "signoff: end $$(date '+%F %T'), elapsed $$((elapsed / 3600))h $$((elapsed % 3600 / 60))m $$((elapsed % 60))s"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Clock-gate enables of the RTL against the plan's gate table, and the broken copies that
+# must fail it (tests/cases/gate_*_bad.sed)
+.PHONY: gate-enable
+gate-enable:
+	scripts/gate_enable_sim.sh
 
 # Scan shift simulation of the final netlist
 scan-sim:

@@ -36,11 +36,27 @@ if RTL_DIR="$out/reset_bad/rtl" scripts/reset_sim.sh >"$out/reset_bad.log" 2>&1;
 fi
 echo "ci: the reset simulation fails on the broken copy, as it should"
 
+# clock-gate enables against the plan's gate table, which must also fail on the broken
+# copies in tests/cases/gate_*_bad.sed; beside the flow
+echo "ci: gate enable check started in the background"
+scripts/gate_enable_sim.sh >"$out/gate_enable.log" 2>&1 &
+gate_pid=$!
+
 # flow through global placement, with its stage checks and the floorplan check
 make place
 
 # constraints and taps on the placed database
 signoff run signoff/outcrop_sch.toml --early "$results/3_3_place_gp.odb" --out build/signoff/ci-early
+
+# collect the gate enable check
+echo "ci: waiting for the gate enable check"
+if wait "$gate_pid"; then
+  tail -n 5 "$out/gate_enable.log"
+else
+  tail -n 40 "$out/gate_enable.log"
+  echo "ci: gate enable check failed"
+  exit 1
+fi
 
 # collect the function checks
 echo "ci: waiting for the function checks"
