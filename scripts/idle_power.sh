@@ -16,7 +16,7 @@ netlist=${POWER_NETLIST:-$results/6_final.v}
 odb=${POWER_ODB:-$results/6_final.odb}
 out=${POWER_OUT:-build/idle_power}
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
-for file in "$netlist" "$odb" tb/outcrop_sch_tb.sv tb/cells/ICGx1_ASAP7_75t_L.v model/fakeregfile_32x46.sv; do
+for file in "$netlist" "$odb" tb/outcrop_sch_tb.sv tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/ICGx4_ASAP7_75t_L.v model/fakeregfile_32x46.sv; do
   [ -f "$file" ] || fail "$file is missing"
 done
 rm -rf "$out"
@@ -92,7 +92,7 @@ EOF
 # The dump module goes first, so that its timescale also holds for the bench.
 echo "idle_power: compiling the netlist with the testbench"
 iverilog -g2012 -o "$out/power_sim" -s power_dump "$out/power_dump.sv" tb/outcrop_sch_tb.sv "$netlist" \
-  "$out/cells.v" tb/cells/ICGx1_ASAP7_75t_L.v model/fakeregfile_32x46.sv >"$out/iverilog.log" 2>&1 ||
+  "$out/cells.v" tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/ICGx4_ASAP7_75t_L.v model/fakeregfile_32x46.sv >"$out/iverilog.log" 2>&1 ||
   { tail -n 20 "$out/iverilog.log"; fail "the netlist does not compile"; }
 
 # Run idle, sustained and shelf with their dumps

@@ -168,7 +168,7 @@ EOF
 
 # Build the cell models from the flow's Liberty files, LVT and SLVT at SS
 # read_liberty leaves out the clock gate, which has no function, so the project's
-# own ICG model is added below.
+# own ICG models (ICGx1 and the macro gates' ICGx4) are added below.
 lib_dir=$flow_home/platforms/asap7/lib/NLDM
 libraries=""
 for vt in LVT SLVT; do
@@ -188,7 +188,7 @@ echo "scan_shift_sim: compiling with Verilator"
 rm -rf "$out/verilator"
 timeout 3600 verilator --binary -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module scan_shift_tb -Mdir "$out/verilator" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  tb/scan_shift_tb.v "$netlist" "$out/cells.v" tb/cells/ICGx1_ASAP7_75t_L.v model/fakeregfile_32x46.sv \
+  tb/scan_shift_tb.v "$netlist" "$out/cells.v" tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/ICGx4_ASAP7_75t_L.v model/fakeregfile_32x46.sv \
   >"$out/compile.log" 2>&1 || {
   grep -m 20 '%Error' "$out/compile.log" || tail -n 20 "$out/compile.log"
   fail "the netlist does not compile"
