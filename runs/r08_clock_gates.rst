@@ -262,6 +262,16 @@ SS, hold unchanged, in 3.7 minutes. Hold, slew and capacitance are repaired at
 global route instead, with the global route's parasitics; an ECO that inserts
 buffers on the routed database stays open.
 
+The check of commit 9537df0 compared cells only. A later session on another copy
+of run ms's routed database (run h8) counted the wires: during the swaps the
+incremental global route destroyed the wire of every net on a swapped cell, 2,964
+of 64,912 nets, to route them again, so trial e2's database had lost those wires.
+Its timing figure stands, since the SPEF read before the swaps still annotated
+those nets, but the database could not have passed sign-off. Commit abf62a4
+detaches every wire before the swaps, attaches it again after them and stops if
+any routed net does not get its own wire back; on run h8 all 64,912 nets kept
+theirs through the same 1,211 swaps.
+
 Run s1: make signoff on commit 6302efc
 -------------------------------------
 
