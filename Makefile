@@ -14,7 +14,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route eco final check-floorplan ci layout-picture check-shares scan-sim congestion
+.PHONY: synth floorplan place cts route eco eco-route final check-floorplan ci layout-picture check-shares scan-sim congestion
 
 synth:
 	$(ORFS) synth
@@ -35,13 +35,37 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# Post-route ECO: repair with extracted parasitics and route the changed nets again
-# (flow/eco.tcl). It rewrites 5_2_route.odb, so the flow's fill stage runs again after
-# it; the stamp keeps a second make from repeating it on the same route.
+# Post-route ECO on the routed database, before fill cells, in three sessions. The first
+# swaps threshold voltages only (flow/eco.tcl), which needs no new wire, and rewrites
+# 5_2_route.odb. The second repairs slew, capacitance, setup and hold with buffers and
+# sizing, legalizes only the new and resized cells, destroys the wires of the nets it
+# touched and routes them globally (flow/eco_repair.tcl, into 5_2_eco_grt.odb). The third
+# routes them in detail into 5_2_route.odb (flow/eco_route.tcl, also make eco-route).
+# ECO_DETAILED_ROUTE=0 stops before it, and 5_2_route.odb then holds the swaps alone.
+# The flow's fill stage runs again after the ECO; the stamps keep a second make from
+# repeating a session on the same route.
 ECO_STAMP = $(RESULTS)/5_2_route_eco.done
+ECO_REPAIR_STAMP = $(RESULTS)/5_2_eco_repair.done
+ECO_ROUTE_STAMP = $(RESULTS)/5_2_eco_route.done
+ECO_DETAILED_ROUTE ?= 1
 eco: route
 	if [ ! -f $(ECO_STAMP) ] || [ $(RESULTS)/5_1_grt.odb -nt $(ECO_STAMP) ]; then \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && touch $(ECO_STAMP); \
+	fi
+	if [ ! -f $(ECO_REPAIR_STAMP) ] || [ $(ECO_STAMP) -nt $(ECO_REPAIR_STAMP) ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair && \
+		touch $(ECO_REPAIR_STAMP); \
+	fi
+	if [ "$(ECO_DETAILED_ROUTE)" = 1 ]; then \
+		$(MAKE) --no-print-directory eco-route; \
+	else \
+		echo "ECO: detailed route skipped; 5_2_route.odb holds the threshold-voltage swaps alone"; \
+	fi
+
+eco-route:
+	if [ ! -f $(ECO_ROUTE_STAMP) ] || [ $(ECO_REPAIR_STAMP) -nt $(ECO_ROUTE_STAMP) ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route && \
+		touch $(ECO_ROUTE_STAMP); \
 	fi
 
 # Fill, final database, DEF, netlist and GDS

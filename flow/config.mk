@@ -111,5 +111,15 @@ export ENABLE_RESISTANCE_AWARE = 1
 # Repair slew, capacitance, setup and hold again at global route, on its parasitics
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# Post-route ECO (make eco)
+# The repair round after the threshold-voltage swaps repairs setup on this share of the
+# failing endpoints, and inserts hold buffers up to this share of the instance count.
+# Both bound the nets that it touches and routes again. The detailed route is tried again
+# up to ECO_ROUTE_ATTEMPTS times after a pin without access point (DRT-1231).
+export ECO_TNS_END_PERCENT ?= 10
+export ECO_HOLD_BUFFER_PERCENT ?= 1
+export ECO_REPAIR_DESIGN ?= 1
+export ECO_ROUTE_ATTEMPTS ?= 3
+
 # Reports: the project writes its own (flow/report_timing.tcl)
 export SKIP_REPORT_METRICS = 1

@@ -8,10 +8,8 @@
 # Reads and writes 5_2_route.odb; the flow's fill, final report and GDS stages follow
 # (make eco, then make final).
 #
-# Repairs that insert buffers or resize cells (hold, slew, capacitance) need an
-# incremental route; the trial of one (run record *Clock gates, placement and global
-# route on the frozen RTL*, trial e1) did not converge, so they are done at global
-# route instead.
+# Repairs that insert buffers or resize cells (hold, slew, capacitance) need new wires:
+# they follow in a session of their own (flow/eco_repair.tcl, then flow/eco_route.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -46,10 +44,20 @@ foreach inst [$block getInsts] {
         [$inst getLocation] [$inst getOrient]]
 }
 
-# Threshold-voltage swaps on the failing paths, no other move. The global router follows
-# every swap through the database's callbacks, so it is set up for incremental routing
-# around the repair (without it the first swap stops the tool); a swap changes no wire,
-# so it leaves the routes as they are.
+# Detach every wire from its net during the swaps. The global router follows every swap
+# through the database's callbacks, so it is opened for incremental routing (without it
+# the first swap stops the tool), and it then destroys the wire of every net on a swapped
+# cell to route it again: 2,964 nets in run h8. A swap needs no new wire.
+set wires {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $wire detach
+        lappend wires $net $wire
+    }
+}
+
+# Threshold-voltage swaps on the failing paths, no other move
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 0 \
@@ -57,6 +65,16 @@ repair_timing -setup -sequence vt_swap -setup_margin 0 \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
     -skip_last_gasp -verbose
 global_route -end_incremental
+
+# Attach the wires again, and check that every routed net has its own
+foreach {net wire} $wires {
+    $wire attach $net
+}
+foreach {net wire} $wires {
+    if {[$net getWire] ne $wire} {
+        utl::error FLW 955 "[$net getName] lost its wire in the ECO."
+    }
+}
 
 # Every instance keeps its footprint, location and orientation
 set swapped 0

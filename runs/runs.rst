@@ -352,6 +352,24 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - 5,878 after four rounds
      - -
+   * - h8 swap
+     - ms routed database, swap session with wires detached
+     - ECO, no route
+     - -777.7
+     - -714,429
+     - -207.8
+     - -
+     - -
+     - -
+   * - h8 repair
+     - h8 swap database, repair round at 1% setup and 0.2% hold buffers
+     - ECO global route, no detailed route
+     - -414.1, touched nets estimated
+     - -489,885
+     - -183.5
+     - 0
+     - -
+     - -
 
 Records:
 
@@ -366,5 +384,7 @@ Records:
 - ``r08_clock_gates.rst``: macro clock gates beside their macros, gates at their sinks'
   centres, padding in detailed placement only, clock-tree and global-route variants on
   run q1, the ECO trials e1 and e2, and ``make signoff`` on the changed flow (run s1)
+- ``r10_eco.rst``: the post-route ECO with buffers and sizing (run h8), and the
+  wires that the incremental global route destroyed in the swap-only ECO
 - ``signoff.csv``: the figures of the whole sign-off run on run ms, written by
   ``signoff run signoff/outcrop_sch.toml --record``
