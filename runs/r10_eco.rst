@@ -111,16 +111,28 @@ The swap session (7 minutes) repeated trial e2: 1,211 swaps, setup from
      - -130.0
      - 20
      - 4
+   * - as above without ``repair_design`` (h8b)
+     - -576.8
+     - -183.5
+     - -130.0
+     - 1,527
+     - 14
 
 The last row reads the extraction on every untouched net and a global-route
 estimate on the 1,462 touched ones, before their detailed route. The setup TNS
 went from -714.4 to -489.9 ns. Of the 1,462 touched nets, 600 are new, 469
 changed their pins and 393 sit on a resized or moved cell. The 740 added and
 resized cells moved 15.1 um at most. Every other cell kept its place, and
-every other net its wire. Every touched net has guides. ``repair_design``
-accounts for most of the nets, and a second repair session without it
-(``ECO_REPAIR_DESIGN=0``) is listed below. The list of added and resized cells
-and touched nets is ``reports/.../5_2_eco_changes.rpt`` of the run.
+every other net its wire. Every touched net has guides. The list of added and
+resized cells and touched nets is ``reports/.../5_2_eco_changes.rpt`` of the
+run.
+
+``repair_design`` accounts for most of those nets. A second repair session on
+the same swapped database without it (h8b, ``ECO_REPAIR_DESIGN=0``, 7 minutes)
+added 173 cells (37 setup and 136 hold buffers) and resized 54, touched 473
+nets (173 new, 163 with changed pins, 137 on a changed cell), destroyed 300
+wires and moved the cells 6.0 um at most. Setup TNS went from -714.4 to
+-679.7 ns.
 
 Not run
 -------
@@ -131,3 +143,10 @@ extraction after it, fill, GDS and sign-off. Run h8's figures after the repair
 round are therefore global-route estimates on the touched nets. The hold
 buffers went to the payload macros' write data, as in trial e1, and the cap
 stopped the repair with -183.5 ps left there.
+
+Of the session's own checks, only the wire check has been seen to fail, on a
+real case: with the incremental route left open and no wire detached, it
+stopped the swap session at the first net that had lost its wire
+(``ECO destroyed the wire of _000076_``). The checks of cell locations
+(FLW-0963), guides (FLW-0964), sampled extraction (FLW-0966) and untouched
+wires in the repair session (FLW-0968) have not yet failed on any input.

@@ -370,6 +370,15 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - -
      - -
+   * - h8b repair
+     - h8 swap database, as h8 repair without repair_design
+     - ECO global route, no detailed route
+     - -576.8, touched nets estimated
+     - -679,699
+     - -183.5
+     - 0
+     - -
+     - -
 
 Records:
 
