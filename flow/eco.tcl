@@ -8,10 +8,10 @@
 # Reads and writes 5_2_route.odb; the flow's fill, final report and GDS stages follow
 # (make eco, then make final).
 #
-# Repairs that insert buffers or resize cells (hold, slew, capacitance) need new wires
-# and a detailed route of the nets they touch; they are done at global route instead
-# until such a round has been seen to route (trial e1 in run record *Clock gates,
-# placement and global route on the frozen RTL* did not).
+# Repairs that insert buffers or resize cells (hold, slew, capacitance) need new wires:
+# they follow in a session of their own (flow/eco_repair.tcl, then flow/eco_route.tcl),
+# which make eco runs only with ECO_REPAIR=1, since their detailed route has not yet
+# been seen to finish (runs/r10_eco.rst).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
