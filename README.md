@@ -91,7 +91,7 @@ It has 57,087 cells after synthesis, and the flow keeps the frozen outline
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
 | sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, commit 9a455a2 | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20 (the two control survivors, clock-gate enables held at 1, change no port or read; the signoff proof ran out of time on both) | signoff `--only lock,design,bench,coverage,mutants`, commit 9938d80 | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff `--only lock,design,bench,coverage,mutants`, commit 9938d80; signoff `--only mutants` and `make gate-enable`, commit 112e9eb | met |
 | reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename, issue, load hits, flush and commit covered (table *Reset cases* in `doc/design_review.rst`) | signoff bench, commit 9938d80 | met |
 | four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit 9a455a2 | met |
 | clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -859.2 ps at SS (-215.1 ps after the tree from placement estimates, -116.9 ps placed); hold -207.8 ps at SS, at the payload macros' write data. Run s1 (flow 6302efc): +0.3 ps placed, -44.1 ps after the tree, -30.6 ps at global route after repair, hold met at global route; no route | signoff slack, ms (`runs/r07_full_route.rst`); s1 from its flow logs (`runs/r08_clock_gates.rst`) | open |
@@ -102,7 +102,7 @@ It has 57,087 cells after synthesis, and the flow keeps the frozen outline
 | SLVT share | at most 32% of cells | 13.9% of 63,960 cells in the final netlist (21.6% after synthesis) | `make check-shares`, ms | met |
 | clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) in the final netlist | `make check-shares`, ms | met |
 | idle power | at most 15% of full load | 5.2% of standard-cell power (1.393 against 26.563 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window of `+test=full`, which the sustained run lacks, 6.727 mW | `make idle-power` of commit 0cb9cdb, ms | met |
-| select-to-port slack per bank | every bank at least 0 | address 328.5 to 582.1 ps, data 483.7 to 736.9 ps, every bank; every net on the 32 measured paths has parasitics (the 392 drivers without them drive no load) | `make bank-slack` of commit 41384d4, ms | met |
+| select-to-port slack per bank | every bank at least 0 | address 328.5 to 582.1 ps, data 483.7 to 736.9 ps, every bank (table of the sixteen in `doc/integration.rst`); least slack port 1 bank 0, address path 328.5 ps from its IS2 register 99.1 um away; every net on the 32 measured paths has parasitics (the 392 drivers without them drive no load) | `make bank-slack` of commit 78348ae, ms | met |
 | clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 117.3 ps apart at SS; 77 groups miss at SS, 67 at FF | `make clock-skew` of commit a4f12f9, ms | open |
 | hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built in 11 minutes; the abstract's 743 pins pass the pin-order check | `make views` of commit d22b441, ms | met |
 | static IR drop | 3% per rail at 1.5 mW per macro | VSS 2.73% (19.1 mV, payload port 2 bank 0), VDD 1.62% (11.4 mV), from 400 feed points under the 14 bump pads | signoff ir, ms | met |
