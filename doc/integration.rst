@@ -384,7 +384,9 @@ tracks, at least one pitch apart.
 Within an interface the pins are not in bit order. The pin placer puts each
 bit on a free track near its logic, so take each bit's position from the
 abstract, and give the abutting rename block the same order on its south
-edge. On run ms the pins took these stretches of their edges:
+edge. On the east edge, ``scan_in[i]`` and ``scan_out[i]`` sit at the heights
+of scan chain i's flops, which are counted in eight bands from the south, so
+their positions also come from each placement. On run ms the pins took these stretches of their edges:
 
 .. list-table::
    :header-rows: 1

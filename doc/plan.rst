@@ -683,30 +683,82 @@ Scan
 ``flow/scan_replace.tcl`` swaps each ``DFFHQNx*`` for the ``SDFHx*`` of the
 same drive and Vt before the power grid is built. The two synchronizer flops
 keep their asynchronous clear and stay off the chains.
-``flow/scan_stitch.tcl`` cuts the placed block into eight horizontal bands of
-equal flop count and stitches each band to the scan ports on the east edge,
-by clock branch first (the gate or cell that drives the flops' clock pin) and
-by position inside a branch. Flops of different gated branches are clocked
-up to 75 ps apart at the fast corner, so ordering by branch keeps most scan
-paths inside one branch and cut the failing hold endpoints after the tree from
-2,661 to 1,636 (run record *Routing pass*). ``SDFHx*`` has only the inverted output, so a chain inverts
+``flow/scan_stitch.tcl`` runs after global placement. It cuts the placed
+block into eight horizontal bands of equal flop count, one a chain, and runs
+each chain from its ``scan_in`` west along the lower half of its band and back
+east along the upper half to its ``scan_out``. Inside a band, the flops of each
+clock branch (the gate or cell that drives their clock pins) are cut into
+pieces of at most 40 um along x, and a gap of 20 um starts a new piece. Each
+piece goes to the half of the band that holds its mean height. The pieces are
+taken in the direction of the sweep, each time the cheapest to reach of those
+that start within 20 um of the piece furthest behind, and the flops inside a
+piece follow by nearest neighbour. The path is then shortened with its ends
+fixed, by reversing stretches and by moving runs of one to three flops, within
+100 flops along the chain (2-opt and or-opt). A hop costs its length, 40 um
+more where the clock branch changes, and three times any length beyond 40 um.
+
+Flops of different gated branches are clocked up to 75 ps apart at the fast
+corner, so each change of branch is a scan path that may need hold buffers.
+Ordering by branch cut the failing hold endpoints after the tree from 2,661 to
+1,636 (run record *Routing pass*), which is why a change of branch is priced
+and not left free. ``SDFHx*`` has only the inverted output, so a chain inverts
 once per flop, and the chain's output buffer sets its parity.
+
+``flow/scan_pins.tcl`` runs just before pin placement, on the placement without
+pins. It cuts the same bands and puts chain i's ``scan_in`` within 1.5 um of
+the middle height of the lower half of band i and its ``scan_out`` within
+1.5 um of the upper half's. The stitch takes the ports in order of height, so
+chain i is band i, counted from the south. The band edges moved by up to 8.5 um
+between that placement and the final one in run h6. That lengthens only the
+hops between the ports and the ends of the chains, which go through the
+chains' input and output buffers.
 
 ``make scan-hops`` (``scripts/scan_hops.tcl``) follows each chain from
 ``scan_in`` to ``scan_out`` and measures the Manhattan hop from each driver to
 the next scan input, through any buffers on the way. Its budget of 125 um is
 the M2 hop at which an ``SDFHx1`` output reaches the 320 ps slew limit at SS,
-from the kit's Liberty and the platform's wire estimates. On run ms's final
-database every chain is intact with 492 or 493 flops, and the hops add up to
-36.4 mm (9.25 um on average). Of these, 313 are longer than 20 um, 149 longer
+from the kit's Liberty and the platform's wire estimates. With the earlier
+stitch, which ran each branch's flops across the band in one sweep and left
+the scan ports where the pin placer put them, run ms's final database had
+every chain intact with 492 or 493 flops, and the hops added up to
+36.4 mm (9.25 um on average). Of these, 313 were longer than 20 um, 149 longer
 than 50 um and 31 over the budget, the longest 181.6 um. Chains 2 and 3, in
-the queue's bands, hold 17.6 mm of it and 100 of the hops over 50 um, because
+the queue's bands, held 17.6 mm of it and 100 of the hops over 50 um, because
 the flops behind one queue entry's gate spread across the band and the
 stitching visits each gate's flops in one sweep. The sign-off record of run ms
 has 105 scan inputs over the slew limit at SS, and 72 of them follow a hop of
 50 um or more. Of the 54 unbuffered hops of 75 to 125 um, 50 fail, because
 their routes ran a median 1.8 times the hop. Treat the budget as an upper
 bound and keep hops well under 50 um.
+
+On the placed databases, the stitch above (run h6) against the earlier one
+(run s1, the same floorplan and flow otherwise) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - placed database
+     - s1
+     - h6
+   * - hops, total
+     - 31.0 mm
+     - 13.3 mm
+   * - hops over 20 um
+     - 266
+     - 51
+   * - hops over 50 um
+     - 143
+     - 0
+   * - longest hop
+     - 152.3 um
+     - 48.8 um
+   * - clock branch changes
+     - 159
+     - 265
+
+The run record *Scan stitching by location and scan pins by chain* has the
+figures by chain, the timing and the wire length.
 
 Verification
 ------------

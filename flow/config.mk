@@ -63,6 +63,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # (flow/clock_gates.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+# The scan pins go to the heights of their chains' bands, which the placement without
+# pins gives (flow/scan_pins.tcl). The chains are stitched after global placement.
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scan_pins.tcl
 # One site of padding on each side of every cell in detailed placement only. Padding in
 # global placement as well (run ms) spread the wakeup-select loop: -116.9 ps placed and
 # -659.9 ps at global route, against -14.2 and -319.9 ps with padding in detailed

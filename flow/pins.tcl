@@ -52,5 +52,7 @@ set_io_pin_constraint -region bottom:[expr {$middle - 3}]-[expr {$middle + 3}] \
 # Flush and commit on the west edge
 set_io_pin_constraint -region left:* -pin_names [get_ports {flush_valid commit_valid commit_rob_id[*]}]
 
-# Clock, reset and scan on the east edge
-set_io_pin_constraint -region right:* -pin_names [get_ports {clk rst_n scan_en scan_in[*] scan_out[*]}]
+# Clock, reset and scan enable on the east edge
+# The scan inputs and outputs are constrained at pin placement (flow/scan_pins.tcl),
+# each at the height of its chain's band of flops, which is known only then.
+set_io_pin_constraint -region right:* -pin_names [get_ports {clk rst_n scan_en}]

@@ -325,6 +325,15 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - -
+   * - h6 place
+     - 9a455a2, depth 25, s1's floorplan, scan stitched by location
+     - global placement with repair
+     - +0.0
+     - 0
+     - -
+     - -
+     - -
+     - -
    * - s1 cts
      - 9a455a2, depth 25, flow 6302efc
      - clock tree, setup repair, hold repair capped at 3%
@@ -366,5 +375,8 @@ Records:
 - ``r08_clock_gates.rst``: macro clock gates beside their macros, gates at their sinks'
   centres, padding in detailed placement only, clock-tree and global-route variants on
   run q1, the ECO trials e1 and e2, and ``make signoff`` on the changed flow (run s1)
+- ``r09_scan_stitch.rst``: scan chains ordered by location within pieces of each clock
+  branch, scan pins at their chains' heights (run h6 against run s1's placement), and
+  bit order on the buses
 - ``signoff.csv``: the figures of the whole sign-off run on run ms, written by
   ``signoff run signoff/outcrop_sch.toml --record``
