@@ -29,6 +29,8 @@ foreach inst [$block getInsts] {
 }
 
 # Rename bus on the north edge, west of the shelf tag banks
+# Every bus leaves its bits free within its region. With one ordered group a bus, the
+# placed design of run h6 had 1.6% more wire and 13.5 ps less setup slack before repair.
 set die_left [expr {double([[$block getDieArea] xMin]) / $dbu}]
 set_io_pin_constraint -region top:$die_left-$shelf_left \
     -pin_names [get_ports {disp_valid[*] disp_uop[*] disp_ready}]

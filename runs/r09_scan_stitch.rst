@@ -48,7 +48,8 @@ Results
 
 ``make scan-hops`` on each run's ``3_5_place_dp.odb`` (placed, no routed
 wires, so hop lengths only), ``flow/report_timing.tcl`` on ``3_3_place_gp.odb``
-(slow corner, ideal clocks), the setup repair's first and last lines in
+(slow corner, ideal clocks), the same timing on ``3_5_place_dp.odb`` in a
+session of its own, the setup repair's first and last lines in
 ``3_3_place_gp.log``, and the detailed placer's legalized HPWL:
 
 .. list-table::
@@ -158,9 +159,85 @@ chain reaches its ``scan_out``, 492 to 493 flops, all 3,939 flops on a chain,
 h6's placed database breaks chain 3 and sees ``make scan-hops`` fail on it as
 it should.
 
+Bit order on the buses
+----------------------
+
+A trial run (h6 order) added to ``flow/pins.tcl`` one ordered group a bus
+(``set_io_pin_constraint -group -order``): ``disp_valid[0:3]``,
+``disp_uop[0:383]`` and ``disp_ready``; each port's ``iss_valid`` and its 76
+``iss_uop`` bits; ``lhit_valid[0]``, ``lhit_tag[0:6]``, ``lhit_valid[1]``,
+``lhit_tag[7:13]``; ``flush_valid``, ``commit_valid`` and ``commit_rob_id[0:6]``.
+Everything else was as in h6, from the same floorplan steps on. The pin placer
+puts a group on consecutive tracks (0.096 um apart), ascending west to east on
+the north and south edges and south to north on the west edge, and it could
+place the rename group only in its fallback mode::
+
+   [INFO PPL-0006] Number of I/O Groups    7
+   [INFO PPL-0100] Group of size 389 placed during fallback mode.
+   [INFO PPL-0012] I/O nets HPWL: 75496.27 um.
+
+(60,233.61 um in h6.) The rename bus then took 35.7 to 73.0 um of the north
+edge, every track, where run ms's pins spread over 43.3 to 107.9 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - figure
+     - h6
+     - h6 order
+   * - global placement HPWL before the stitch
+     - 458.1 mm (iteration 869)
+     - 467.3 mm (iteration 1401)
+   * - global placement time
+     - 472 s
+     - 572 s
+   * - routability's weighted congestion (GPL-1005)
+     - 1.1295
+     - 1.1411
+   * - setup before the placed repair (WNS, end TNS, endpoints)
+     - -71.3 ps, -19.6 ns, 499
+     - -84.8 ps, -28.9 ns, 625
+   * - setup after it, ``3_timing.log``
+     - +0.0 ps
+     - +0.0 ps
+   * - setup on ``3_5_place_dp.odb``, slow corner
+     - +0.1 ps, TNS 0
+     - -1.5 ps, TNS -4.0 ps
+   * - HPWL, legalized
+     - 501,560 um
+     - 509,445 um
+
+Bit order cost 1.6% of wire, 13.5 ps of WNS and 9.3 ns of TNS before repair,
+and it put the 389 rename pins on every track of a 37 um stretch, whose
+routing was not tried. The flow does not take it. The pins stay free within
+their regions, and the abstract gives each bit's position, as *Outcrop-SCH
+integration* says under *Pin order*. Grouping each 96-bit slot on its own, or
+spreading a group with a larger pin distance, was not tried.
+
+Scan shift
+----------
+
+``scripts/scan_shift_sim.sh`` ran on h6's placed netlist, written from
+``3_5_place_dp.odb`` without the tap cells. It does not compile that netlist
+as it stands, because it models only ``ICGx1_ASAP7_75t_L`` and the flow has
+made the 40 macro clock gates ``ICGx4_ASAP7_75t_L`` since commit 6302efc
+(``%Error-MODMISSING ... 'ICGx4_ASAP7_75t_L'``). The final netlist of the
+current flow will stop it the same way. On a copy with the macro gates renamed
+to ``ICGx1_ASAP7_75t_L`` (same function, and no chain passes through them)
+every chain shifts::
+
+   chain 2: 493 flops, parity even (not inverting), 1974 bits compared, pass
+   scan_shift_tb: PASS
+   SCAN SHIFT PASS
+
+The three chains of 493 flops end on an inverter, the others on a buffer.
+
 Open
 ----
 
+- ``scripts/scan_shift_sim.sh`` needs a model of ``ICGx4_ASAP7_75t_L`` (above)
+  before ``make scan-sim`` can pass on a netlist of the current flow.
 - No clock tree, route or sign-off was run on h6. The hold repair after the
   tree and the routed scan slews of these chains are not measured, and the
   figures above are Manhattan hops between placed pins.
@@ -168,7 +245,9 @@ Open
   scan pins and the final one, so a port can sit just outside its band. Chain
   7's band has the shelf tag banks at its east end, so its last flop lies
   64 um from ``scan_out[7]``. That wire is driven by the chain's output buffer.
-- The price of 40 um for a change of branch was chosen on run s1's placement,
-  where 20 um gave 12.1 mm and 329 changes and 60 um gave 13.3 mm and 265
-  changes (trial orderings, flop centres). The right price depends on the
-  tree's skew between branches, which only a tree on this placement shows.
+- The price of 40 um for a change of branch was chosen from trial orderings
+  of run s1's placed flops (centre to centre, ports at their bands). Pieces of
+  40 um with prices of 40, 60 and 100 um gave 13.0, 13.3 and 13.8 mm of hops
+  and 277, 265 and 250 changes, and pieces of 30 um with a price of 20 um gave
+  12.1 mm and 329 changes. The right price depends on the tree's skew between
+  branches, which only a tree on this placement shows.
