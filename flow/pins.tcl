@@ -29,6 +29,8 @@ foreach inst [$block getInsts] {
 }
 
 # Rename bus on the north edge, west of the shelf tag banks
+# Every bus leaves its bits free within its region. With one ordered group a bus, the
+# placed design of run h6 had 1.6% more wire and 13.5 ps less setup slack before repair.
 set die_left [expr {double([[$block getDieArea] xMin]) / $dbu}]
 set_io_pin_constraint -region top:$die_left-$shelf_left \
     -pin_names [get_ports {disp_valid[*] disp_uop[*] disp_ready}]
@@ -52,5 +54,7 @@ set_io_pin_constraint -region bottom:[expr {$middle - 3}]-[expr {$middle + 3}] \
 # Flush and commit on the west edge
 set_io_pin_constraint -region left:* -pin_names [get_ports {flush_valid commit_valid commit_rob_id[*]}]
 
-# Clock, reset and scan on the east edge
-set_io_pin_constraint -region right:* -pin_names [get_ports {clk rst_n scan_en scan_in[*] scan_out[*]}]
+# Clock, reset and scan enable on the east edge
+# The scan inputs and outputs are constrained at pin placement (flow/scan_pins.tcl),
+# each at the height of its chain's band of flops, which is known only then.
+set_io_pin_constraint -region right:* -pin_names [get_ports {clk rst_n scan_en}]

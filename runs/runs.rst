@@ -325,6 +325,15 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - -
+   * - h6 place
+     - 9a455a2, depth 25, s1's floorplan, scan stitched by location
+     - global placement with repair
+     - +0.0
+     - 0
+     - -
+     - -
+     - -
+     - -
    * - s1 cts
      - 9a455a2, depth 25, flow 6302efc
      - clock tree, setup repair, hold repair capped at 3%
@@ -379,6 +388,33 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - -
      - -
+   * - f1 route
+     - 9a455a2, depth 25, flow 6302efc, s1's global route
+     - detailed route, stopped in round F1_STOPROUND
+     - -
+     - -
+     - -
+     - 0
+     - F1_LAST
+     - -
+   * - n1 cts
+     - 9a455a2, depth 25, h6's placement
+     - clock tree, setup repair, hold repair capped at 3%
+     - -50.4
+     - -
+     - -35.2
+     - -
+     - -
+     - -
+   * - n1 grt
+     - 9a455a2, depth 25, h6's placement
+     - global route, repair of slew, setup and hold
+     - -32.0
+     - N1_TNS
+     - met with its margin
+     - 0
+     - -
+     - -
 
 Records:
 
@@ -393,7 +429,12 @@ Records:
 - ``r08_clock_gates.rst``: macro clock gates beside their macros, gates at their sinks'
   centres, padding in detailed placement only, clock-tree and global-route variants on
   run q1, the ECO trials e1 and e2, and ``make signoff`` on the changed flow (run s1)
+- ``r09_scan_stitch.rst``: scan chains ordered by location within pieces of each clock
+  branch, scan pins at their chains' heights (run h6 against run s1's placement), and
+  bit order on the buses
 - ``r10_eco.rst``: the post-route ECO with buffers and sizing (run h8), and the
   wires that the incremental global route destroyed in the swap-only ECO
+- ``r11_route_f1.rst``: the detailed route of run s1's global route (run f1), where
+  the router does not converge, the D0 clock trial, and runs n1 and n2 to global route
 - ``signoff.csv``: the figures of the whole sign-off run on run ms, written by
   ``signoff run signoff/outcrop_sch.toml --record``
