@@ -9,13 +9,7 @@ REPORTS = $(WORK)/reports/asap7/outcrop_sch/base
 # The platform overwrites DONT_USE_CELLS in its own config, so the whole list goes on
 # the command line. DFFHQx4 has no scan twin. The scan flops stay usable so that
 # repair can size the ones that the flow inserts.
-# The platform bars every cell of fractional drive (*xp*). The flow bars them too, by
-# family (A, I, M, N, O, X and HA cover every *xp* cell of the kit), except
-# the delay cells HB1xp67 to HB4xp67, which hold repair uses: with BUFx2 alone, run f1's
-# hold repair put 2,000 to 3,000 buffers on the rename bus, 418 of them in the 20 by 10 um
-# at the north edge where the detailed router's first hotspot was (68% of that area
-# filled; runs/r11_route_f1.rst).
-DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* ICG* DFFHQx4*
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"

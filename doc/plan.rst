@@ -675,7 +675,13 @@ so the port budgets count from the built tree's mean arrival
 also covers the scan paths that shift mode uses, buffers it, repairs setup (at
 most 80 moves: on q1's tree a move took about 11 s, and 110 moves gained 8 ps)
 and hold at the slow and fast corners with a 15 ps hold margin. Hold repair
-stops at 3% of the instances in buffers.
+stops at 3% of the instances in buffers. It may use the delay cells
+``HB1xp67`` to ``HB4xp67``, which the platform bars with every other cell of
+fractional drive: on run n1's placement, the tree's hold repair met hold with
+1,582 ``HB4xp67`` cells (run n2), where with ``BUFx2`` alone it reached its cap
+at 1,918 buffers with -35.2 ps left (run n1). Most of them sit on the rename
+bus into the D0 skid and group registers, which capture the ports directly
+(run record *Detailed route of run s1, router hotspots, and runs n1 and n2*).
 
 Scan
 ~~~~

@@ -14,14 +14,18 @@ set_global_routing_layer_adjustment M5-M7 0.15
 
 # The flow's repair at global route (SKIP_INCREMENTAL_REPAIR = 0) calls repair_timing_helper
 # once for setup and hold together. The wrapper runs setup repair, bounded to
-# SETUP_REPAIR_ITERATIONS moves as after the tree (flow/post_cts.tcl), and then hold repair.
+# SETUP_REPAIR_ITERATIONS moves as after the tree (flow/post_cts.tcl), and then hold repair,
+# with the delay cells free for it alone (flow/hold_cells.tcl).
 # The hook is sourced inside a procedure, so the wrapper is defined in the global namespace.
 if {[info commands ::flow_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::flow_repair_timing_helper
     proc ::repair_timing_helper {args} {
         if {[lsearch -exact $args -setup] < 0 && [lsearch -exact $args -hold] < 0} {
             ::flow_repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS) {*}$args
+            source $::env(FLOW_DIR)/hold_cells.tcl
+            free_hold_cells
             ::flow_repair_timing_helper -hold {*}$args
+            bar_hold_cells
         } else {
             ::flow_repair_timing_helper {*}$args
         }

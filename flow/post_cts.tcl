@@ -30,6 +30,8 @@ report_clock_min_period
 # added a buffer a round without changing the total hold slack, on scan paths between
 # registers of different gated branches. The chains are now stitched by clock branch
 # (flow/scan_stitch.tcl), which leaves far fewer such paths.
+# Hold repair may use the delay cells HB1xp67 to HB4xp67, which the flow frees around it
+# alone (flow/hold_cells.tcl).
 # Reaching the cap stops repair_timing with RSZ-0060; the message is printed and the
 # stage goes on, and the hold slack that remains is reported below.
 # Setup repair gets -max_iterations SETUP_REPAIR_ITERATIONS, which did not bound it in
@@ -41,9 +43,12 @@ if {![info exists ::env(POST_CTS_SETUP_REPAIR)] || $::env(POST_CTS_SETUP_REPAIR)
     repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
     estimate_parasitics -placement
 }
+source $::env(FLOW_DIR)/hold_cells.tcl
+free_hold_cells
 if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
     puts "Hold repair stopped: $message"
 }
+bar_hold_cells
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

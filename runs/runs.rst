@@ -390,12 +390,12 @@ RTL that was being edited and was not committed as it stood.
      - -
    * - f1 route
      - 9a455a2, depth 25, flow 6302efc, s1's global route
-     - detailed route, stopped in round F1_STOPROUND
+     - detailed route, stopped in round 8
      - -
      - -
      - -
      - 0
-     - F1_LAST
+     - 2,092 after eight rounds
      - -
    * - n1 cts
      - 9a455a2, depth 25, h6's placement
@@ -409,10 +409,19 @@ RTL that was being edited and was not committed as it stood.
    * - n1 grt
      - 9a455a2, depth 25, h6's placement
      - global route, repair of slew, setup and hold
-     - -32.0
-     - N1_TNS
+     - -32.0 after repair, -61.9 after the last incremental route (s1: -118.6)
+     - -
      - met with its margin
      - 0
+     - -
+     - -
+   * - n2 cts
+     - 9a455a2, depth 25, n1's placement, delay cells free for hold
+     - clock tree, setup repair, hold repair
+     - -51.3
+     - -
+     - +14.7 (1,582 HB4xp67)
+     - -
      - -
      - -
 

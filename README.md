@@ -20,47 +20,62 @@ left out. Run ms's padded placement spread the queue over the whole south half.
 
 ## Status
 
-Not signed off: timing is open. The last run that reached GDS and went through
-the whole sign-off is still run ms (commit 47b4677, `make signoff`, 3 h 13 min
-38 s; `runs/r07_full_route.rst`): routing, DRC, LVS and static IR drop pass with
-21 other checks; setup (-859.2 ps at SS), hold (-207.8 ps at SS), clock slew and
+Not signed off: timing is open, and no run of the present flow has reached
+GDS. The last run that reached GDS and went through the whole sign-off is
+still run ms (commit 47b4677, `make signoff`, 3 h 13 min 38 s;
+`runs/r07_full_route.rst`): routing, DRC, LVS and static IR drop pass with 21
+other checks; setup (-859.2 ps at SS), hold (-207.8 ps at SS), clock slew and
 port skew, and signal slew are open and listed in `signoff/pending`, and the
 figures in the targets table below are run ms's unless a row names another
 run. `runs/signoff.csv` is run ms's record.
 
-The flow changed at commit 6302efc, from the causes found on run ms
-(`runs/r08_clock_gates.rst`): each macro's read and write clock gate is placed
-beside the macro's clock pin as an `ICGx4` and locked before global placement
-(run ms: `ICGx1` gates 13.6 to 105.4 um away, 623 ps of slew at the macro's
-clock pin), every other clock gate moves to the centre of its sinks, padding
-is in detailed placement only, setup is repaired after the tree and at global
-route, and global route is resistance-aware. The ECO stage (commit 9537df0)
-swaps threshold voltages on the routed database with extracted parasitics.
-`make signoff` on commit 6302efc (run s1, with the ECO script of 9537df0)
-placed at +0.3 ps with ideal clocks, reached -44.1 ps after the tree and its
-repair and -30.6 ps at global route after repair (run ms: -659.9 ps), with
-hold met there with its 15 ps margin and no overflow, against the same RTL and
-outline. Its detailed route converges more slowly than run ms's (52,759,
-21,599 and 22,352 violations after its first three rounds, against 33,888,
-7,968 and 6,996) and was stopped in its fifth round (5,878 violations after the fourth; run ms:
-187), before GDS, so run s1 has no
-sign-off figures.
+Since run ms the flow places each macro's clock gates beside its clock pin and
+the other gates at their sinks' centres, pads cells in detailed placement
+only, repairs setup after the tree and at global route, and routes globally
+with resistance awareness (commit 6302efc, `runs/r08_clock_gates.rst`). The
+scan chains are stitched by location within pieces of each clock branch, with
+each chain's scan pins at its band's height (`runs/r09_scan_stitch.rst`), and
+hold repair, and it alone, may use the delay cells `HB1xp67` to `HB4xp67`
+(`flow/hold_cells.tcl`).
+The ECO stage swaps threshold voltages on the routed database and now keeps
+every wire through the swaps (commit abf62a4; the earlier version destroyed
+2,964 nets' wires on a copy of run ms); a round with buffers and an
+incremental route is written (`ECO_REPAIR=1`, `runs/r10_eco.rst`) but its
+detailed route has not yet run.
 
-Open, with their causes in `runs/r08_clock_gates.rst` and `signoff/pending`:
-a detailed route of the unpadded placement that converges within the run time;
-the tree's depth (about 530 ps of insertion, whose derate costs the loop about
-53 ps where free launch meets gated capture); hold repair at the tree, which
-reaches its 3% cap on the rename bus's inputs to the D0 skid and group
-registers (clocked 15 to 27 ps after the mean); scan chains with hops of up to
-182 um and scan inputs bunched at one corner (`make scan-hops`); the rename and
-issue buses' bit order on their edges; and an ECO that inserts buffers on the
-routed database (the one tried did not converge).
+On the same RTL and outline, global route after repair reached -30.6 ps
+setup with hold met (run s1, flow 6302efc) and -32.0 ps (run n1, with the new
+scan stitch; run ms: -659.9 ps); after the stage's last incremental route the
+flow reported -118.6 ps for run s1 and -61.9 ps for run n1. The detailed
+route of run s1's global route (run f1, `runs/r11_route_f1.rst`) does not
+converge in the run time: its violations went from 52,759 after the first
+round to 2,092 after the eighth, 15 to 17% fewer a round at the end, in 4 h
+13 min on 10 threads (run ms: 187 after the fourth), and it was stopped there,
+with no routed database. The router's markers sit mainly in two places: the
+mouth of the 15 um channel between shelf tag banks 0 and 1, whose pin edges
+face each other, and the north edge under the rename bus, where 418 hold
+buffers on the rename bus fill 68% of 20 by 10 um. With the delay cells free
+for hold repair (run n2, on run n1's placement), the tree's hold repair met
+hold with 1,582 `HB4xp67` cells, where run n1's reached its 3% cap at 1,918
+`BUFx2` with -35.2 ps left; setup after the tree was -51.3 ps against
+-50.4 ps. Run n2's global route (785,061 um of wire, no overflow) was
+stopped during its setup repair, so its tree is the next run's starting point.
 
-CI (`.ci/run`, which calls `make ci`) took 21 minutes in a clean clone of
-commit fe3f572 on this machine with an empty HOME (1,258 s), against the
-20-minute aim; global placement is the longest step (11 minutes: 6 for the
-timing-driven placement and most of the rest for its setup repair), then
-synthesis (5.5 minutes).
+Open, with their causes in the run records and `signoff/pending`: a detailed
+route that converges (the shelf channel and the hold buffers on the rename
+bus); the tree's depth (about 530 ps of insertion, whose derate costs the loop
+about 53 ps where free launch meets gated capture); hold repair at the tree,
+which reaches its 3% cap on the rename bus's inputs to the D0 skid and group
+registers (clocking them earlier only moves the misses to the payload write
+data, `runs/r11_route_f1.rst`); the buses' bit order on their edges (tried:
+1.6% more wire and 13.5 ps less setup before placed repair, so left out); and
+the detailed route of the ECO's repair round.
+
+CI (`.ci/run`, which calls `make ci`) took 1,238 s (20.6 minutes) in a clean
+clone of commit e7bee20 on this machine with an empty HOME, beside a run on 5
+threads, against the 20-minute aim; global placement (10 minutes) and
+synthesis (6.5 minutes) are the longest steps, and the clock-gate enable check
+runs beside the placement.
 
 ### RTL freeze
 
@@ -94,11 +109,11 @@ It has 57,087 cells after synthesis, and the flow keeps the frozen outline
 | bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff `--only lock,design,bench,coverage,mutants`, commit 9938d80; signoff `--only mutants` and `make gate-enable`, commit 112e9eb | met |
 | reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename, issue, load hits, flush and commit covered (table *Reset cases* in `doc/design_review.rst`) | signoff bench, commit 9938d80 | met |
 | four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit 9a455a2 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -859.2 ps at SS (-215.1 ps after the tree from placement estimates, -116.9 ps placed); hold -207.8 ps at SS, at the payload macros' write data. Run s1 (flow 6302efc): +0.3 ps placed, -44.1 ps after the tree, -30.6 ps at global route after repair, hold met at global route; no route | signoff slack, ms (`runs/r07_full_route.rst`); s1 from its flow logs (`runs/r08_clock_gates.rst`) | open |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -859.2 ps at SS (-215.1 ps after the tree from placement estimates, -116.9 ps placed); hold -207.8 ps at SS, at the payload macros' write data. Run s1 (flow 6302efc): +0.3 ps placed, -44.1 ps after the tree, -30.6 ps at global route after repair, hold met at global route; its detailed route (run f1) did not converge. Run n1 (scan stitch by location): -50.4 ps after the tree, -32.0 ps at global route, hold met there | signoff slack, ms (`runs/r07_full_route.rst`); s1, f1 and n1 from their flow logs (`runs/r08_clock_gates.rst`, `runs/r11_route_f1.rst`) | open |
 | logic cells | about 50,000 | 49,207 logic cells at `QUEUE_DEPTH` 25 (57,087 cells in all at 9a455a2) | freeze-c446487 synthesis | met |
 | outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), 48.03% at freeze, 48.09% at 9a455a2 | `make check-floorplan`, freeze-c446487 and vC | met, frozen |
 | pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, ms | met |
-| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops, stitched by clock branch; the shift simulation passes on the final netlist | `make check-floorplan`, `make scan-sim`, ms | met |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes on the final netlist (run ms, stitched by clock branch). Stitched by location since commit e7bee20: on the placed run h6, 13.3 mm of scan hops (31.0 on run s1), none over 50 um, and the shift simulation passes on its placed netlist | `make check-floorplan`, `make scan-sim`, ms; `make scan-hops`, h6 (`runs/r09_scan_stitch.rst`) | met |
 | SLVT share | at most 32% of cells | 13.9% of 63,960 cells in the final netlist (21.6% after synthesis) | `make check-shares`, ms | met |
 | clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) in the final netlist | `make check-shares`, ms | met |
 | idle power | at most 15% of full load | 5.2% of standard-cell power (1.393 against 26.563 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window of `+test=full`, which the sustained run lacks, 6.727 mW | `make idle-power` of commit 0cb9cdb, ms | met |
