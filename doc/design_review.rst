@@ -151,6 +151,74 @@ covers it. A run named ``+test=NAME`` is a run of the top-level testbench.
        order.
      - ``+test=flush``, ``+test=config``
 
+Findings on the full pass
+-------------------------
+
+The first full pass (run ms, commit 47b4677) and the runs after it raised the
+findings below. Each names the fix and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - F1
+     - moderate
+     - ``make bank-slack`` reported 392 drivers without parasitics on the
+       routed database, so the per-bank slack could rest on unannotated nets.
+     - The 392 drive no load (the tree's dummy loads and the shelf banks'
+       unused read data); the script fails when a net on a measured path has
+       no parasitics, and gives the least-slack bank's distances.
+     - ``make bank-slack``, its cases ``bank_slack_*`` and
+       ``spef_stale_clock_nets.sed``
+   * - F2
+     - moderate
+     - Mutants survived at the sign-off command's seed: a payload read enable
+       widened to every grant, and the reach terms of one window slot's and
+       one queue entry's clock-gate enable stuck at 1.
+     - The macro model stops on a read of a row never written; a testbench
+       wrapper holds all 103 gate enables to the plan's gate table (the
+       sign-off testbench may not look inside the design).
+     - signoff mutants (30 of 30, 18 of 20); ``make gate-enable`` and its
+       cases ``gate_*_bad.sed``
+   * - F3
+     - serious
+     - The sign-off verdict of run ms was FAIL because its pending list and
+       record came from an older run.
+     - The closing run is judged against the pending list and record of its
+       own commit.
+     - ``signoff run --record`` at the run's commit
+   * - F4
+     - minor
+     - Run records r02 and r06 spoke of a milestone.
+     - Reworded to describe the design and its runs.
+     - the records
+   * - F5
+     - minor
+     - CI took 25 minutes against the 20-minute aim.
+     - Timed again: global placement and synthesis take most of it; the
+       gate-enable check runs beside the placement.
+     - CI, 1,238 s on commit e7bee20
+   * - F6
+     - serious
+     - The threshold-voltage ECO's incremental global route destroyed the
+       wires of every net on a swapped cell (2,964 nets on a copy of run ms),
+       and its check of cell positions did not see it.
+     - Every wire is detached during the swaps and attached again, and the
+       stage stops if a routed net lost its wire.
+     - ``flow/eco.tcl`` check, run h8 (``runs/r10_eco.rst``)
+   * - F7
+     - moderate
+     - The scan shift simulation and the idle power run modelled only
+       ``ICGx1``, so they could not compile a netlist with the macro gates'
+       ``ICGx4``.
+     - A model of ``ICGx4`` beside that of ``ICGx1``.
+     - ``make scan-sim`` on run h6's placed netlist
+
 Reset cases
 -----------
 
