@@ -202,7 +202,7 @@ findings below. Each names the fix and the check or run that covers it.
      - CI took 25 minutes against the 20-minute aim.
      - Timed again: global placement and synthesis take most of it; the
        gate-enable check runs beside the placement.
-     - CI, 1,238 s on commit e7bee20
+     - CI, 730 s on commit 6d5ffdd
    * - F6
      - serious
      - The threshold-voltage ECO's incremental global route destroyed the

@@ -71,11 +71,11 @@ data, `runs/r11_route_f1.rst`); the buses' bit order on their edges (tried:
 1.6% more wire and 13.5 ps less setup before placed repair, so left out); and
 the detailed route of the ECO's repair round.
 
-CI (`.ci/run`, which calls `make ci`) took 1,238 s (20.6 minutes) in a clean
-clone of commit e7bee20 on this machine with an empty HOME, beside a run on 5
-threads, against the 20-minute aim; global placement (10 minutes) and
-synthesis (6.5 minutes) are the longest steps, and the clock-gate enable check
-runs beside the placement.
+CI (`.ci/run`, which calls `make ci`) took 730 s (12.2 minutes) in a clean
+clone of commit 6d5ffdd on this machine with an empty HOME, beside a run on 5
+threads, against the 20-minute aim (1,238 s on commit e7bee20, beside more
+runs); global placement and synthesis are the longest steps, and the
+clock-gate enable check runs beside the placement.
 
 ### RTL freeze
 
