@@ -255,9 +255,11 @@ run.
 
 Its global route, with the delay cells still free, used 785,061 um of wire
 (run n1: 801,582 um) with no overflow, and started its setup repair at
--70.6 ps (run n1: -59.5 ps). The stage was stopped during that repair, at
-N2_STOP, before its hold repair, so run n2 has no global-route database; its
-tree (``4_cts.odb``) is where the next run can start.
+-70.6 ps (run n1: -59.5 ps). The stage was cut off during that repair,
+at about -32.8 ps after some 190 repair iterations and before its hold
+repair, when the machine was restarted; run n2 has no global-route database,
+and its tree database was lost with the build cache, so the next run starts
+from synthesis.
 
 Next
 ----
