@@ -79,7 +79,7 @@ covers it. A run named ``+test=NAME`` is a run of the top-level testbench.
        as accepted while D0 was in reset.
      - ``disp_ready`` and ``iss_valid`` pass one gate with the synchronized
        reset, which asserts asynchronously.
-     - ``+test=reset``
+     - ``+test=reset`` (plan, Reset tests)
    * - R9
      - serious
      - The registered flush reached the issue-port register one edge late,
@@ -218,67 +218,3 @@ findings below. Each names the fix and the check or run that covers it.
        ``ICGx4``.
      - A model of ``ICGx4`` beside that of ``ICGx1``.
      - ``make scan-sim`` on run h6's placed netlist
-
-Reset cases
------------
-
-There is one reset, ``rst_n``, so every reset of the block is a reset alone.
-The ``+test=reset`` run asserts it seven times after the power-up reset: with
-queue entries waiting and a group on the bus (resets 1 to 3, for 3, 1 and 5
-cycles), with the queue full (4), in mid-traffic on every port (5), and with
-the block idle and every input quiet (6 and 7). In the table, r is the cycle
-in which ``rst_n`` rises, so r+2 is the first cycle after reset. The case
-generator stops with an error if a reset does not meet the condition listed
-for it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 20 34 32
-
-   * - port
-     - reset alone
-     - mid-traffic
-     - first cycle after reset
-   * - rename
-     - resets 6 and 7, bus empty
-     - resets 1 to 3 and 5 fall with a group on the bus while ``disp_ready``
-       is high. ``disp_ready`` falls with ``rst_n``, the group is not
-       transferred, and rename sends it again.
-     - every reset, a group transferred in r+2
-   * - issue
-     - resets 6 and 7, ``iss_valid`` low throughout
-     - reset 5 falls while ``iss_valid`` is high, which must fall with
-       ``rst_n``. Micro-ops in flight are dropped.
-     - an output with no access; ``iss_valid`` is low in r+2, and the group
-       transferred in r+2 issues from r+7
-   * - load hits
-     - resets 6 and 7, no hit
-     - reset 5 drives both load-hit ports from the fall to r+1. Every
-       register is ready after reset, so a hit taken in reset changes no
-       port. The run checks only that none changes.
-     - reset 6 drives both load-hit ports in r+2. No port can show it, since
-       every register is ready and nothing is placed before r+3.
-   * - flush
-     - resets 6 and 7, no flush
-     - reset 5 drives ``flush_valid`` from the fall to r+1. The group
-       transferred in r+2 must issue, so a flush taken in reset fails the run.
-     - reset 7 flushes in r+2. The group transferred with the flush must be
-       dropped and the group after it issued.
-   * - commit
-     - resets 6 and 7, no commit
-     - reset 5 drives ``commit_valid`` from the fall to r+1 with the ROB ID
-       of a shelf store sent after reset. The queue store just older than it
-       must win port 2, so a commit head taken in reset fails the run.
-     - reset 6 commits ROB ID 120 in r+2, where rename restarts. A queue
-       store at 127 must win port 2 against a shelf store at 0.
-
-Copies of the RTL that take flush and commit during reset, or that ignore
-them in r+2, each fail the run. So does the copy that
-``tests/cases/reset_inputs_bad.sed`` makes of ``rtl/outcrop_sch.sv``.
-The earlier version of the run, without resets 5 to 7, passed all of them.
-Load hits taken during reset or ignored in r+2 pass, as the table says.
-
-*Outcrop-SCH interface* names the commit head among the registers that reset
-sets, but of load hits and flush it says only that reset empties the stages
-and the tag delay lines. The reference model takes neither while the
-synchronized reset is asserted, and the run follows the model.

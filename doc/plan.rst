@@ -805,10 +805,10 @@ issue port exactly three cycles later.
      - flushes with every stage occupied, groups on the bus in f and f+1,
        packets at the flush, rename restarting after it
    * - ``reset``
-     - seven resets after power-up: falling mid-cycle with a group on the
-       bus, with the queue waiting or full, in mid-traffic on every port, and
-       with the block idle; a transfer, a commit and a flush in the first
-       cycle after reset (table *Reset cases* in the design review)
+     - seven resets after power-up: falling mid-cycle with a group held on
+       the bus, with the queue waiting or full, in mid-traffic on every port,
+       and with the block idle; a transfer, a commit and a flush in the first
+       cycle after reset (Reset tests below)
    * - ``config``
      - packets in every slot, mask changes with bound entries waiting, mask
        00 and reserved-bit packets, shelf disabled, override
@@ -867,6 +867,146 @@ head chosen so that the upper ROB ID bits of the young entries decide the
 comparison. Queue and shelf stores one ROB ID apart are woken by the same
 load hit in every queue entry, with the queue store older in one half and
 younger in the other.
+
+Reset tests
+~~~~~~~~~~~
+
+There is one reset, ``rst_n``, so no other reset is ever asserted beside it.
+The ``reset`` run asserts it seven times after the power-up reset, which holds
+``rst_n`` low in cycles 0 to 2. In the tables, a reset alone is one with every
+input quiet, and r is the cycle in which ``rst_n`` rises, so r+2 is the first
+cycle after reset. The cycles are those of ``tests/cases/reset.vec``, whose
+header lists the cycles in which ``rst_n`` falls. The case generator stops
+with an error if a reset does not meet its condition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 8 62
+
+   * - reset
+     - ``rst_n`` low
+     - r
+     - r+2
+     - state when ``rst_n`` falls
+   * - 1
+     - 53 to 55
+     - 56
+     - 58
+     - queue entries waiting, a group on the bus with ``disp_ready`` high
+   * - 2
+     - 116
+     - 117
+     - 119
+     - as reset 1
+   * - 3
+     - 177 to 181
+     - 182
+     - 184
+     - as reset 1
+   * - 4
+     - 251 and 252
+     - 253
+     - 255
+     - queue full
+   * - 5
+     - 339 and 340
+     - 341
+     - 343
+     - mid-traffic on every port: ``iss_valid`` high, a group on the bus,
+       and load hits, flush and commit driven from the fall to r+1
+   * - 6
+     - 402 and 403
+     - 404
+     - 406
+     - block idle, every input quiet through the reset
+   * - 7
+     - 465 to 467
+     - 468
+     - 470
+     - as reset 6
+
+The testbench applies the inputs a quarter cycle after the rising edge and
+compares the outputs half a cycle later. In every cycle it compares
+``disp_ready`` and ``iss_valid`` with the model, and ``iss_uop`` wherever the
+model defines it. A ``rst_n`` that falls in a cycle must therefore have pulled
+``disp_ready`` and ``iss_valid`` low by the time they are compared in that
+cycle. The table gives, for each port, what the run drives there and what
+must follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 36 32
+
+   * - port
+     - reset alone
+     - mid-traffic
+     - first cycle after reset
+   * - rename
+     - Resets 6 and 7, bus empty. ``disp_ready`` is high before the fall
+       and must be low from the fall cycle (402, 465) up to r+1.
+     - Resets 1, 2, 3 and 5. The group on the bus when ``rst_n`` falls stays
+       there up to r+1 (53 to 57, 116 to 118, 177 to 183, 339 to 342), as
+       rename holds a group that was not taken. ``disp_ready`` must be low
+       throughout. Rename sends the group again from r+2, so a group taken
+       during reset is a second copy in D0, which shows in ``disp_ready``
+       and at the issue ports.
+     - Every reset, the power-up reset included (5, 58, 119, 184, 255, 343,
+       406, 470). ``disp_ready`` must be high in r+2, and the group
+       transferred then must issue as in the model.
+   * - issue
+     - Resets 6 and 7, ``iss_valid`` low throughout.
+     - Reset 5 falls while ``iss_valid`` is high (338). It must be low from
+       339, and the micro-ops in flight are dropped.
+     - An output, with no access of its own. ``iss_valid`` is low in r+2.
+   * - load hits
+     - Resets 6 and 7, no hit.
+     - Reset 5 drives both pipes with tags 5 and 6 in 339 to 342. Reset
+       sets every register ready, so a hit taken during reset shows at no
+       port. The run checks only that no port changes.
+     - Reset 6 drives both pipes with tags 5 and 6 in 406, broadcast in
+       407. Every register is ready then, and a placement in 407 that writes
+       5 or 6 would set and clear one bit in one cycle, which the
+       specification rules out. No port can show whether the hit was taken.
+   * - flush
+     - Resets 6 and 7, no flush.
+     - Reset 5 drives ``flush_valid`` in 339 to 342. The group transferred
+       in 343 must issue (port 2 from 348), so a flush taken during reset
+       fails the run.
+     - Reset 7 flushes in 470, with a commit of ROB ID 0. The group
+       transferred in 470 must be dropped, so nothing may issue in 475, and
+       the group sent again in 472 must issue from 477.
+   * - commit
+     - Resets 6 and 7, no commit.
+     - Reset 5 drives ``commit_valid`` in 339 to 342 with ROB ID 2, that of a
+       shelf store in the group transferred in 343. One load hit wakes it and
+       the queue store with ROB ID 1. The queue store must win port 2 (select
+       369, issue 372), which it does only while the commit head is 0.
+     - Reset 6 commits ROB ID 120 in 406, where rename restarts. The queue
+       store with ROB ID 127 must win port 2 against the shelf store with ROB
+       ID 0 (select 437, issue 440).
+
+The run fails on each of these copies of the RTL:
+
+- flush, or commit, taken while the synchronized reset is asserted, and the
+  copy that ``tests/cases/reset_inputs_bad.sed`` makes;
+- flush, or commit, ignored in r+2 because its input register leaves reset
+  one cycle late;
+- D0 on ``rst_n`` instead of the synchronized reset
+  (``tests/cases/reset_bus_held_bad.sed``), which takes the held group in
+  r or r+1 while ``disp_ready`` is low;
+- D0 held in reset one cycle longer, which loses the group of r+2;
+- ``disp_ready`` or ``iss_valid`` without its reset gate.
+
+Each of them fails by a mismatch at a port. The copy that ignores a flush in
+r+2 stops first on the scoreboard's assertion, and without the assertion it
+fails by a mismatch in 475. The D0 copy on ``rst_n`` passed the run while the
+bus was left empty after the fall cycle. Copies that take load hits during
+reset, or ignore them in r+2, pass, as the table says.
+
+*Outcrop-SCH interface* names the commit head among the registers that reset
+sets, but of load hits and flush it says only that reset empties the stages
+and the tag delay lines. The reference model takes neither while the
+synchronized reset is asserted, and the run follows the model.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~

@@ -1275,6 +1275,9 @@ def run_reset():
             bench.overrides.setdefault(first, []).append(commit_and_hit)
         if kind == "flush":
             bench.overrides.setdefault(first, []).append(flush_now)
+        if on_bus:
+            for held_cycle in range(cycle + 1, first):
+                bench.overrides.setdefault(held_cycle, []).append(hold_bus)
         plan["falls"].append(cycle)
         plan["ends"].append(cycle + length - 1)
         plan["on_bus"].append(on_bus)
@@ -1292,6 +1295,13 @@ def run_reset():
 
     def ended(count):
         return Wait(lambda bench: len(plan["falls"]) >= count and bench.cycle not in bench.resets)
+
+    # Hold the group that rst_n met on the bus until disp_ready rises, as rename does with a
+    # group that was not taken. A D0 that leaves reset early takes it while disp_ready is low.
+    def hold_bus(bench, inputs, cycle):
+        held = bench.history[plan["falls"][-1]][0]
+        inputs.disp_valid = held.disp_valid
+        inputs.disp_uop = list(held.disp_uop)
 
     # Keep driving load hits, a flush and a commit while the reset is asserted. The commit
     # names the shelf store of the contest below, so a commit head taken in reset would
@@ -1390,6 +1400,11 @@ def run_reset():
         if on_bus and (not inputs.disp_valid or outputs.disp_ready):
             raise RuntimeError(f"reset: no group on the bus when rst_n fell in cycle {fall}")
         first = end + 3
+        if on_bus:
+            for cycle in range(fall + 1, first):
+                held, shown = bench.history[cycle]
+                if held.disp_valid != inputs.disp_valid or held.disp_uop != inputs.disp_uop or shown.disp_ready:
+                    raise RuntimeError(f"reset: the group of cycle {fall} is not held on the bus in cycle {cycle}")
         if not bench.history[first][1].transferred:
             raise RuntimeError(f"reset: no transfer in the first cycle after reset, cycle {first}")
         if kind == "noise":
