@@ -107,7 +107,7 @@ It has 57,087 cells after synthesis, and the flow keeps the frozen outline
 |---|---|---|---|---|
 | sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, commit 9a455a2 | met |
 | bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff `--only lock,design,bench,coverage,mutants`, commit 9938d80; signoff `--only mutants` and `make gate-enable`, commit 112e9eb | met |
-| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename, issue, load hits, flush and commit covered (table *Reset cases* in `doc/design_review.rst`) | signoff bench, commit 9938d80 | met |
+| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered; load hits driven alone, in mid-traffic and in the first cycle after reset, where no port can show them (table *Reset tests* in `doc/plan.rst`) | signoff `--only lock,design,bench,mutants,coverage`, commit f733d90 | met |
 | four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit 9a455a2 | met |
 | clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -859.2 ps at SS (-215.1 ps after the tree from placement estimates, -116.9 ps placed); hold -207.8 ps at SS, at the payload macros' write data. Run s1 (flow 6302efc): +0.3 ps placed, -44.1 ps after the tree, -30.6 ps at global route after repair, hold met at global route; its detailed route (run f1) did not converge. Run n1 (scan stitch by location): -50.4 ps after the tree, -32.0 ps at global route, hold met there | signoff slack, ms (`runs/r07_full_route.rst`); s1, f1 and n1 from their flow logs (`runs/r08_clock_gates.rst`, `runs/r11_route_f1.rst`) | open |
 | logic cells | about 50,000 | 49,207 logic cells at `QUEUE_DEPTH` 25 (57,087 cells in all at 9a455a2) | freeze-c446487 synthesis | met |
