@@ -525,8 +525,10 @@ unmirrored macro face a 15 um channel. The channel holds the bank select, the
 issue-port register and the macros' hold buffers, and is wide enough for tap
 cells. The groups of ports 0 to 3 abut back to back from west to east, centred
 on the core. The four shelf tag banks form two facing pairs flush with the
-north edge in the east half, leaving a 16.2 um channel at the east edge for the
-clock, reset and scan logic. Each macro gets a keep-out of 0.27 um at its sides
+north edge in the east half, with a 20 um channel inside each pair (15 um left
+the detailed router's densest markers at the channel's south mouth, run
+record *Detailed route of run s1, router hotspots, and runs n1 and n2*) and a
+6.2 um channel at the east edge. Each macro gets a keep-out of 0.27 um at its sides
 and 1.08 um above and below.
 
 Pins

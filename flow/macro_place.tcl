@@ -87,14 +87,20 @@ foreach port {0 1 2 3} {
 }
 
 # Shelf tag banks on the north edge, in the east half
-# Two facing pairs abut back to back and leave a channel of rows with taps to
-# the east edge for the clock, reset and scan logic.
-set east_channel 16.2
-set pair_left [expr {$core_right - $east_channel - 2 * $group_width}]
+# Two facing pairs abut back to back and leave a channel of rows to the east edge.
+# The channel inside each pair is 20 um: at 15 um, run f1's detailed router left 1,676
+# of its 2,963 markers after round 5 at the south mouth of the channel between banks 0
+# and 1, where both banks' pin edges (about 105 pins each) send their routes to the
+# window slots (run record r11). The pairs keep the west edge of run f1 and take the
+# 10 um from the east channel, whose rows end on tap cells at both ends.
+set shelf_channel 20.0
+set east_channel 6.2
+set shelf_group_width [expr {2 * $macro_width + $shelf_channel}]
+set pair_left [expr {$core_right - $east_channel - 2 * $shelf_group_width}]
 set shelf_bottom [expr {$core_top - $macro_height}]
 foreach bank {0 1 2 3} {
     set column [expr {$bank % 2}]
-    set x [expr {$pair_left + ($bank / 2) * $group_width + $column * ($macro_width + $channel)}]
+    set x [expr {$pair_left + ($bank / 2) * $shelf_group_width + $column * ($macro_width + $shelf_channel)}]
     set orientation [expr {$column == 0 ? "MY" : "R0"}]
     place_bank [dict get $shelf $bank] $x $shelf_bottom $orientation $halo_x $halo_y
 }

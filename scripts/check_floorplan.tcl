@@ -125,8 +125,8 @@ foreach pair {0 2} {
     set west_box [[dict get $shelf $pair] getBBox]
     set east_box [[dict get $shelf [expr {$pair + 1}]] getBBox]
     set channel [microns $block [expr {[$east_box xMin] - [$west_box xMax]}]]
-    report "shelf banks $pair and [expr {$pair + 1}] channel" [format "%.3f um" $channel] "15 +- 0.1 um" \
-        [expr {abs($channel - 15.0) <= 0.1}]
+    report "shelf banks $pair and [expr {$pair + 1}] channel" [format "%.3f um" $channel] "20 +- 0.1 um" \
+        [expr {abs($channel - 20.0) <= 0.1}]
 }
 
 # Keep-outs: a halo on every macro and no row inside it
