@@ -424,6 +424,33 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - -
+   * - a1 grt
+     - 9a455a2, depth 25, flow e825c46, from synthesis
+     - global route, repair of slew, setup and hold
+     - -25.1
+     - -1,496
+     - met with its margin
+     - 0
+     - -
+     - -
+   * - b1 grt
+     - as a1, shelf tag channels 20 um (flow 0944e08)
+     - global route, repair of slew, setup and hold
+     - -27.9
+     - -1,497
+     - met with its margin
+     - 0
+     - -
+     - -
+   * - b1 route
+     - as b1 grt
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 37,146 after the first round (f1: 52,759)
+     - -
 
 Records:
 
@@ -445,5 +472,7 @@ Records:
   wires that the incremental global route destroyed in the swap-only ECO
 - ``r11_route_f1.rst``: the detailed route of run s1's global route (run f1), where
   the router does not converge, the D0 clock trial, and runs n1 and n2 to global route
+- ``r12_shelf_channel.rst``: runs a1 and b1 from synthesis, 15 against 20 um shelf tag
+  channels, and run b1's detailed route
 - ``signoff.csv``: the figures of the whole sign-off run on run ms, written by
   ``signoff run signoff/outcrop_sch.toml --record``
