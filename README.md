@@ -43,39 +43,38 @@ every wire through the swaps (commit abf62a4; the earlier version destroyed
 incremental route is written (`ECO_REPAIR=1`, `runs/r10_eco.rst`) but its
 detailed route has not yet run.
 
-On the same RTL and outline, global route after repair reached -30.6 ps
-setup with hold met (run s1, flow 6302efc) and -32.0 ps (run n1, with the new
-scan stitch; run ms: -659.9 ps); after the stage's last incremental route the
-flow reported -118.6 ps for run s1 and -61.9 ps for run n1. The detailed
-route of run s1's global route (run f1, `runs/r11_route_f1.rst`) does not
-converge in the run time: its violations went from 52,759 after the first
-round to 2,092 after the eighth, 15 to 17% fewer a round at the end, in 4 h
-13 min on 10 threads (run ms: 187 after the fourth), and it was stopped there,
-with no routed database. The router's markers sit mainly in two places: the
-mouth of the 15 um channel between shelf tag banks 0 and 1, whose pin edges
-face each other, and the north edge under the rename bus, where 418 hold
-buffers on the rename bus fill 68% of 20 by 10 um. With the delay cells free
-for hold repair (run n2, on run n1's placement), the tree's hold repair met
-hold with 1,582 `HB4xp67` cells, where run n1's reached its 3% cap at 1,918
-`BUFx2` with -35.2 ps left; setup after the tree was -51.3 ps against
--50.4 ps. Run n2's global route (785,061 um of wire, no overflow) was
-stopped during its setup repair, so its tree is the next run's starting point.
+On the same RTL and outline, run b1 (commit 0944e08, which widened the shelf
+tag channels from 15 to 20 um) reached -27.9 ps setup at global route after
+repair, with hold met there and no overflow, from a fresh synthesis
+(`runs/r12_shelf_channel.rst`). Run a1, the same flow with 15 um channels,
+reached -25.1 ps. Runs s1 and n1 of the earlier flows reached -118.6 and
+-61.9 ps at that point (run ms: -659.9 ps). Run b1's detailed route left
+37,146 markers after its first round, where run f1, on run s1's global route,
+left 52,759 and then did not converge in 4 h 13 min (`runs/r11_route_f1.rst`).
+Run b1's detailed route was still running when this commit landed, so it has
+no routed database and no sign-off figures yet.
+
+A run from synthesis to a routed database takes over six hours on this
+machine: about 3 h 35 min from synthesis to global route on 7 threads (setup
+repair alone took 110 minutes of it in run b1), and at least 3 h of detailed
+route. Runs a1 and b1 both started from synthesis, since the build cache of
+the earlier runs was lost with a machine restart.
 
 Open, with their causes in the run records and `signoff/pending`: a detailed
-route that converges (the shelf channel and the hold buffers on the rename
-bus); the tree's depth (about 530 ps of insertion, whose derate costs the loop
-about 53 ps where free launch meets gated capture); hold repair at the tree,
-which reaches its 3% cap on the rename bus's inputs to the D0 skid and group
-registers (clocking them earlier only moves the misses to the payload write
-data, `runs/r11_route_f1.rst`); the buses' bit order on their edges (tried:
-1.6% more wire and 13.5 ps less setup before placed repair, so left out); and
-the detailed route of the ECO's repair round.
+route that converges in the run time; the tree's depth (about 530 ps of
+insertion, whose derate costs the loop about 53 ps where free launch meets
+gated capture); the setup repair's run time, which `-max_iterations` does not
+bound; the buses' bit order on their edges (tried: 1.6% more wire and 13.5 ps
+less setup before placed repair, so left out); and the detailed route of the
+ECO's repair round.
 
 CI (`.ci/run`, which calls `make ci`) took 730 s (12.2 minutes) in a clean
 clone of commit 6d5ffdd on this machine with an empty HOME, beside a run on 5
-threads, against the 20-minute aim (1,238 s on commit e7bee20, beside more
-runs); global placement and synthesis are the longest steps, and the
-clock-gate enable check runs beside the placement.
+threads, against the 20-minute aim. On commit 36cf82a it passed in 2,893 s
+(48 minutes), beside run b1's global route and then its detailed route on 12
+of the 15 cores, so that figure measures the shared machine more than CI.
+Global placement and synthesis are the longest steps, and the clock-gate
+enable check runs beside the placement.
 
 ### RTL freeze
 
@@ -109,7 +108,7 @@ It has 57,087 cells after synthesis, and the flow keeps the frozen outline
 | bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff `--only lock,design,bench,coverage,mutants`, commit 9938d80; signoff `--only mutants` and `make gate-enable`, commit 112e9eb | met |
 | reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered; load hits driven alone, in mid-traffic and in the first cycle after reset, where no port can show them (table *Reset tests* in `doc/plan.rst`) | signoff `--only lock,design,bench,mutants,coverage`, commit f733d90 | met |
 | four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit 9a455a2 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -859.2 ps at SS (-215.1 ps after the tree from placement estimates, -116.9 ps placed); hold -207.8 ps at SS, at the payload macros' write data. Run s1 (flow 6302efc): +0.3 ps placed, -44.1 ps after the tree, -30.6 ps at global route after repair, hold met at global route; its detailed route (run f1) did not converge. Run n1 (scan stitch by location): -50.4 ps after the tree, -32.0 ps at global route, hold met there | signoff slack, ms (`runs/r07_full_route.rst`); s1, f1 and n1 from their flow logs (`runs/r08_clock_gates.rst`, `runs/r11_route_f1.rst`) | open |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -859.2 ps at SS (-215.1 ps after the tree from placement estimates, -116.9 ps placed); hold -207.8 ps at SS, at the payload macros' write data. Run s1 (flow 6302efc): +0.3 ps placed, -44.1 ps after the tree, -30.6 ps at global route after repair, hold met at global route; its detailed route (run f1) did not converge. Run n1 (scan stitch by location): -50.4 ps after the tree, -32.0 ps at global route, hold met there. Run b1 (20 um shelf channels): +0.3 ps placed, -45.5 ps after the tree, -27.9 ps at global route after its last incremental route, hold met there; its detailed route had not finished at this commit | signoff slack, ms (`runs/r07_full_route.rst`); s1, f1, n1 and b1 from their flow logs (`runs/r08_clock_gates.rst`, `runs/r11_route_f1.rst`, `runs/r12_shelf_channel.rst`) | open |
 | logic cells | about 50,000 | 49,207 logic cells at `QUEUE_DEPTH` 25 (57,087 cells in all at 9a455a2) | freeze-c446487 synthesis | met |
 | outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), 48.03% at freeze, 48.09% at 9a455a2 | `make check-floorplan`, freeze-c446487 and vC | met, frozen |
 | pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, ms | met |
