@@ -58,12 +58,16 @@ Clock tree and global route
 
 The two runs are alike in timing, and both are well ahead of runs s1 and n1
 (-118.6 and -61.9 ps after the last incremental route). ``RSZ-0032`` counts
-596 hold buffers at run b1's tree, but its global-route database holds 1,617
-``hold*`` cells, all ``HB4xp67`` but one, about as many as run n2's 1,582.
-Of them, 1,003 sit in the top 14 um of the core, and 150 in the 20 by 10 um at
-x 50 to 70 um where run f1 had 418 ``BUFx2`` (a scratch count on
-``5_1_grt.odb``). Setup repair takes most of the flow's time: 85 min of run
-a1's tree and global-route stages, and 110 min of run b1's.
+596 hold buffers at run b1's tree, but the tree's database holds 1,599
+``hold*`` cells, all ``HB4xp67``, about as many as run n2's 1,582, and its
+global-route database 1,617. Of these, 1,003 sit in the top 14 um of the core,
+and 150 in the 20 by 10 um at x 50 to 70 um where run f1 had 418 ``BUFx2`` (a
+scratch count on ``4_cts.odb`` and ``5_1_grt.odb``). Why the message counts
+fewer cells than the database holds was not looked into.
+
+Setup repair takes most of the flow's time: 85 min of run a1's tree and
+global-route stages, and 110 min of run b1's. Each repair logged about 200
+iterations although ``-max_iterations`` is 80.
 
 Detailed route
 --------------
