@@ -89,5 +89,10 @@ beside a CI run for its first 17 minutes.
      - 38.5
      - 37,146
      - 36.1
+   * - 1
+     - 21,599
+     - 53.9
+     - 11,076
+     - 49.5
 
-The first round left 30% fewer markers than run f1's.
+The first round left 30% fewer markers than run f1's, and the second 49% fewer.

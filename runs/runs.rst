@@ -449,7 +449,7 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - 0
-     - 37,146 after the first round (f1: 52,759)
+     - 37,146 after the first round, 11,076 after the second (f1: 52,759 and 21,599)
      - -
 
 Records:

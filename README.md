@@ -49,8 +49,8 @@ repair, with hold met there and no overflow, from a fresh synthesis
 (`runs/r12_shelf_channel.rst`). Run a1, the same flow with 15 um channels,
 reached -25.1 ps. Runs s1 and n1 of the earlier flows reached -118.6 and
 -61.9 ps at that point (run ms: -659.9 ps). Run b1's detailed route left
-37,146 markers after its first round, where run f1, on run s1's global route,
-left 52,759 and then did not converge in 4 h 13 min (`runs/r11_route_f1.rst`).
+37,146 markers after its first round and 11,076 after its second, where run
+f1, on run s1's global route, left 52,759 and 21,599 and then did not converge in 4 h 13 min (`runs/r11_route_f1.rst`).
 Run b1's detailed route was still running when this commit landed, so it has
 no routed database and no sign-off figures yet.
 
