@@ -96,3 +96,17 @@ beside a CI run for its first 17 minutes.
      - 49.5
 
 The first round left 30% fewer markers than run f1's, and the second 49% fewer.
+
+The route was stopped in its third round, when the work of this record had to
+land, so run b1 has no routed database. The router writes its markers every
+fifth round, so where the remaining markers sit was not read. Run a1 got no
+detailed route, since two routers at once would not fit in the machine's
+48 GB (run f1 peaked at 28.9 GB on 10 threads, run b1 at 27.4 GB on 12).
+
+Next
+----
+
+- Start the detailed route from run b1's ``5_1_grt.odb`` on 14 threads, and
+  read the markers of its fifth round for the hotspots that remain.
+- Bound the setup repair's run time. Its logs show about 15 s an iteration on
+  this block, and ``-max_iterations`` does not stop it.
