@@ -94,11 +94,16 @@ beside a CI run for its first 17 minutes.
      - 53.9
      - 11,076
      - 49.5
+   * - 2
+     - 22,352
+     - 41.5
+     - 10,636
+     - 45.5
 
-The first round left 30% fewer markers than run f1's, and the second 49% fewer.
+The first round left 30% fewer markers than run f1's, the second 49% fewer and the third 52% fewer. Run f1's fourth round then fell to 5,878.
 
-The route was stopped in its third round, when the work of this record had to
-land, so run b1 has no routed database. The router writes its markers every
+The route was stopped early in its fourth round, at 06:33, so that this record
+could land, so run b1 has no routed database. The router writes its markers every
 fifth round, so where the remaining markers sit was not read. Run a1 got no
 detailed route, since two routers at once would not fit in the machine's
 48 GB (run f1 peaked at 28.9 GB on 10 threads, run b1 at 27.4 GB on 12).

@@ -444,12 +444,12 @@ RTL that was being edited and was not committed as it stood.
      - -
    * - b1 route
      - as b1 grt
-     - detailed route
+     - detailed route, stopped in round 4
      - -
      - -
      - -
      - 0
-     - 37,146 after the first round, 11,076 after the second (f1: 52,759 and 21,599)
+     - 37,146, 11,076 and 10,636 after the first three rounds (f1: 52,759, 21,599 and 22,352); stopped in the fourth
      - -
 
 Records:

@@ -49,10 +49,11 @@ repair, with hold met there and no overflow, from a fresh synthesis
 (`runs/r12_shelf_channel.rst`). Run a1, the same flow with 15 um channels,
 reached -25.1 ps. Runs s1 and n1 of the earlier flows reached -118.6 and
 -61.9 ps at that point (run ms: -659.9 ps). Run b1's detailed route left
-37,146 markers after its first round and 11,076 after its second, where run
-f1, on run s1's global route, left 52,759 and 21,599 and then did not converge in 4 h 13 min (`runs/r11_route_f1.rst`).
-Run b1's detailed route was still running when this commit landed, so it has
-no routed database and no sign-off figures yet.
+37,146, 11,076 and 10,636 markers after its first three rounds, where run f1,
+on run s1's global route, left 52,759, 21,599 and 22,352 and then did not
+converge in 4 h 13 min (`runs/r11_route_f1.rst`).
+Run b1's detailed route was stopped in its fourth round so that this commit
+could land, so it has no routed database and no sign-off figures yet.
 
 A run from synthesis to a routed database takes over six hours on this
 machine: about 3 h 35 min from synthesis to global route on 7 threads (setup
