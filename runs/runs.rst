@@ -451,6 +451,15 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - 37,146, 11,076 and 10,636 after the first three rounds (f1: 52,759, 21,599 and 22,352); stopped in the fourth
      - -
+   * - b1 route 2
+     - as b1 grt
+     - detailed route from b1's global route, 14 threads, not ended at commit
+     - -
+     - -
+     - -
+     - 0
+     - 1,225 after round 3, 105 after round 10 (all in one 5 by 6.4 um box of the select's tag multiplexers), 1 after round 19
+     - -
 
 Records:
 
@@ -474,5 +483,7 @@ Records:
   the router does not converge, the D0 clock trial, and runs n1 and n2 to global route
 - ``r12_shelf_channel.rst``: runs a1 and b1 from synthesis, 15 against 20 um shelf tag
   channels, and run b1's detailed route
+- ``r13_route_b1.rst``: run b1's detailed route again from its global route, down to one
+  marker, and the select's tag square where the last markers sat
 - ``signoff.csv``: the figures of the whole sign-off run on run ms, written by
   ``signoff run signoff/outcrop_sch.toml --record``

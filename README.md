@@ -52,8 +52,14 @@ reached -25.1 ps. Runs s1 and n1 of the earlier flows reached -118.6 and
 37,146, 11,076 and 10,636 markers after its first three rounds, where run f1,
 on run s1's global route, left 52,759, 21,599 and 22,352 and then did not
 converge in 4 h 13 min (`runs/r11_route_f1.rst`).
-Run b1's detailed route was stopped in its fourth round so that this commit
-could land, so it has no routed database and no sign-off figures yet.
+Run b1's detailed route was stopped in its fourth round in the session before.
+From the same global-route database it ran again on 14 threads and came down
+to 1,225 markers after round 3, 105 after round 10 (every one in a 5 by 6.4 um
+box of the select's port tag multiplexers, 91 `OA22x2` cells at 30 pins per
+um2) and 1 after round 19, after about 7 hours (`runs/r13_route_b1.rst`). It
+had not ended when this commit was made, and the flow writes no database
+before the router ends, so there is still no routed database of the present
+flow and no sign-off figure from it.
 
 A run from synthesis to a routed database takes over six hours on this
 machine: about 3 h 35 min from synthesis to global route on 7 threads (setup
@@ -62,13 +68,17 @@ route. Runs a1 and b1 both started from synthesis, since the build cache of
 the earlier runs was lost with a machine restart.
 
 Open, with their causes in the run records and `signoff/pending`: a detailed
-route that converges in the run time; the tree's depth (about 530 ps of
+route that ends in the run time (run b1's second route reached one marker
+after about 7 hours; its last markers sat among the select's tag
+multiplexers); the tree's depth (about 530 ps of
 insertion, whose derate costs the loop about 53 ps where free launch meets
 gated capture); the setup repair's run time, which `-max_iterations` does not
 bound; the buses' bit order on their edges (tried: 1.6% more wire and 13.5 ps
 less setup before placed repair, so left out); and the detailed route of the
 ECO's repair round.
 
+A clean clone of commit 0731211 passed CI in 2,605 s (43 minutes) beside
+run b1's detailed route, then mostly one busy thread (`runs/r13_route_b1.rst`).
 CI (`.ci/run`, which calls `make ci`) took 730 s (12.2 minutes) in a clean
 clone of commit 6d5ffdd on this machine with an empty HOME, beside a run on 5
 threads, against the 20-minute aim. On commit 36cf82a it passed in 2,893 s
