@@ -74,6 +74,13 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scan_pins.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PLACE_DENSITY = 0.60
+# The select's port multiplexers get three sites of padding on each side in every
+# legalization (flow/select_padding.tcl): all of run b1's last router markers sat
+# among them (runs/r13_route_b1.rst).
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/select_padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/select_padding.tcl
+export SELECT_PAD_LEVELS = 4
+export SELECT_PAD_SITES = 3
 export SCAN_CHAINS = 8
 
 # Clock tree

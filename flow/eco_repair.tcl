@@ -174,6 +174,7 @@ foreach inst [$block getInsts] {
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source $::env(FLOW_DIR)/select_padding.tcl
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -1,5 +1,8 @@
 # Before global route
 
+# Padding on the select's port multiplexers, for the legalization after repair
+source $::env(FLOW_DIR)/select_padding.tcl
+
 # Layer adjustments, set per layer from the global route of run q1 (padding in detailed
 # placement only). With the platform's flat 0.25 the lower layers took most of the
 # wiring, and the detailed router's first rounds find most of their violations on M2 to
