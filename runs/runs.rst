@@ -460,6 +460,24 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - 1,225 after round 3, 105 after round 10 (all in one 5 by 6.4 um box of the select's tag multiplexers), 1 after round 19
      - -
+   * - c1 grt
+     - as b1, select multiplexers padded (flow 79dc1ff), from synthesis, 14 threads
+     - global route, repair of slew, setup and hold
+     - -27.6
+     - -4,118
+     - met with its margin
+     - 0
+     - -
+     - -
+   * - c1 route
+     - as c1 grt
+     - detailed route stopped after round 5 (``DETAILED_ROUTE_END_ITERATION=5`` on the command line), ECO threshold-voltage swaps, final stages, sign-off
+     - -59.8
+     - -12,740
+     - +7.1 (FF)
+     - 0
+     - 36,964, 11,834, 11,383, 1,661, 556 and 402 after rounds 0 to 5; sign-off's routing, drc and lvs fail
+     - 7,948 (cells)
 
 Records:
 
@@ -485,5 +503,7 @@ Records:
   channels, and run b1's detailed route
 - ``r13_route_b1.rst``: run b1's detailed route again from its global route, down to one
   marker, and the select's tag square where the last markers sat
+- ``r14_select_padding.rst``: run c1 from synthesis with the select's port multiplexers
+  padded, the layer-adjustment probes, where the hold cells go, and its detailed route
 - ``signoff.csv``: the figures of the whole sign-off run on run ms, written by
   ``signoff run signoff/outcrop_sch.toml --record``

@@ -8,84 +8,76 @@ ports fed from sixteen payload macros. It is one flat ASAP7 block,
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of run ms (commit 47b4677, the last run that
-reached GDS), drawn by `make layout-picture` of commit c71d391 from its final
-DEF: the die and core outlines, the twenty macros outlined and labelled
-(payload port and bank along the south edge, shelf tag banks at the
-north-east), and every standard cell coloured by its unit, by the unit in its
-instance name or else by the unit of the nets and cells that it connects to,
-since synthesis flattens the design and most logic cells have generated names.
-Signal routing on M2 to M7 shows faintly below; M8, M9 and the power grid are
-left out. Run ms's padded placement spread the queue over the whole south half.
+The picture is the final database of run c1 (flow of commit 79dc1ff, detailed
+route stopped after round 5; `runs/r14_select_padding.rst`), drawn by `make
+layout-picture` from its final DEF: the die and core outlines, the twenty
+macros outlined and labelled (payload port and bank along the south edge,
+shelf tag banks at the north-east), and every standard cell coloured by its
+unit, by the unit in its instance name or else by the unit of the nets and
+cells that it connects to, since synthesis flattens the design and most logic
+cells have generated names. Signal routing on M2 to M7 shows faintly below;
+M8, M9 and the power grid are left out.
 
 ## Status
 
-Not signed off: timing is open, and no run of the present flow has reached
-GDS. The last run that reached GDS and went through the whole sign-off is
-still run ms (commit 47b4677, `make signoff`, 3 h 13 min 38 s;
-`runs/r07_full_route.rst`): routing, DRC, LVS and static IR drop pass with 21
-other checks; setup (-859.2 ps at SS), hold (-207.8 ps at SS), clock slew and
-port skew, and signal slew are open and listed in `signoff/pending`, and the
-figures in the targets table below are run ms's unless a row names another
-run. `runs/signoff.csv` is run ms's record.
+Not signed off: timing is open, and no run of the present flow has reached a
+clean detailed route. The last run that reached GDS with a clean route and went
+through the whole sign-off is still run ms (commit 47b4677, `make signoff`,
+3 h 13 min 38 s; `runs/r07_full_route.rst`): routing, DRC, LVS and static IR
+drop passed with 21 other checks, while setup (-859.2 ps at SS), hold
+(-207.8 ps at SS), clock slew and port skew, and signal slew failed and are
+listed in `signoff/pending`. `runs/signoff.csv` is run ms's record.
 
 Since run ms the flow places each macro's clock gates beside its clock pin and
 the other gates at their sinks' centres, pads cells in detailed placement
-only, repairs setup after the tree and at global route, and routes globally
-with resistance awareness (commit 6302efc, `runs/r08_clock_gates.rst`). The
-scan chains are stitched by location within pieces of each clock branch, with
-each chain's scan pins at its band's height (`runs/r09_scan_stitch.rst`), and
-hold repair, and it alone, may use the delay cells `HB1xp67` to `HB4xp67`
-(`flow/hold_cells.tcl`).
-The ECO stage swaps threshold voltages on the routed database and now keeps
-every wire through the swaps (commit abf62a4; the earlier version destroyed
-2,964 nets' wires on a copy of run ms); a round with buffers and an
-incremental route is written (`ECO_REPAIR=1`, `runs/r10_eco.rst`) but its
-detailed route has not yet run.
+only, repairs setup after the tree and at global route, routes globally with
+resistance awareness (commit 6302efc, `runs/r08_clock_gates.rst`), stitches
+the scan chains by location within pieces of each clock branch with each
+chain's scan pins at its band's height (`runs/r09_scan_stitch.rst`), lets hold
+repair alone use the delay cells `HB1xp67` to `HB4xp67`
+(`flow/hold_cells.tcl`), and widens the shelf tag channels to 20 um
+(`runs/r12_shelf_channel.rst`). The ECO stage swaps threshold voltages on the
+routed database and keeps every wire through the swaps; a round with buffers
+and sizing and its incremental route is written (`ECO_REPAIR=1`,
+`runs/r10_eco.rst`) but its detailed route has not yet run.
 
-On the same RTL and outline, run b1 (commit 0944e08, which widened the shelf
-tag channels from 15 to 20 um) reached -27.9 ps setup at global route after
-repair, with hold met there and no overflow, from a fresh synthesis
-(`runs/r12_shelf_channel.rst`). Run a1, the same flow with 15 um channels,
-reached -25.1 ps. Runs s1 and n1 of the earlier flows reached -118.6 and
--61.9 ps at that point (run ms: -659.9 ps). Run b1's detailed route left
-37,146, 11,076 and 10,636 markers after its first three rounds, where run f1,
-on run s1's global route, left 52,759, 21,599 and 22,352 and then did not
-converge in 4 h 13 min (`runs/r11_route_f1.rst`).
-Run b1's detailed route was stopped in its fourth round in the session before.
-From the same global-route database it ran again on 14 threads and came down
-to 1,225 markers after round 3, 105 after round 10 (every one in a 5 by 6.4 um
-box of the select's port tag multiplexers, 91 `OA22x2` cells at 30 pins per
-um2) and 1 after round 19, after about 7 hours (`runs/r13_route_b1.rst`). It
-had not ended when this commit was made, and the flow writes no database
-before the router ends, so there is still no routed database of the present
-flow and no sign-off figure from it.
+Commit 79dc1ff adds three sites of padding on each side of the select's 631
+port multiplexers in every legalization (`flow/select_padding.tcl`), where
+run b1's router left its last markers (`runs/r13_route_b1.rst`). Run c1 took
+that flow from synthesis on 14 threads (`runs/r14_select_padding.rst`): setup
++0.3 ps placed, -39.3 ps after the tree and -27.6 ps at global route (run b1:
+-27.9 ps), hold met at global route with its 15 ps margin, no overflow, in
+1 h 24 min from synthesis. Its detailed route was stopped after round 5 by a command-line setting
+(`DETAILED_ROUTE_END_ITERATION=5`, not part of the flow), with 402 markers, so
+that it could be measured in the session: 1 h 33 min for rounds 0 to 5, which
+left more markers than run b1's route after each round from the second, at the
+same square of the queue and select as before. After the ECO's threshold-voltage
+swaps the sign-off run on that database (`signoff run`, without `--record`)
+gave setup -59.8 ps at SS (855 endpoints), hold met at every corner (+7.1 ps),
+port skew 41.7 ps at SS (passes), clock slew 84.4 ps at TT on 3 pins, 104 pins
+over the signal slew limit, static IR drop 1.63% and 2.71%, and power
+81.8 mW; routing, DRC and LVS fail on the unconverged route. Its verdict was
+`SIGNOFF FAIL`, and `runs/signoff.csv` was not rewritten from it.
 
-A run from synthesis to a routed database takes over six hours on this
-machine: about 3 h 35 min from synthesis to global route on 7 threads (setup
-repair alone took 110 minutes of it in run b1), and at least 3 h of detailed
-route. Runs a1 and b1 both started from synthesis, since the build cache of
-the earlier runs was lost with a machine restart.
+CI (`.ci/run`, which calls `make ci`) passed in 1,083 s (18.1 minutes) in a
+clean clone of commit c62d082 with an empty HOME, beside run c1's tree stage
+(one busy thread): synthesis 309 s, floorplan 46 s, global placement 570 s on
+8 threads, early sign-off 56 s, with the function checks in the background.
+The 2,605 and 2,178 s of the two CI runs before it shared the machine with a
+detailed route on 12 to 14 threads.
 
-Open, with their causes in the run records and `signoff/pending`: a detailed
-route that ends in the run time (run b1's second route reached one marker
-after about 7 hours; its last markers sat among the select's tag
-multiplexers); the tree's depth (about 530 ps of
-insertion, whose derate costs the loop about 53 ps where free launch meets
-gated capture); the setup repair's run time, which `-max_iterations` does not
-bound; the buses' bit order on their edges (tried: 1.6% more wire and 13.5 ps
+Open, with their causes in the run records and `signoff/pending`: a detailed route that converges in a session (run c1's stopped route
+and run b1's 7-hour route both leave their last markers at x 80 to 90 um,
+y 40 to 60 um, among the queue's wakeup comparators, the select's multiplexers
+and the queue entry clocks' roots); setup, of which about 86 ps was lost from
+global route to the routed database and about 99 ps on the worst path is skew
+between the free branch and the shelf gate's branch; clock slew on 3 pins;
+signal slew on 104 pins with no repair after the route; about 1,600 hold cells,
+718 of them on scan hops between leaf clusters and about 770 on the rename
+bus; the buses' bit order on their edges (tried: 1.6% more wire and 13.5 ps
 less setup before placed repair, so left out); and the detailed route of the
-ECO's repair round.
-
-A clean clone of commit 0731211 passed CI in 2,605 s (43 minutes) beside
-run b1's detailed route, then mostly one busy thread (`runs/r13_route_b1.rst`).
-CI (`.ci/run`, which calls `make ci`) took 730 s (12.2 minutes) in a clean
-clone of commit 6d5ffdd on this machine with an empty HOME, beside a run on 5
-threads, against the 20-minute aim. On commit 36cf82a it passed in 2,893 s
-(48 minutes), beside run b1's global route and then its detailed route on 12
-of the 15 cores, so that figure measures the shared machine more than CI.
-Global placement and synthesis are the longest steps, and the clock-gate
-enable check runs beside the placement.
+ECO's repair round. The bank table of the floorplan note in `doc/integration.rst` still
+rests on run ms.
 
 ### RTL freeze
 
@@ -113,26 +105,31 @@ It has 57,087 cells after synthesis, and the flow keeps the frozen outline
 
 ### Targets
 
+Run c1's figures come from the flow of commit 79dc1ff on the RTL of commit
+9a455a2, with the route stopped after round 5; the checks of the final database
+ran on the files of commit d7c72a3, whose flow differs from 79dc1ff in comments
+only. Rows without a run c1 figure give the run they name.
+
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
 | sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, commit 9a455a2 | met |
 | bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff `--only lock,design,bench,coverage,mutants`, commit 9938d80; signoff `--only mutants` and `make gate-enable`, commit 112e9eb | met |
 | reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered; load hits driven alone, in mid-traffic and in the first cycle after reset, where no port can show them (table *Reset tests* in `doc/plan.rst`) | signoff `--only lock,design,bench,mutants,coverage`, commit f733d90 | met |
 | four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit 9a455a2 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -859.2 ps at SS (-215.1 ps after the tree from placement estimates, -116.9 ps placed); hold -207.8 ps at SS, at the payload macros' write data. Run s1 (flow 6302efc): +0.3 ps placed, -44.1 ps after the tree, -30.6 ps at global route after repair, hold met at global route; its detailed route (run f1) did not converge. Run n1 (scan stitch by location): -50.4 ps after the tree, -32.0 ps at global route, hold met there. Run b1 (20 um shelf channels): +0.3 ps placed, -45.5 ps after the tree, -27.9 ps at global route after its last incremental route, hold met there; its detailed route had not finished at this commit | signoff slack, ms (`runs/r07_full_route.rst`); s1, f1, n1 and b1 from their flow logs (`runs/r08_clock_gates.rst`, `runs/r11_route_f1.rst`, `runs/r12_shelf_channel.rst`) | open |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | run c1: setup -59.8 ps at SS (855 endpoints, -12.74 ns), +143.8 ps at TT; hold met at every corner and mode (+7.1 ps at FF); +0.3 ps placed, -39.3 ps after the tree, -27.6 ps at global route, -113.3 ps on the routed database before the ECO's swaps. Run ms, the last clean route: setup -859.2 ps, hold -207.8 ps | signoff slack on run c1, route stopped after round 5 (`runs/r14_select_padding.rst`); run ms (`runs/r07_full_route.rst`) | open |
 | logic cells | about 50,000 | 49,207 logic cells at `QUEUE_DEPTH` 25 (57,087 cells in all at 9a455a2) | freeze-c446487 synthesis | met |
 | outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), 48.03% at freeze, 48.09% at 9a455a2 | `make check-floorplan`, freeze-c446487 and vC | met, frozen |
-| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, ms | met |
-| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes on the final netlist (run ms, stitched by clock branch). Stitched by location since commit e7bee20: on the placed run h6, 13.3 mm of scan hops (31.0 on run s1), none over 50 um, and the shift simulation passes on its placed netlist | `make check-floorplan`, `make scan-sim`, ms; `make scan-hops`, h6 (`runs/r09_scan_stitch.rst`) | met |
-| SLVT share | at most 32% of cells | 13.9% of 63,960 cells in the final netlist (21.6% after synthesis) | `make check-shares`, ms | met |
-| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) in the final netlist | `make check-shares`, ms | met |
-| idle power | at most 15% of full load | 5.2% of standard-cell power (1.393 against 26.563 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window of `+test=full`, which the sustained run lacks, 6.727 mW | `make idle-power` of commit 0cb9cdb, ms | met |
-| select-to-port slack per bank | every bank at least 0 | address 328.5 to 582.1 ps, data 483.7 to 736.9 ps, every bank (table of the sixteen in `doc/integration.rst`); least slack port 1 bank 0, address path 328.5 ps from its IS2 register 99.1 um away; every net on the 32 measured paths has parasitics (the 392 drivers without them drive no load) | `make bank-slack` of commit 78348ae, ms | met |
-| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 117.3 ps apart at SS; 77 groups miss at SS, 67 at FF | `make clock-skew` of commit a4f12f9, ms | open |
-| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built in 11 minutes; the abstract's 743 pins pass the pin-order check | `make views` of commit d22b441, ms | met |
-| static IR drop | 3% per rail at 1.5 mW per macro | VSS 2.73% (19.1 mV, payload port 2 bank 0), VDD 1.62% (11.4 mV), from 400 feed points under the 14 bump pads | signoff ir, ms | met |
-| routing, antenna, DRC, LVS | clean | detailed route converged to 0 violations in 8 rounds; 0 opens and 0 shorts; 0 DRC markers on the 46 windows the deck ran; LVS trace with 0 shorts and 0 opens; the kit has no antenna rules | signoff routing, drc, lvs, ms | met |
-| sign-off | `SIGNOFF PASS` | whole run, both modes: 25 checks pass, routing, drc, lvs and ir among them; slack, clocks and electrical are open | signoff, ms (`runs/r07_full_route.rst`) | open |
+| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, run c1 | met |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes on the final netlist; 14,131 um of scan hops, none over the 125 um budget | `make check-floorplan`, `make scan-sim`, `make scan-hops`, run c1 | met |
+| SLVT share | at most 32% of cells | 16.9% of 62,156 cells in the final netlist | `make check-shares`, run c1 | met |
+| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) in the final netlist | `make check-shares`, run c1 | met |
+| idle power | at most 15% of full load | 5.5% of standard-cell power (1.313 against 23.832 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window of `+test=full`, which the sustained run lacks, 6.093 mW | `make idle-power`, run c1 | met |
+| select-to-port slack per bank | every bank at least 0 | address 530.4 to 624.6 ps, data 621.9 to 677.3 ps; least slack port 1 bank 1, address path, 69.9 um from its IS2 register; every net on the 32 measured paths has parasitics. Run ms: address 328.5 to 582.1 ps, data 483.7 to 736.9 ps (table in `doc/integration.rst`) | `make bank-slack`, run c1; run ms | met |
+| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 78.7 ps apart at SS (run ms 117.3); 69 groups miss at SS and 34 at FF (run ms 77 and 67); port skew 41.7 ps at SS, which the sign-off passes | `make clock-skew`, run c1 | open |
+| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built, and the abstract passes the pin-order check | `make views`, run c1 | met |
+| static IR drop | 3% per rail at 1.5 mW per macro | VSS 2.71% (19 mV, payload port 2 bank 0), VDD 1.63% (11.4 mV), from the feed points under the 14 bump pads | signoff ir, run c1 | met |
+| routing, antenna, DRC, LVS | clean | run c1's route, stopped after round 5, fails all three (402 router markers, 36 shorts); run ms's converged route passed them with 0 markers; the kit has no antenna rules | signoff routing, drc, lvs, run c1 and run ms | open |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 22 checks pass; routing, drc, lvs and record fail; slack, clocks and electrical open | signoff, run c1 | open |
 
 ## Layout of the repository
 
