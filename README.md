@@ -47,7 +47,8 @@ run b1's router left its last markers (`runs/r13_route_b1.rst`). Run c1 took
 that flow from synthesis on 14 threads (`runs/r14_select_padding.rst`): setup
 +0.3 ps placed, -39.3 ps after the tree and -27.6 ps at global route (run b1:
 -27.9 ps), hold met at global route with its 15 ps margin, no overflow, in
-1 h 24 min from synthesis. Its detailed route was stopped after round 5 by a command-line setting
+1 h 24 min from synthesis. Its detailed route was stopped after round 5 by a
+command-line setting
 (`DETAILED_ROUTE_END_ITERATION=5`, not part of the flow), with 402 markers, so
 that it could be measured in the session: 1 h 33 min for rounds 0 to 5, which
 left more markers than run b1's route after each round from the second, at the
@@ -66,18 +67,20 @@ clean clone of commit c62d082 with an empty HOME, beside run c1's tree stage
 The 2,605 and 2,178 s of the two CI runs before it shared the machine with a
 detailed route on 12 to 14 threads.
 
-Open, with their causes in the run records and `signoff/pending`: a detailed route that converges in a session (run c1's stopped route
+Open, with their causes in the run records and `signoff/pending`: a detailed
+route that converges in a session (run c1's stopped route
 and run b1's 7-hour route both leave their last markers at x 80 to 90 um,
 y 40 to 60 um, among the queue's wakeup comparators, the select's multiplexers
 and the queue entry clocks' roots); setup, of which about 86 ps was lost from
 global route to the routed database and about 99 ps on the worst path is skew
 between the free branch and the shelf gate's branch; clock slew on 3 pins;
 signal slew on 104 pins with no repair after the route; about 1,600 hold cells,
-718 of them on scan hops between leaf clusters and about 770 on the rename
-bus; the buses' bit order on their edges (tried: 1.6% more wire and 13.5 ps
+718 of them on scan hops, most between leaf clusters of the tree, and
+about 770 on the rename bus; the buses' bit order on their edges (tried: 1.6% more wire and 13.5 ps
 less setup before placed repair, so left out); and the detailed route of the
-ECO's repair round. The bank table of the floorplan note in `doc/integration.rst` still
-rests on run ms.
+ECO's repair round. The bank table of the floorplan note in
+`doc/integration.rst` still rests on run ms. Release 1.0 has not been made: it
+waits for a `make signoff` run with a converged route.
 
 ### RTL freeze
 
