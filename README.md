@@ -60,8 +60,9 @@ over the signal slew limit, static IR drop 1.63% and 2.71%, and power
 81.8 mW; routing, DRC and LVS fail on the unconverged route. Its verdict was
 `SIGNOFF FAIL`, and `runs/signoff.csv` was not rewritten from it.
 
-CI (`.ci/run`, which calls `make ci`) passed in 1,083 s (18.1 minutes) in a
-clean clone of commit c62d082 with an empty HOME, beside run c1's tree stage
+CI (`.ci/run`, which calls `make ci`) passed in 1,036 s (17.3 minutes) in a
+clean clone of commit a602dfe with an empty HOME on an otherwise idle machine.
+It passed in 1,083 s (18.1 minutes) in a clean clone of commit c62d082 with an empty HOME, beside run c1's tree stage
 (one busy thread): synthesis 309 s, floorplan 46 s, global placement 570 s on
 8 threads, early sign-off 56 s, with the function checks in the background.
 The 2,605 and 2,178 s of the two CI runs before it shared the machine with a
