@@ -165,9 +165,138 @@ proc place_macro_gates {} {
     utl::info FLW 937 "Placed and locked $placed macro clock gates beside their macros."
 }
 
+# Split a list of sinks {iterm x y} into pieces of at most max_extent in x and in y.
+# Each cut goes across the longer side, where the sum of squared distances to the two
+# pieces' means is least. Pieces under min_size sinks are not cut again.
+proc clock_gate_partition {sinks max_extent min_size} {
+    set xs [lmap s $sinks {lindex $s 1}]
+    set ys [lmap s $sinks {lindex $s 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [llength $sinks]
+    if {($dx <= $max_extent && $dy <= $max_extent) || $count < 2 * $min_size} {
+        return [list $sinks]
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    # prefix sums of the coordinate and of its square
+    set sum 0.0
+    set square 0.0
+    set prefix_sum {0.0}
+    set prefix_square {0.0}
+    foreach s $sorted {
+        set v [lindex $s $axis]
+        set sum [expr {$sum + $v}]
+        set square [expr {$square + $v * $v}]
+        lappend prefix_sum $sum
+        lappend prefix_square $square
+    }
+    set best_cost ""
+    set best_cut $min_size
+    for {set cut $min_size} {$cut <= $count - $min_size} {incr cut} {
+        set s1 [lindex $prefix_sum $cut]
+        set q1 [lindex $prefix_square $cut]
+        set s2 [expr {$sum - $s1}]
+        set q2 [expr {$square - $q1}]
+        set cost [expr {$q1 - $s1 * $s1 / $cut + $q2 - $s2 * $s2 / ($count - $cut)}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+            set best_cost $cost
+            set best_cut $cut
+        }
+    }
+    return [concat \
+        [clock_gate_partition [lrange $sorted 0 [expr {$best_cut - 1}]] $max_extent $min_size] \
+        [clock_gate_partition [lrange $sorted $best_cut end] $max_extent $min_size]]
+}
+
+# Split a clock gate whose sinks spread wider than max_extent um: each further piece of
+# its sinks gets a copy of the gate on the same clock, enable and test enable, named
+# <gate>_p<N>.u_cell, driving a net of its own. The copies compute the same gated clock,
+# so the netlist stays equivalent. Returns the gate and its copies.
+proc split_register_gate {gate max_extent min_size} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $gate} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    if {[llength $sinks] == 0} {
+        return [list $gate]
+    }
+    set pieces [clock_gate_partition $sinks [expr {$max_extent * $dbu}] $min_size]
+    set gates [list $gate]
+    set master [$gate getMaster]
+    set name [$gate getName]
+    for {set index 1} {$index < [llength $pieces]} {incr index} {
+        if {[regexp {\.u_cell$} $name]} {
+            set copy_name [regsub {\.u_cell$} $name "_p$index.u_cell"]
+        } else {
+            set copy_name "${name}_p$index"
+        }
+        set copy [odb::dbInst_create $block $master $copy_name]
+        if {$copy eq "NULL"} {
+            utl::error FLW 941 "Could not create the clock gate $copy_name."
+        }
+        foreach pin {CLK ENA SE} {
+            set pin_net [[$gate findITerm $pin] getNet]
+            if {$pin_net ne "NULL"} {
+                [$copy findITerm $pin] connect $pin_net
+            }
+        }
+        set copy_net [odb::dbNet_create $block "[$net getName]_p$index"]
+        $copy_net setSigType [$net getSigType]
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink [lindex $pieces $index] {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
+        $copy setPlacementStatus PLACED
+        lappend gates $copy
+    }
+    return $gates
+}
+
+# Move one clock gate to the centre of the sinks that it clocks; returns the move in um
+proc clock_gate_centre {gate} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set net [[$gate findITerm GCLK] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $gate} {
+            continue
+        }
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} {
+        utl::error FLW 938 "Clock gate [$gate getName] clocks nothing."
+    }
+    set box [$gate getBBox]
+    set old_x [$box xMin]
+    set old_y [$box yMin]
+    set x [expr {round($sum_x / $count - [[$gate getMaster] getWidth] / 2.0)}]
+    set y [expr {round($sum_y / $count - [[$gate getMaster] getHeight] / 2.0)}]
+    $gate setLocation $x $y
+    return [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+}
+
 # Move every unlocked clock gate to the centre of its sinks, deepest gates first, so that
-# a region gate sees its fine gates where they end up
-proc centre_register_gates {} {
+# a region gate sees its fine gates where they end up. With split_extent set, a gate
+# whose sinks spread wider than that many um is split first (split_register_gate).
+proc centre_register_gates {{split_extent ""} {split_min_size 4}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set gates {}
@@ -194,31 +323,28 @@ proc centre_register_gates {} {
     }
     set moved 0
     set total_move 0.0
+    set split 0
+    set copies 0
     foreach entry [lsort -integer -decreasing -index 1 $depth_list] {
         set gate [lindex $entry 0]
-        set net [[$gate findITerm GCLK] getNet]
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {$inst eq $gate} {
-                continue
-            }
-            set box [$inst getBBox]
-            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-            incr count
+        set pieces [list $gate]
+        if {$split_extent ne ""} {
+            set pieces [split_register_gate $gate $split_extent $split_min_size]
         }
-        if {$count == 0} {
-            utl::error FLW 938 "Clock gate [$gate getName] clocks nothing."
+        if {[llength $pieces] > 1} {
+            incr split
+            incr copies [expr {[llength $pieces] - 1}]
+            utl::info FLW 942 "Split clock gate [$gate getName] into [llength $pieces] by location."
         }
-        set box [$gate getBBox]
-        set x [expr {round($sum_x / $count - [[$gate getMaster] getWidth] / 2.0)}]
-        set y [expr {round($sum_y / $count - [[$gate getMaster] getHeight] / 2.0)}]
-        set total_move [expr {$total_move + (abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
-        $gate setLocation $x $y
-        incr moved
+        # Centre each piece before a shallower gate is split or moved, since it reads
+        # their places
+        foreach piece $pieces {
+            set total_move [expr {$total_move + [clock_gate_centre $piece]}]
+            incr moved
+        }
+    }
+    if {$split_extent ne ""} {
+        utl::info FLW 943 "Split $split clock gates by location, adding $copies copies."
     }
     utl::info FLW 940 [format "Moved %d clock gates to the centres of their sinks, %.1f um in all." $moved $total_move]
 }

@@ -63,6 +63,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # (flow/clock_gates.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+# A gate whose sinks spread wider than this is split by location first, one copy of the
+# gate for each piece of its sinks. Each queue entry's 37 registers lie in two groups
+# up to 76 um apart, so its gate sat between them and the roots of the 25 entry clocks
+# crossed the wakeup-select loop on double-spaced wires, among run c1's last router
+# markers (runs/r15_gate_split.rst).
+export CLOCK_GATE_SPLIT_UM = 60
 # The scan pins go to the heights of their chains' bands, which the placement without
 # pins gives (flow/scan_pins.tcl). The chains are stitched after global placement.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scan_pins.tcl

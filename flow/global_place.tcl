@@ -1,8 +1,9 @@
 # After global placement
 
-# Move each register group's clock gate to the centre of its sinks
+# Split each register group's clock gate whose sinks spread wider than
+# CLOCK_GATE_SPLIT_UM, and move each gate to the centre of its sinks
 source $::env(FLOW_DIR)/clock_gates.tcl
-centre_register_gates
+centre_register_gates $::env(CLOCK_GATE_SPLIT_UM)
 
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
