@@ -268,6 +268,21 @@ allocation or a window write. A free queue entry and an empty window slot are
 loaded without a write, and so is the skid register when its group goes
 straight on to the group register, since nothing reads them then.
 
+The flow places each macro's gates beside the macro's clock pins before global
+placement, and moves every other gate to the centre of its sinks after it
+(``flow/clock_gates.tcl``). A gate whose sinks spread wider than 60 um is
+split by location first: the sinks are cut across the longer side of their
+box where the two pieces' squared distances to their means are least, again
+until every piece is 60 um wide or less, and each further piece gets a copy of
+the gate (``<gate>_p<N>``) on the same clock, enable and test enable, so the
+netlist computes the same clocks. Each queue entry's 37 registers lie in two or
+three groups up to 76 um apart, some beside the wakeup comparators and some
+beside the age matrix, and its one gate sat between them, so that the roots of
+the 25 entry clocks crossed the wakeup-select loop on the tree's double-spaced
+wires. On run c1's placement the split cut 42 gates (the queue entries, the
+shelf slots, the queue, shelf and issue region gates and both D0 gates) and
+added 51 copies (run record *Clock gates split by location*).
+
 Reset sets the three region flops, so every region is clocked from the second
 edge of the synchronized reset, which lasts at least two edges, and in the
 first cycle after it. The synchronized reset is ORed into the enable of every

@@ -98,6 +98,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# The scan chains are stitched again by the tree's leaf clusters before hold repair
+export SCAN_RESTITCH = 1
 
 # Setup repair after the tree. With the macro gates beside their macros and the other
 # gates at the centres of their sinks, the tree of run q1 left -86.9 ps before repair,

@@ -7,6 +7,7 @@ centre_register_gates $::env(CLOCK_GATE_SPLIT_UM)
 
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
+stitch_scan_chains
 
 # Repair setup on the placed netlist, scan wiring included
 # Global placement alone leaves the wakeup-select loop short of the period, so its

@@ -8,6 +8,15 @@ read_sdc $::env(FUNC_SDC)
 # Sign-off holds it at 0 in func and at 1 in shift, and times its setup in shift.
 unset_case_analysis [get_ports scan_en]
 
+# Stitch the scan chains again, now by the tree's leaf clusters (flow/scan_stitch.tcl).
+# On run c1's tree, 1,304 of the 3,931 scan hops joined flops on different leaves and
+# took 644 of the 718 hold cells on scan inputs; stitched again on the same tree, 653
+# hops did (runs/r15_gate_split.rst). SCAN_RESTITCH = 0 keeps the first stitch.
+if {![info exists ::env(SCAN_RESTITCH)] || $::env(SCAN_RESTITCH)} {
+    source $::env(FLOW_DIR)/scan_stitch.tcl
+    restitch_scan_chains scan_leaf
+}
+
 # scan_en is static in functional use, so its setup at the functional period is no real path
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement

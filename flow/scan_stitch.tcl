@@ -1,11 +1,10 @@
 # Scan chain stitching
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-set chains $::env(SCAN_CHAINS)
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
-set inverter_master [$db findMaster INVx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+#
+# stitch_scan_chains orders each chain's flops by location within their clock branches
+# and connects them. After global placement a flop's branch is its clock gate; after the
+# clock tree it is the tree's leaf buffer, so that restitch_scan_chains, which takes the
+# first stitch apart and stitches again, keeps each leaf cluster's flops together and
+# leaves fewer hops between leaves for hold repair.
 
 # Name the clock branch of a flop: the clock gate or cell that drives its clock pin
 proc clock_branch {flop} {
@@ -21,39 +20,39 @@ proc clock_branch {flop} {
     return [$net getName]
 }
 
-# Collect the scan flops with their placed centres and clock branches
-set flops {}
-foreach inst [$block getInsts] {
-    if {![string match "SDFH*" [[$inst getMaster] getName]]} {
-        continue
+# Cut the scan flops into horizontal bands of equal flop count, one a chain, and pair
+# each band with its chain's ports. Returns a list of {chain band}, south first.
+proc scan_bands {block chains} {
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match "SDFH*" [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [clock_branch $inst]]
     }
-    set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-        [clock_branch $inst]]
+    set total [llength $flops]
+    if {$total < $chains} {
+        utl::error FLW 920 "Only $total scan flops for $chains chains."
+    }
+    set flops [lsort -integer -index 2 $flops]
+    # flow/scan_pins.tcl put each chain's ports at the heights of the same bands before
+    # global placement, so chain i takes band i, counted from the south.
+    set ports {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+        lappend ports [list $chain [$box yMin]]
+    }
+    set ports [lsort -integer -index 1 $ports]
+    set result {}
+    for {set index 0} {$index < $chains} {incr index} {
+        set first [expr {$index * $total / $chains}]
+        set last [expr {($index + 1) * $total / $chains - 1}]
+        lappend result [list [lindex $ports $index 0] [lrange $flops $first $last]]
+    }
+    return $result
 }
-set total [llength $flops]
-if {$total < $chains} {
-    utl::error FLW 920 "Only $total scan flops for $chains chains."
-}
-
-# Cut the block into horizontal bands of equal flop count, one a chain
-set flops [lsort -integer -index 2 $flops]
-set bands {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
-    lappend bands [lrange $flops $first $last]
-}
-
-# Give the bands to the scan ports in the order of their heights on the east edge
-# flow/scan_pins.tcl put each chain's ports at the heights of the same bands before
-# global placement, so chain i takes band i, counted from the south.
-set ports {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-    lappend ports [list $chain [$box yMin]]
-}
-set ports [lsort -integer -index 1 $ports]
 
 # Disconnect a net's drivers and remove the ties and buffers that then drive nothing
 proc remove_dead_drivers {net} {
@@ -93,6 +92,7 @@ proc add_port_cell {master name input output flop} {
 # apart at the fast corner, so each change is a scan path that may need hold buffers.
 # Each um of a hop beyond 40 um costs 3 um more, which keeps hops well inside the SS
 # slew budget of scripts/scan_hops.tcl.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set ::scan_piece_span [expr {40 * $dbu}]
 set ::scan_piece_gap [expr {20 * $dbu}]
 set ::scan_piece_window [expr {20 * $dbu}]
@@ -307,61 +307,147 @@ proc port_entry {block name} {
     return [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] port]
 }
 
-foreach band $bands port $ports {
-    set chain [lindex $port 0]
-    set order [order_band $band [port_entry $block "scan_in\[$chain\]"] [port_entry $block "scan_out\[$chain\]"]]
+# Stitch every chain. New cells and nets take names that begin with prefix: the
+# ports' buffers <prefix>_in_buffer_<chain> and <prefix>_out_driver_<chain>, the nets
+# <prefix>_<chain>_in, _out and _<position>.
+proc stitch_scan_chains {{prefix scan_chain}} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set chains $::env(SCAN_CHAINS)
+    set buffer_master [$db findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+    set inverter_master [$db findMaster INVx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+    foreach entry [scan_bands $block $chains] {
+        lassign $entry chain band
+        set order [order_band $band [port_entry $block "scan_in\[$chain\]"] [port_entry $block "scan_out\[$chain\]"]]
 
-    # Buffer scan_in onto the first scan input
-    set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
-    set first [lindex $order 0 0]
-    add_port_cell $buffer_master "scan_in_buffer_$chain" $scan_in $previous $first
+        # Buffer scan_in onto the first scan input
+        set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set previous [odb::dbNet_create $block "${prefix}_${chain}_in"]
+        set first [lindex $order 0 0]
+        add_port_cell $buffer_master "${prefix}_in_buffer_$chain" $scan_in $previous $first
 
-    # Stitch each scan input to the output of the flop before it
-    set length 0
-    set wire 0
-    set longest 0
-    set changes 0
-    set branches [dict create]
-    lassign [lindex $order 0] - last_x last_y last_branch
-    foreach entry $order {
-        lassign $entry flop x y branch
-        [$flop findITerm SI] connect $previous
-        set previous [[$flop findITerm QN] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain_${chain}_$length"]
-            [$flop findITerm QN] connect $previous
+        # Stitch each scan input to the output of the flop before it
+        set length 0
+        set wire 0
+        set longest 0
+        set changes 0
+        set branches [dict create]
+        lassign [lindex $order 0] - last_x last_y last_branch
+        foreach hop_entry $order {
+            lassign $hop_entry flop x y branch
+            [$flop findITerm SI] connect $previous
+            set previous [[$flop findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "${prefix}_${chain}_$length"]
+                [$flop findITerm QN] connect $previous
+            }
+            set hop [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            set wire [expr {$wire + $hop}]
+            set longest [expr {max($longest, $hop)}]
+            if {$branch ne $last_branch} {
+                incr changes
+            }
+            dict incr branches $branch
+            set last_x $x
+            set last_y $y
+            set last_branch $branch
+            incr length
         }
-        set hop [expr {abs($x - $last_x) + abs($y - $last_y)}]
-        set wire [expr {$wire + $hop}]
-        set longest [expr {max($longest, $hop)}]
-        if {$branch ne $last_branch} {
-            incr changes
-        }
-        dict incr branches $branch
-        set last_x $x
-        set last_y $y
-        set last_branch $branch
-        incr length
-    }
 
-    # Drive scan_out from the last flop, through an inverter when the chain inverts
-    # SDFH has only QN, so each flop inverts its scan input. An odd chain gets an
-    # inverter, so scan_out gives scan_in back after as many cycles as the chain has flops.
-    set port_term [$block findBTerm "scan_out\[$chain\]"]
-    set old_net [$port_term getNet]
-    $port_term disconnect
-    if {$old_net ne "NULL"} {
-        remove_dead_drivers $old_net
+        # Drive scan_out from the last flop, through an inverter when the chain inverts
+        # SDFH has only QN, so each flop inverts its scan input. An odd chain gets an
+        # inverter, so scan_out gives scan_in back after as many cycles as the chain has flops.
+        set port_term [$block findBTerm "scan_out\[$chain\]"]
+        set old_net [$port_term getNet]
+        $port_term disconnect
+        if {$old_net ne "NULL"} {
+            remove_dead_drivers $old_net
+        }
+        set scan_out [odb::dbNet_create $block "${prefix}_${chain}_out"]
+        $port_term connect $scan_out
+        set last [lindex $order end 0]
+        if {$length % 2} {
+            add_port_cell $inverter_master "${prefix}_out_driver_$chain" $previous $scan_out $last
+        } else {
+            add_port_cell $buffer_master "${prefix}_out_driver_$chain" $previous $scan_out $last
+        }
+        puts [format "Scan chain %d: %d flops of %d clock branches, %d branch changes, %.0f um between flops, longest %.1f um" \
+            $chain $length [dict size $branches] $changes [expr {double($wire) / $dbu}] [expr {double($longest) / $dbu}]]
     }
-    set scan_out [odb::dbNet_create $block "scan_chain_${chain}_out"]
-    $port_term connect $scan_out
-    set last [lindex $order end 0]
-    if {$length % 2} {
-        add_port_cell $inverter_master "scan_out_driver_$chain" $previous $scan_out $last
-    } else {
-        add_port_cell $buffer_master "scan_out_driver_$chain" $previous $scan_out $last
+}
+
+# Take the chains apart: disconnect every scan input and the scan_out ports, and remove
+# the ports' cells and the buffers, inverters and delay cells that then drive nothing
+proc unstitch_scan_chains {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![string match "SDFH*" [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm SI]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            $iterm disconnect
+            lappend nets $net
+        }
     }
-    puts [format "Scan chain %d: %d flops of %d clock branches, %d branch changes, %.0f um between flops, longest %.1f um" \
-        $chain $length [dict size $branches] $changes [expr {double($wire) / $dbu}] [expr {double($longest) / $dbu}]]
+    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+        set port_term [$block findBTerm "scan_out\[$chain\]"]
+        set net [$port_term getNet]
+        if {$net ne "NULL"} {
+            $port_term disconnect
+            lappend nets $net
+        }
+    }
+    set removed 0
+    foreach net [lsort -unique $nets] {
+        incr removed [remove_dead_repeaters $net]
+    }
+    return $removed
+}
+
+# Remove the buffer, inverter or delay cell that drives a net with no load, and so on
+# back along its input; the net goes too once nothing is on it. Returns the cells removed.
+proc remove_dead_repeaters {net} {
+    set removed 0
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        return 0
+    }
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        incr removed
+        if {$input ne "NULL"} {
+            incr removed [remove_dead_repeaters $input]
+        }
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+    return $removed
+}
+
+# Stitch the chains again by the branches that the flops have now, with new names
+proc restitch_scan_chains {prefix} {
+    set removed [unstitch_scan_chains]
+    utl::info FLW 944 "Took the scan chains apart, removing $removed cells that drove only scan inputs."
+    stitch_scan_chains $prefix
 }
