@@ -100,6 +100,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The scan chains are stitched again by the tree's leaf clusters before hold repair
 export SCAN_RESTITCH = 1
+# The gated branches that the tree leaves early against the free flops get up to this
+# many buffers of this master in front of their gates or branch roots before repair
+# (flow/clock_balance.tcl).
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CLOCK_BALANCE_MAX_BUFFERS = 4
 
 # Setup repair after the tree. With the macro gates beside their macros and the other
 # gates at the centres of their sinks, the tree of run q1 left -86.9 ps before repair,

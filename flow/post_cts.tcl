@@ -26,6 +26,17 @@ repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 
+# Delay the gated branches that the tree left early against the free flops
+# (flow/clock_balance.tcl). On run d1's tree this took the worst setup slack before
+# repair from -107.5 to -70.3 ps and the total from -81.7 to -43.1 ns, with 77 buffers
+# (runs/r15_gate_split.rst). CLOCK_BALANCE_MAX_BUFFERS = 0 leaves the tree as built.
+if {$::env(CLOCK_BALANCE_MAX_BUFFERS) > 0} {
+    source $::env(FLOW_DIR)/clock_balance.tcl
+    balance_gated_branches $::env(CLOCK_BALANCE_BUFFER) $::env(CLOCK_BALANCE_MAX_BUFFERS)
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Tree figures before repair
 report_clock_skew -setup
 report_clock_min_period
