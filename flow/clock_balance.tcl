@@ -1,14 +1,4 @@
 # Gated branch balancing after the clock tree
-#
-# The tree builder balances the gated branches against the free one coarsely: on run
-# d1's tree the free flops' clock arrived at 578 ps on average at the slow corner, and the
-# age matrix's at 515 ps, the hazard rows' at 531 ps and the shelf slots' at 534 to 540 ps
-# (runs/r15_gate_split.rst). balance_gated_branches delays each register clock gate's
-# clock pin by a chain of buffers, gate levels from the root down, until the mean arrival
-# of its earliest branch is within half a buffer of the free flops' mean. A gate's delay
-# is set by the least early branch below it, so no branch is made later than the free
-# flops by more than half a buffer. The macros' gates keep their places beside the macros
-# and are left as they are.
 
 # Give the late rising arrival in ps of each flop clock pin, the names of the clock gates
 # on its clock path (root first), the input pin just after the nearest gate and the cells
@@ -78,8 +68,12 @@ proc clock_balance_insert {pin_name master index} {
     $buffer setPlacementStatus PLACED
 }
 
-# Balance the register clock gates' branches against the free flops, inserting buffers of
-# master_name, at most max_buffers in front of one gate. Returns the buffers inserted.
+# Balance the register clock gates' branches against the free flops with buffers of
+# master_name, at most max_buffers in front of one gate or branch root. The tree builder
+# leaves gated branches up to 63 ps early at the slow corner (run d1), so the gates are
+# delayed level by level from the root, each by its least early branch so that no branch
+# ends up late, and then each branch that is still early at its own root. The macros'
+# gates are left alone. Returns the buffers inserted.
 proc balance_gated_branches {master_name max_buffers} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {

@@ -1,10 +1,4 @@
 # Scan chain stitching
-#
-# stitch_scan_chains orders each chain's flops by location within their clock branches
-# and connects them. After global placement a flop's branch is its clock gate; after the
-# clock tree it is the tree's leaf buffer, so that restitch_scan_chains, which takes the
-# first stitch apart and stitches again, keeps each leaf cluster's flops together and
-# leaves fewer hops between leaves for hold repair.
 
 # Name the clock branch of a flop: the clock gate or cell that drives its clock pin
 proc clock_branch {flop} {
@@ -445,7 +439,9 @@ proc remove_dead_repeaters {net} {
     return $removed
 }
 
-# Stitch the chains again by the branches that the flops have now, with new names
+# Stitch the chains again by the branches that the flops have now, with new names.
+# After the tree a flop's branch is its leaf buffer rather than its clock gate, so the new
+# order keeps each leaf cluster's flops together and leaves fewer hops for hold repair.
 proc restitch_scan_chains {prefix} {
     set removed [unstitch_scan_chains]
     utl::info FLW 944 "Took the scan chains apart, removing $removed cells that drove only scan inputs."
