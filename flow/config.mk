@@ -134,6 +134,9 @@ export ENABLE_RESISTANCE_AWARE = 1
 # Repair slew, capacitance, setup and hold again at global route, on its parasitics
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# The clock nets are routed in detail without the tree's double-spacing rule
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
 # Post-route ECO (make eco)
 # The repair round after the threshold-voltage swaps repairs setup on this share of the
 # failing endpoints, and inserts hold buffers up to this share of the instance count.
