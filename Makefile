@@ -36,7 +36,8 @@ route: cts
 	$(ORFS) route
 
 # Post-route ECO on the routed database, before fill cells, in three sessions. The first
-# swaps threshold voltages only (flow/eco.tcl), which needs no new wire, and rewrites
+# extracts the parasitics in a session of its own (flow/eco_extract.tcl), then swaps
+# threshold voltages only (flow/eco.tcl), which needs no new wire, and rewrites
 # 5_2_route.odb. The second repairs slew, capacitance, setup and hold with buffers and
 # sizing, legalizes only the new and resized cells, destroys the wires of the nets it
 # touched and routes them globally (flow/eco_repair.tcl, into 5_2_eco_grt.odb). The third
@@ -53,6 +54,7 @@ ECO_REPAIR ?= 0
 ECO_DETAILED_ROUTE ?= 1
 eco: route
 	if [ ! -f $(ECO_STAMP) ] || [ $(RESULTS)/5_1_grt.odb -nt $(ECO_STAMP) ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract && \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && touch $(ECO_STAMP); \
 	fi
 	if [ "$(ECO_REPAIR)" = 1 ]; then \

@@ -1,6 +1,6 @@
 # Post-route ECO on the routed database, before fill cells
 #
-# Extracts the routed parasitics, reads them at both corners and repairs setup by
+# Reads the routed parasitics at both corners and repairs setup by
 # threshold-voltage swaps only. An ASAP7 cell and its LVT, RVT and SLVT twins share
 # the footprint and the pin shapes, so a swap changes no placement and no wire: the
 # routed database stays as it is, the final stages stream the GDS again, and sign-off
@@ -21,10 +21,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
-# Extract and annotate both corners (the kit has one set of extraction rules)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# Annotate both corners from the SPEF of flow/eco_extract.tcl (the kit has one set of
+# extraction rules)
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
