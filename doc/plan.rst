@@ -281,7 +281,21 @@ beside the age matrix, and its one gate sat between them, so that the roots of
 the 25 entry clocks crossed the wakeup-select loop on the tree's double-spaced
 wires. On run c1's placement the split cut 42 gates (the queue entries, the
 shelf slots, the queue, shelf and issue region gates and both D0 gates) and
-added 51 copies (run record *Clock gates split by location*).
+added 51 copies (run record *Clock gates split by location, branch balancing and a clean route*).
+
+The tree builder delays the free flops' branch to the latest gated branches
+and leaves the others early: on run d1's tree the free flops' clock arrived at
+578 ps on average at the slow corner and the age matrix's at 515 ps, so every
+path from a free register into an early branch lost up to 63 ps. The tree
+stage therefore balances the register gates' branches before repair
+(``flow/clock_balance.tcl``). Each gate, root level first, gets as many
+``BUFx4`` in front of its clock pin (at most four, 27.9 ps each) as its least
+early branch needs to come within half a buffer of the free flops' mean, and
+each branch that is still early then gets them at its own root. No branch is
+made later than the free flops by more than half a buffer. The macros' gates
+are left as they are. The same stage stitches the scan chains again by the
+tree's leaf clusters before hold repair, since a scan hop between two leaves
+sees their unshared insertion and needs about one hold cell.
 
 Reset sets the three region flops, so every region is clocked from the second
 edge of the synchronized reset, which lasts at least two edges, and in the

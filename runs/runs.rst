@@ -478,6 +478,51 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - 36,964, 11,834, 11,383, 1,661, 556 and 402 after rounds 0 to 5; sign-off's routing, drc and lvs fail
      - 7,948 (cells)
+   * - d1 grt
+     - as c1, clock gates split by location (flow 2a59856), from c1's pin placement, 14 threads
+     - global route, repair of slew, setup and hold
+     - -57.5
+     - -22,559
+     - met with its margin
+     - 0
+     - -
+     - -
+   * - d1 route
+     - as d1 grt
+     - detailed route, stopped in round 6 for the run d1nd
+     - -
+     - -
+     - -
+     - 0
+     - 34,674, 10,723, 10,212, 1,433, 728 and 667 after rounds 0 to 5 (504 of them at x 120 to 130 um, y 40 to 60 um)
+     - -
+   * - d2 grt
+     - as d1, scan chains stitched again after the tree and gated branches balanced (flow 5f23890), from d1's placement, 4 threads
+     - global route, repair of slew, setup and hold
+     - -26.2
+     - -3,196
+     - met with its margin
+     - 0
+     - -
+     - -
+   * - d1nd route
+     - as d1 grt, the tree's non-default rules taken off every net of its global-route database by a scratch session
+     - detailed route stopped after round 3 (``DETAILED_ROUTE_END_ITERATION=3`` on the command line)
+     - -
+     - -
+     - -
+     - 0
+     - 31,725, 8,756, 8,156 and 352 after rounds 0 to 3 (d1: 1,433 after round 3), 31 min
+     - -
+   * - d2n route
+     - as d2 grt, clock nets routed without the non-default rule (flow a428752), 14 threads
+     - detailed route, ECO threshold-voltage swaps, final stages, ``signoff run --record``
+     - -50.4
+     - -14,840
+     - +10.3
+     - 0
+     - 0 after round 11, 34 min; sign-off's routing, drc and lvs fail on patch wires dropped by the ECO's extraction and 3 wires missing from the GDS
+     - 7,962 (cells)
 
 Records:
 
@@ -505,5 +550,8 @@ Records:
   marker, and the select's tag square where the last markers sat
 - ``r14_select_padding.rst``: run c1 from synthesis with the select's port multiplexers
   padded, the layer-adjustment probes, where the hold cells go, and its detailed route
+- ``r15_gate_split.rst``: clock gates split by location (run d1), the gated branches
+  balanced and the scan chains stitched again after the tree (run d2), and the tree's
+  non-default rules taken off the routing of run d1 (run d1nd)
 - ``signoff.csv``: the figures of the whole sign-off run on run ms, written by
   ``signoff run signoff/outcrop_sch.toml --record``
