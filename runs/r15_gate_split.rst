@@ -591,7 +591,9 @@ CI
 
 A clean clone of commit faf0548 (split, restitch and balancing in the flow)
 passed ``.ci/run`` with an empty HOME in 1,154 s (19.2 minutes), beside run
-d1nd's detailed route on 14 threads.
+d1nd's detailed route on 14 threads. A clean clone of commit a2748ca (the
+ECO's extraction in its own session added) passed in 912 s (15.2 minutes),
+beside run d2p's detailed route on 14 threads.
 
 Next
 ----

@@ -88,9 +88,9 @@ database the project's clock-skew check finds the loop's groups 33.5 ps apart
 at SS (budget 60, run c1 78.7) and 19 branches off their budget, 16 of them
 macro gates' single pins 22 to 28 ps early (run c1: 69).
 
-CI (`.ci/run`, which calls `make ci`) passed in 1,154 s (19.2 minutes) in a
-clean clone of commit faf0548 with an empty HOME, beside a detailed route on
-14 threads. It passed in 1,036 s (17.3 minutes) in a clean clone of commit
+CI (`.ci/run`, which calls `make ci`) passed in 912 s (15.2 minutes) in a
+clean clone of commit a2748ca with an empty HOME, beside a detailed route on
+14 threads, and in 1,154 s (19.2 minutes) on commit faf0548 beside another. It passed in 1,036 s (17.3 minutes) in a clean clone of commit
 a602dfe on an otherwise idle machine.
 It passed in 1,083 s (18.1 minutes) in a clean clone of commit c62d082 with an empty HOME, beside run c1's tree stage
 (one busy thread): synthesis 309 s, floorplan 46 s, global placement 570 s on
