@@ -548,9 +548,25 @@ its own (``flow/eco_extract.tcl``) that writes the SPEF alone. The ECO's repair
 round (``flow/eco_repair.tcl``, ``flow/eco_route.tcl``, off by default) still
 extracts before it writes, and has the same fault.
 
-A route of run d2's global route with the flow's final stages and no ECO
-(run d2p) was started at 02:19 to confirm the cause, and had not ended when
-this record was committed.
+To confirm the cause, run d2p routed run d2's global-route database again
+with the same flow (no marker after round 11, the same counts round by round
+as run d2n) and took it to GDS with the flow's final stages and no ECO. On it
+``signoff run --only routing,drc,lvs`` passed every item of all three checks;
+each failed only on its pending row, which has no miss left to hold:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 108 s
+           fail pending/*: nothing fails under the pending row outcrop_sch:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 221 s
+           fail pending/*: nothing fails under the pending row outcrop_sch:drc: remove the row
+   FAIL  routing      6 of 7 items passed, 329 s
+           fail pending/*: nothing fails under the pending row outcrop_sch:routing: remove the row
+
+The 3 database wires missing from the GDS are gone there too, so they were
+patch wires as well. The rows stay in ``signoff/pending`` until a run with
+the ECO of commit a2748ca passes, since run d2n is the recorded run and no run
+with the fixed ECO has been made.
 
 The project's checks on run d2n's final database:
 
@@ -598,11 +614,10 @@ beside run d2p's detailed route on 14 threads.
 Next
 ----
 
-- Run the flow of commit a2748ca from synthesis with no command-line setting:
-  the route should take about 35 minutes, and the ECO now keeps the patch
-  wires, which should clear routing, DRC and LVS but for the 3 wires missing
-  from the GDS.
-- Read the 3 database wires that the GDS lacks.
+- Run the flow of commit a2748ca from synthesis with no command-line setting
+  (the route took 34 minutes here), check that the ECO now keeps the patch
+  wires, and take the routing, drc and lvs rows out of ``signoff/pending``
+  once they pass.
 - Buffer or split the entry gates' enable nets, which now reach copies up to
   100 um apart (56 slew pins), and read the 62 ps that the route costs on the
   worst setup path.

@@ -523,6 +523,15 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - 0 after round 11, 34 min; sign-off's routing, drc and lvs fail on patch wires dropped by the ECO's extraction and 3 wires missing from the GDS
      - 7,962 (cells)
+   * - d2p route
+     - as d2n, the same global route routed again, 14 threads
+     - detailed route, final stages without the ECO, ``signoff --only routing,drc,lvs``
+     - -
+     - -
+     - -
+     - 0
+     - 0 after round 11 (the same counts as d2n); every item of routing, drc and lvs passes
+     - -
 
 Records:
 

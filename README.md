@@ -26,9 +26,10 @@ with no marker in 34 minutes, the first clean route since run ms, and its
 and every item of clocks, with hold met at every corner. Open are setup
 (-50.4 ps at SS), signal slew on 56 pins at SS, and routing, DRC and LVS,
 which fail on patch wires that the ECO's extraction dropped from the routed
-database and on 3 wires missing from the GDS (`signoff/pending`). The ECO
-extracts in a session of its own from commit a2748ca, which no routed run has
-used yet. Its verdict was `SIGNOFF FAIL` only because the pending row for
+database (`signoff/pending`). The same route taken to GDS without the ECO
+(run d2p) passes every item of routing, DRC and LVS. The ECO extracts in a
+session of its own from commit a2748ca, which no run with the ECO has used
+yet. Its verdict was `SIGNOFF FAIL` only because the pending row for
 clocks no longer had a miss to hold; that row is removed.
 
 Since run ms the flow places each macro's clock gates beside its clock pin and
@@ -102,8 +103,8 @@ Open, with their causes in the run records and `signoff/pending`: setup
 (-50.4 ps at SS; the route costs about 62 ps on the worst path against global
 route, not yet read net by net); signal slew on 56 pins at SS, at the enable
 nets that the split clock gates' copies share, with no repair after the route;
-routing, DRC and LVS on the ECO's dropped patch wires (the fix in commit
-a2748ca is not yet run) and on 3 wires missing from the GDS; the own clock
+routing, DRC and LVS on the ECO's dropped patch wires (run d2p, without the
+ECO, passes them; the fix in commit a2748ca has not run with the ECO); the own clock
 budgets of the macro gates' branches; the shelf run's figure of the
 idle-power script (-88,427,072,000 mW, not read); about 1,400 hold cells, 770
 of them on the rename bus; the buses' bit order on their edges (tried: 1.6%
@@ -163,7 +164,7 @@ they name.
 | clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 33.5 ps apart at SS (run c1 78.7); the free branch spreads 19.6 ps; 19 branches miss at SS (16 of them single macro clock pins 22 to 28 ps early) and 1 at FF (run c1: 69 and 34); port skew and clock slew pass at sign-off | `make clock-skew`, run d2n | open |
 | hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built, and the abstract passes the pin-order check | `make views`, run d2n | met |
 | static IR drop | 3% per rail at 1.5 mW per macro | VSS 2.72% (19 mV, payload port 2 bank 0), VDD 1.63% (11.4 mV), from the feed points under the 14 bump pads | signoff ir, run d2n | met |
-| routing, antenna, DRC, LVS | clean | run d2n's detailed route ended with no marker, but its final database lost the router's patch wires to the ECO's extraction (corner spacing on M2 to M7, 15,735 `V1.M2.EN.2`; fixed in commit a2748ca, not yet run), and 3 wires on M2 are missing from the GDS; LVS finds no short and no open; run ms passed all three; the kit has no antenna rules | signoff routing, drc, lvs, run d2n and run ms | open |
+| routing, antenna, DRC, LVS | clean | run d2n's detailed route ended with no marker, but its final database lost the router's patch wires to the ECO's extraction (corner spacing on M2 to M7, 15,735 `V1.M2.EN.2`; fixed in commit a2748ca, not yet run with the ECO), and 3 patch wires on M2 are missing from the GDS; LVS finds no short and no open. The same route without the ECO (run d2p) passes every item of all three; the kit has no antenna rules | signoff routing, drc, lvs, run d2n; `signoff --only routing,drc,lvs`, run d2p | open |
 | sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 22 checks pass and every clocks item; clocks failed only on its stale pending row (removed); routing, drc, lvs, slack and electrical open | signoff --record, run d2n | open |
 
 ## Layout of the repository
