@@ -682,8 +682,12 @@ other gate moves to the centre of the registers or gates that it clocks,
 deepest first, so that a region gate sees its fine gates where they end up;
 on run q1 the 63 gates moved 42 um on average.
 
-TritonCTS builds the tree from LVT buffers of x4 to x12 drive, with clock
-wires estimated on M5. It treats each clock gate as a sink of the tree above
+TritonCTS builds the tree from SLVT buffers of x4 to x12 drive, with clock
+wires estimated on M5. The buffers were LVT until run f1: the sign-off's 5%
+early and late derates charge each path a tenth of the latency that its
+launch and capture do not share, and the branches share only the clock
+port, so a shorter tree is worth more than the SLVT share it costs (run
+record *Clock latency and the derate*). It treats each clock gate as a sink of the tree above
 it, builds a tree below each gate, and balances the latency to the registers
 across the gate levels with delay buffers on the shallower branches. On run
 q1's placement the registers' clock arrived at 502 to 571 ps (late, SS), the

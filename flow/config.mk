@@ -90,12 +90,17 @@ export SELECT_PAD_SITES = 3
 export SCAN_CHAINS = 8
 
 # Clock tree
-# LVT buffers of x4 to x12 (the first Vt named gives the clock tree). The tree builder
-# balances the region and fine clock gates' branches with delay buffers; -balance_levels
-# is obsolete in this version (CTS-0132) and was taken out. Repair waits for the re-read
-# SDC (POST_CTS_TCL).
+# SLVT buffers of x4 to x12. The sign-off derates every cell and net by 5% early and
+# late, so each path pays a tenth of the clock latency that its launch and capture do
+# not share, and the tree shares only the clock port: on run d2n's routed database the
+# sinks sat 566 to 608 ps from the port at SS, and the 400 worst setup endpoints lost
+# about 50 ps each to the derate. On run d2's placement the SLVT tree took the mean
+# latency from 577 to 498 ps and the total setup slack before repair from -43.2 to
+# -31.7 ns (runs/r16_clock_latency.rst). The tree builder balances the region and fine
+# clock gates' branches with delay buffers; -balance_levels is obsolete in this version
+# (CTS-0132) and was taken out. Repair waits for the re-read SDC (POST_CTS_TCL).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The scan chains are stitched again by the tree's leaf clusters before hold repair
@@ -103,7 +108,7 @@ export SCAN_RESTITCH = 1
 # The gated branches that the tree leaves early against the free flops get up to this
 # many buffers of this master in front of their gates or branch roots before repair
 # (flow/clock_balance.tcl).
-export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_BALANCE_MAX_BUFFERS = 4
 
 # Setup repair after the tree. With the macro gates beside their macros and the other
@@ -130,6 +135,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # took the worst setup slack at global route from -219.7 to -106.0 ps and the total from
 # -209.7 to -92.8 ns, and left M2 to M4 less crowded (runs/r08_clock_gates.rst).
 export ENABLE_RESISTANCE_AWARE = 1
+
+# Repair slew and capacitance to a fifth under the limits. Routed wires load the nets more
+# than the estimates: on run d2n's routed database 56 pins broke the 320 ps slew limit
+# at SS by up to 17%, the split clock gates' shared enables among the worst
+# (runs/r16_clock_latency.rst).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Repair slew, capacitance, setup and hold again at global route, on its parasitics
 export SKIP_INCREMENTAL_REPAIR = 0
