@@ -683,7 +683,7 @@ deepest first, so that a region gate sees its fine gates where they end up;
 on run q1 the 63 gates moved 42 um on average.
 
 TritonCTS builds the tree from SLVT buffers of x4 to x12 drive, with clock
-wires estimated on M5. The buffers were LVT until run f1: the sign-off's 5%
+wires estimated on M5. The buffers were LVT until run g1: the sign-off's 5%
 early and late derates charge each path a tenth of the latency that its
 launch and capture do not share, and the branches share only the clock
 port, so a shorter tree is worth more than the SLVT share it costs (run
