@@ -7,7 +7,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_2_eco_repair.spef
 set changes $::env(REPORTS_DIR)/5_2_eco_changes.rpt
 
 proc eco_report {label} {
@@ -42,10 +41,14 @@ if {$fillers > 0} {
     utl::info FLW 960 "Removed $fillers fill cells."
 }
 
-# Extract the routed database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# Read the routed parasitics that flow/eco_extract.tcl wrote in a session of its own:
+# extract_parasitics drops the router's patch wires from the database it works on, and
+# this session writes the database (runs/r15_gate_split.rst). The threshold-voltage swaps
+# since then changed no wire.
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+if {![file exists $spef]} {
+    utl::error FLW 973 "No routed parasitics at $spef: run flow/eco_extract.tcl first."
+}
 
 # Load the routing guides into the global router and estimate every net from them.
 # The extracted parasitics then replace the estimates on every net. Repair estimates

@@ -50,7 +50,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
     }
     if {[dict size $nets] == 0} {
-        utl::error FLW 970 "DRT-1231 named no net or pin of this block."
+        utl::error FLW 975 "DRT-1231 named no net or pin of this block."
     }
     dict for {name net} $nets {
         set wire [$net getWire]
@@ -60,13 +60,17 @@ for {set attempt 1} {1} {incr attempt} {
         puts "ECO route: destroyed the wires of $name (DRT-1231)"
     }
     orfs_write_db $checkpoint
-    utl::warn FLW 971 "Detailed route attempt $attempt stopped at DRT-1231; [dict size $nets] more nets destroyed, routing again."
+    utl::warn FLW 976 "Detailed route attempt $attempt stopped at DRT-1231; [dict size $nets] more nets destroyed, routing again."
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 if {![design_is_routed]} {
-    utl::error FLW 972 "The ECO left unrouted nets."
+    utl::error FLW 977 "The ECO left unrouted nets."
 }
+
+# Write the routed database before extracting: extract_parasitics drops the router's
+# patch wires from the database it works on (runs/r15_gate_split.rst)
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 # Extract and report both corners
 define_process_corner -ext_model_index 0 X
@@ -80,5 +84,3 @@ puts [format "ECO after route: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps 
     [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
 report_tns -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
