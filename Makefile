@@ -221,7 +221,9 @@ scan-hops:
 .PHONY: idle-power bank-slack clock-skew
 
 # Idle against full-load standard-cell power, from the idle and sustained runs on the final
-# netlist or another one (POWER_NETLIST, POWER_ODB), with the shelf run's power beside them
+# netlist or another one (POWER_NETLIST, POWER_ODB), with the shelf run's power beside them,
+# into build/idle_power or POWER_OUT. A second measurement with the shelf dump opened late
+# (tests/cases/idle_power_late_dump.sed) must fail on its negative figures.
 POWER_NETLIST ?= $(RESULTS)/6_final.v
 POWER_ODB ?= $(RESULTS)/6_final.odb
 idle-power:

@@ -452,7 +452,7 @@ Power
 
 Power is measured at the typical corner (TT, 0.7 V, 25 C) from gate-level
 runs of the testbench on the final netlist, with parasitics extracted from
-the layout (``make idle-power``, run ms):
+the layout (``make idle-power``, run d2n):
 
 .. list-table::
    :header-rows: 1
@@ -466,22 +466,22 @@ the layout (``make idle-power``, run ms):
    * - idle
      - ``+test=idle``, 600 cycles with no valid micro-op, load hits and
        a flush arriving
-     - 1.393
+     - 1.422
      - 2.578
-     - 3.971
+     - 4.000
    * - sustained
      - ``+test=sustained``, 2,678 cycles at 4.000 issues a cycle
-     - 26.563
+     - 24.164
      - 27.994
-     - 54.557
+     - 52.157
    * - shelf
      - ``+test=full``, the 30 cycles in which a backlog of about 120
        micro-ops drains from the shelf banks at 3.933 issues a cycle
-     - 6.727
+     - 6.236
      - 21.255
-     - 27.982
+     - 27.491
 
-The idle run's standard-cell power is 5.2% of the sustained run's, against the
+The idle run's standard-cell power is 5.9% of the sustained run's, against the
 specification's limit of 15%. The sustained run places its shelf micro-ops
 straight into the head window, and its dump shows no edge on the shelf banks'
 read clocks, so the shelf run is measured beside it (107 read-clock edges in
@@ -489,6 +489,15 @@ its 30 cycles). It stays well under the sustained run, since no group is
 dispatched and the queue is empty while the shelf drains. The macro
 figures rest on the kit's typical view of ``fakeregfile_32x46`` and are
 estimates.
+
+Each dump is moved to start at time zero before it is read. OpenROAD's
+``read_vcd`` gives static probabilities above one to a dump that opens late,
+which turned run d2n's shelf figure into -88,427,072,000 mW and raised the
+idle figure by about 5%. The script fails when any figure of a run's power
+report is negative or not a finite number, when a pin of any run has no
+activity, or when the idle share is over 15%. It then measures once more with
+the shelf dump opened 900 us late by ``tests/cases/idle_power_late_dump.sed``,
+and fails unless that measurement fails on a negative figure.
 
 Supply
 ------

@@ -144,6 +144,30 @@ for run in idle sustained shelf; do
   # Cut the dump at its end, where Icarus writes every signal unknown
   sed -i '/^\$dumpoff/,$d' "$out/$run.vcd"
 
+  # Shift the dump to start at time zero
+  # read_vcd gives static probabilities above one to a dump that does not start at zero.
+  # Run d2n's shelf window, 3,696 ns in and 32 ns long, gave -8.8e7 W of leakage.
+  awk '
+    $1 == "$timescale" {
+      print >part
+      getline
+      unit = $1
+    }
+    $1 == "$enddefinitions" { body = 1 }
+    body && /^#[0-9]+$/ {
+      if (start == "")
+        start = substr($0, 2)
+      printf "#%.0f\n", substr($0, 2) - start >part
+      next
+    }
+    { print >part }
+    END {
+      if (start == "" || unit == "")
+        exit 1
+      printf "idle_power: %s: dump moved from %s to 0 (time scale %s)\n", run, start, unit
+    }' run="$run" part="$out/$run.vcd.part" "$out/$run.vcd" || fail "the $run dump has no time scale or no time stamp"
+  mv "$out/$run.vcd.part" "$out/$run.vcd"
+
   # Count the rising edges of the shelf banks' read clocks in the dump
   awk '
     $1 == "$scope" { scope[++depth] = $3 }
@@ -159,7 +183,39 @@ for run in idle sustained shelf; do
 done
 
 # Measure the three runs at the typical corner
+# The session's verdict line is held back and printed at the end, after the late-dump case.
 echo "idle_power: power in OpenROAD"
-POWER_ODB="$odb" POWER_OUT="$out" openroad -no_init -no_splash -exit -threads 2 scripts/idle_power.tcl 2>&1 | tee "$out/power.log"
-verdict=$(grep "^IDLE POWER \(PASS\|FAIL\)" "$out/power.log" || true)
+POWER_ODB="$odb" POWER_OUT="$out" openroad -no_init -no_splash -exit -threads 2 scripts/idle_power.tcl 2>&1 |
+  tee "$out/power.log" | grep --line-buffered -v "^IDLE POWER "
+measured=$(grep "^IDLE POWER \(PASS\|FAIL\)" "$out/power.log" || true)
+[ -n "$measured" ] || fail "the power session gives no verdict"
+
+# Measure again with the shelf dump opened late, which must fail on its negative figures
+# tests/cases/idle_power_late_dump.sed puts back the fault that the shift to time zero
+# removes. The session reads the parasitics that the first one wrote.
+if [ "$measured" = "IDLE POWER PASS" ]; then
+  late=$out/late_dump
+  mkdir -p "$late"
+  ln -sf ../idle.vcd "$late/idle.vcd"
+  ln -sf ../sustained.vcd "$late/sustained.vcd"
+  sed -f tests/cases/idle_power_late_dump.sed "$out/shelf.vcd" >"$late/shelf.vcd"
+  first=$(awk '$1 == "$enddefinitions" { body = 1 } body && /^#/ { print; exit }' "$late/shelf.vcd")
+  [ "$first" = "#900000000" ] || fail "tests/cases/idle_power_late_dump.sed moves the shelf dump to $first instead of #900000000"
+  echo "idle_power: measuring again with the shelf dump moved to $first by tests/cases/idle_power_late_dump.sed"
+  POWER_ODB="$odb" POWER_OUT="$late" POWER_SPEF="$out/outcrop_sch.spef" \
+    openroad -no_init -no_splash -exit -threads 2 scripts/idle_power.tcl >"$late/power.log" 2>&1 || true
+  grep "^idle_power: shelf: .* is negative$" "$late/power.log" | sed "s/^idle_power: /idle_power: late dump: /"
+  if grep -q "^IDLE POWER PASS" "$late/power.log" || ! grep -q "^IDLE POWER FAIL" "$late/power.log"; then
+    tail -n 20 "$late/power.log"
+    fail "the check does not fail on the late shelf dump"
+  fi
+  if ! grep -q "^idle_power: shelf: .* is negative$" "$late/power.log"; then
+    tail -n 20 "$late/power.log"
+    fail "the check fails on the late shelf dump, but not on a negative figure"
+  fi
+  echo "idle_power: the check fails on the late shelf dump, as it should"
+fi
+
+verdict=$measured
+echo "$verdict"
 [ "$verdict" = "IDLE POWER PASS" ]

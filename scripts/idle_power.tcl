@@ -31,6 +31,24 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 }
 report_parasitic_annotation
 
+# Collect the faults, so that one session reports every one of them
+set faults {}
+proc fault {why} {
+    puts "idle_power: $why"
+    lappend ::faults $why
+}
+
+# Check that a figure is a finite number and not negative
+proc figure_fault {figure} {
+    if {![string is double -strict $figure] || [regexp -nocase {nan|inf} $figure]} {
+        return "not a finite number"
+    }
+    if {$figure < 0} {
+        return "negative"
+    }
+    return ""
+}
+
 # Annotate one run and measure it
 # design_power gives internal, switching, leakage and total power for the whole design,
 # then for sequential, combinational, clock, macro and pad cells, in watts.
@@ -40,7 +58,7 @@ proc measure {run} {
     set report [sta::redirect_string_begin; report_activity_annotation; sta::redirect_string_end]
     puts $report
     set annotated 0
-    set missing 0
+    set missing ""
     foreach {line origin count} [regexp -all -inline -line {^(\w+)\s+(\d+)$} $report] {
         if {$origin eq "unannotated"} {
             set missing $count
@@ -48,17 +66,57 @@ proc measure {run} {
             incr annotated $count
         }
     }
-    if {$annotated == 0} {
-        puts "idle_power: no pin of the $run run has activity"
-        puts "IDLE POWER FAIL"
-        exit 1
+    if {$annotated == 0 || $missing eq ""} {
+        fault "$run: the activity annotation report gives no annotated or no unannotated count"
+        set share ""
+    } else {
+        if {$missing > 0} {
+            fault "$run: $missing pins have no activity"
+        }
+        set share [expr {100.0 * $annotated / ($annotated + $missing)}]
     }
-    set share [expr {100.0 * $annotated / ($annotated + $missing)}]
     report_power
     set power [sta::design_power [sta::cmd_scene]]
-    set total [expr {1000.0 * [lindex $power 3]}]
-    set macros [expr {1000.0 * [lindex $power 19]}]
-    return [list $total $macros [expr {$total - $macros}] $share]
+    set index 0
+    foreach group {design sequential combinational clock macro pad} {
+        foreach kind {internal switching leakage total} {
+            set figure [lindex $power $index]
+            set why [figure_fault $figure]
+            if {$why ne ""} {
+                fault "$run: $group $kind power of $figure W is $why"
+            }
+            incr index
+        }
+    }
+    if {[llength $power] != $index} {
+        fault "$run: design_power gives [llength $power] figures instead of $index"
+    }
+    set total [milliwatts [lindex $power 3]]
+    set macros [milliwatts [lindex $power 19]]
+    set cells ""
+    if {$total ne "" && $macros ne ""} {
+        set cells [expr {$total - $macros}]
+        if {$cells < 0} {
+            fault "$run: standard-cell power of $cells mW is negative"
+        }
+    }
+    return [list $total $macros $cells $share]
+}
+
+# Convert a figure to mW, or to nothing when it is faulty
+proc milliwatts {figure} {
+    if {[figure_fault $figure] ne ""} {
+        return ""
+    }
+    return [expr {1000.0 * $figure}]
+}
+
+# Format a figure, or a dash in place of one that is missing or faulty
+proc show {figure width {places 3}} {
+    if {[figure_fault $figure] ne ""} {
+        return [format "%${width}s" -]
+    }
+    return [format "%${width}.${places}f" $figure]
 }
 
 set idle [measure idle]
@@ -76,23 +134,27 @@ puts "idle_power: corner TT, 0.7 V, 25 C"
 puts [format "%-10s %10s %10s %18s %15s  %s" run "total mW" "macros mW" "standard cells mW" "pins annotated" activity]
 foreach run {idle sustained shelf} {
     lassign [set $run] total macros cells share
-    puts [format "%-10s %10.3f %10.3f %18.3f %14.1f%%  %s" $run $total $macros $cells $share [dict get $activity $run]]
+    puts [format "%-10s %s %s %s %s%%  %s" $run [show $total 10] [show $macros 10] [show $cells 18] \
+        [show $share 14 1] [dict get $activity $run]]
 }
-set ratio [expr {100.0 * [lindex $idle 2] / [lindex $sustained 2]}]
-puts [format "idle over sustained, standard cells: %.1f%% (at most 15%%)" $ratio]
-puts [format "idle over shelf, standard cells: %.1f%% (not judged, the shelf run is not the full load)" [expr {100.0 * [lindex $idle 2] / [lindex $shelf 2]}]]
-
-# Judge the ratio and the annotation
-set passed [expr {$ratio <= 15.0}]
-foreach run {idle sustained shelf} {
-    if {[lindex [set $run] 3] < 95.0} {
-        puts "idle_power: under 95% of the pins of the $run run have activity"
-        set passed 0
+if {[figure_fault [lindex $idle 2]] eq "" && [figure_fault [lindex $sustained 2]] eq "" && [lindex $sustained 2] > 0} {
+    set ratio [expr {100.0 * [lindex $idle 2] / [lindex $sustained 2]}]
+    puts [format "idle over sustained, standard cells: %.1f%% (at most 15%%)" $ratio]
+    if {$ratio > 15.0} {
+        fault "idle standard-cell power is over 15% of the sustained run's"
     }
+} else {
+    fault "the idle share has no valid figures to be computed from"
 }
-if {$passed} {
+if {[figure_fault [lindex $idle 2]] eq "" && [figure_fault [lindex $shelf 2]] eq "" && [lindex $shelf 2] > 0} {
+    puts [format "idle over shelf, standard cells: %.1f%% (not judged, the shelf run is not the full load)" [expr {100.0 * [lindex $idle 2] / [lindex $shelf 2]}]]
+}
+
+# Give the verdict
+if {[llength $faults] == 0} {
     puts "IDLE POWER PASS"
 } else {
+    puts "idle_power: [llength $faults] faults"
     puts "IDLE POWER FAIL"
     exit 1
 }

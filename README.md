@@ -105,8 +105,7 @@ route, not yet read net by net); signal slew on 56 pins at SS, at the enable
 nets that the split clock gates' copies share, with no repair after the route;
 routing, DRC and LVS on the ECO's dropped patch wires (run d2p, without the
 ECO, passes them; the fix in commit a2748ca has not run with the ECO); the own clock
-budgets of the macro gates' branches; the shelf run's figure of the
-idle-power script (-88,427,072,000 mW, not read); about 1,400 hold cells, 770
+budgets of the macro gates' branches; about 1,400 hold cells, 770
 of them on the rename bus; the buses' bit order on their edges (tried: 1.6%
 more wire and 13.5 ps less setup before placed repair, so left out); and the
 detailed route of the ECO's repair round, which also still extracts before it
@@ -159,7 +158,7 @@ they name.
 | scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes on the final netlist; 13,024 um of scan hops, none over the 125 um budget | `make check-floorplan`, `make scan-sim`, `make scan-hops`, run d2n | met |
 | SLVT share | at most 32% of cells | 17.1% of 62,106 cells in the final netlist | `make check-shares`, run d2n | met |
 | clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) in the final netlist | `make check-shares`, run d2n | met |
-| idle power | at most 15% of full load | 6.2% of standard-cell power (1.497 against 24.166 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics. The shelf-only window's figure came out as -88,427,072,000 mW on this run (run c1: 6.093 mW), a fault that was not read | `make idle-power`, run d2n; run c1 | met; shelf figure open |
+| idle power | at most 15% of full load | 5.9% of standard-cell power (1.422 against 24.164 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.236 mW. Before the dumps were moved to start at time zero, the script gave 6.2% and -88,427,072,000 mW for the shelf window on this run | `make idle-power` on run d2n's netlist | met |
 | select-to-port slack per bank | every bank at least 0 | address 406.8 to 632.9 ps, data 620.6 to 693.8 ps; least slack port 1 bank 1, address path; every net on the 32 measured paths has parasitics. Run ms: address 328.5 to 582.1 ps, data 483.7 to 736.9 ps (table in `doc/integration.rst`) | `make bank-slack`, run d2n; run ms | met |
 | clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 33.5 ps apart at SS (run c1 78.7); the free branch spreads 19.6 ps; 19 branches miss at SS (16 of them single macro clock pins 22 to 28 ps early) and 1 at FF (run c1: 69 and 34); port skew and clock slew pass at sign-off | `make clock-skew`, run d2n | open |
 | hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built, and the abstract passes the pin-order check | `make views`, run d2n | met |
