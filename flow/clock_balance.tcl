@@ -1,16 +1,12 @@
 # Gated branch balancing after the clock tree
 
-# Give the late rising arrival in ps of each flop clock pin, the names of the clock gates
-# on its clock path (root first), the input pin just after the nearest gate and the cells
-# of the clock path, as a dict: pin name -> {arrival {gate ...} root {cell ...}}
+# Give the late rising arrival in ps of each flop and macro clock pin, the names of the
+# clock gates on its clock path (root first), the input pin just after the nearest gate
+# and the cells of the clock path, as a dict: pin name -> {arrival {gate ...} root {cell ...}}
 proc clock_balance_arrivals {} {
     sta::worst_slack_cmd max
     set result [dict create]
     foreach pin [all_registers -clock_pins] {
-        set inst [$pin instance]
-        if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
-            continue
-        }
         set vertex [lindex [$pin vertices] 0]
         set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
         if {$path eq "NULL"} {
@@ -68,12 +64,14 @@ proc clock_balance_insert {pin_name master index} {
     $buffer setPlacementStatus PLACED
 }
 
-# Balance the register clock gates' branches against the free flops with buffers of
-# master_name, at most max_buffers in front of one gate or branch root. The tree builder
-# leaves gated branches up to 63 ps early at the slow corner (run d1), so the gates are
-# delayed level by level from the root, each by its least early branch so that no branch
-# ends up late, and then each branch that is still early at its own root. The macros'
-# gates are left alone. Returns the buffers inserted.
+# Balance the clock gates' branches against the free flops with buffers of master_name,
+# at most max_buffers in front of one gate or branch root. The tree builder leaves gated
+# branches up to 63 ps early at the slow corner (run d1), so the gates are delayed level
+# by level from the root, each by its least early branch so that no branch ends up late,
+# and then each branch that is still early at its own root. A macro's read or write gate
+# clocks the macro's clock pin alone, which is its branch: run d2n's routed database had
+# 16 of them 21 to 29 ps before the free flops at SS, where setup into the macros' write
+# data was among the worst (runs/r16_clock_latency.rst). Returns the buffers inserted.
 proc balance_gated_branches {master_name max_buffers} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {

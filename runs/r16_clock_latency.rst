@@ -138,3 +138,34 @@ worst, 17% over), the split clock gates' shared enables among the worst, and
 nothing repairs slew after the detailed route. The flow's ``repair_design``
 (after placement, after the tree and at global route) now aims at a fifth
 under the slew and capacitance limits (``SLEW_MARGIN``, ``CAP_MARGIN`` = 20).
+
+Macro branches in the balancing
+-------------------------------
+
+``flow/clock_balance.tcl`` left the macros' read and write gates out, and on
+run d2n's routed database the project's clock-skew check found 16 of their
+single-pin branches 21.0 to 29.1 ps before the free flops at SS (budget 20
+ps), while the ECO's last unmended endpoint was a shelf bank's write data.
+The balancing now treats each macro's clock pin as the branch of its gate.
+Variant D on run d2's placement is variant B with that change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - variant
+     - buffers inserted by the balancing
+     - setup after balancing, ps / ns
+     - hold after balancing, SS / FF, ps
+   * - B: SLVT tree, macros left out
+     - 59
+     - -70.5 / -31.7
+     - -56.1 / -46.9
+   * - D: SLVT tree, macros balanced
+     - 79
+     - -70.9 / -32.1
+     - -55.2 / -46.5
+
+The change costs nothing measurable before repair. Run g1 was started before
+it and does not have it; its clock-skew figures show the macro branches as the
+tree left them.
