@@ -1,5 +1,5 @@
 Clock latency and the derate, the ECO's patch wires, and run g1
-==============================================================
+===============================================================
 
 This record covers three things: the ECO with its extraction in a session of
 its own, run again on run d2's route (run e3); the cause of most of run d2n's
@@ -169,3 +169,259 @@ Variant D on run d2's placement is variant B with that change:
 The change costs nothing measurable before repair. Run g1 was started before
 it and does not have it; its clock-skew figures show the macro branches as the
 tree left them.
+
+Run g1, stopped by a machine restart
+------------------------------------
+
+Run g1 took run d2's placed database through the flow of commit d11a914 (the
+SLVT tree and the slew and capacitance margins, without the macro branches in
+the balancing) on 14 threads. Run d2's placement had been repaired without the
+slew margin, so the margin first acted after the tree. It reached the tree's
+hold repair before the machine that ran it was restarted, which ended it and
+removed its work folder; what it had logged by then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure after the tree, SS, placement parasitics
+     - run d2 (LVT tree)
+     - run g1 (SLVT tree)
+   * - mean clock latency of the free registers
+     - 577.4 ps (variant A above)
+     - 499.2 ps
+   * - balancing buffers
+     - 77
+     - 59
+   * - setup after the setup repair, worst / total
+     - -36.7 ps
+     - -30.7 ps / -6.5 ns, 564 endpoints
+   * - time of that repair
+     - 3,651 s
+     - 826 s
+
+The hold repair then spun at -0.718 ps on one scan input
+(``u_shelf.g_slot[2].word_q[0]/SI``), the pattern that run d2's tree stage
+had shown for about half an hour before it ended. The ECO repair round that was
+started at the same time on run e3's database (run e3r, commit 3616be7) was
+ended by the same restart, after its repair had found 75 slew violations and
+830 setup endpoints; its result is not known. Neither run's database survived,
+so the next run starts from synthesis (run rc1, below).
+
+Tree settings and a shared root on run rc1's placement
+------------------------------------------------------
+
+Scratch sessions (scripts outside the repository) took run rc1's placed
+database through the tree stage as ``flow/post_cts.tcl`` runs it up to and
+including the balancing, on placement parasitics and before any repair. Setup
+is at SS, and latency is the late arrival over all 3,961 register and macro
+clock pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 14 20 20
+
+   * - variant
+     - setup, ps / ns
+     - hold SS / FF, ps
+     - latency min / mean / max, ps
+     - tree / delay / balancing buffers
+   * - the flow as it is
+     - -72.46 / -33.09
+     - -39.4 / -36.2
+     - 483.6 / 499.5 / 516.4
+     - 635 / 100 / 55
+   * - ``BUFx16f`` and ``BUFx24`` added to the buffer list
+     - -86.23 / -48.01
+     - -51.3 / -56.3
+     - 489.2 / 513.6 / 543.7
+     - 566 / 102 / 39
+   * - ``-macro_clustering_size 8 -macro_clustering_max_diameter 80``
+     - -70.39 / -27.04
+     - -39.7 / -35.6
+     - 468.4 / 483.5 / 504.0
+     - 618 / 84 / 84
+   * - delay buffers that every sink below can spare removed (21)
+     - -70.75 / -28.48
+     - -36.2 / -36.2
+     - 464.7 / 479.8 / 497.4
+     - 635 / 79 / 27
+   * - register chain fed from the macro tree's root buffer, 3 chain buffers removed
+     - -69.27 / -22.61
+     - -58.2 / -48.2
+     - 477.1 / 497.6 / 526.4
+     - 635 / 97 / 36
+   * - as above, 2 chain buffers removed
+     - -59.69 / -18.91
+     - -39.4 / -35.7
+     - 502.7 / 517.8 / 533.9
+     - 635 / 98 / 95
+
+``-delay_buffer_derate 0.8`` gave a tree identical to the flow's, since it
+does not act on the latency balancer that inserts the ``delaybuf`` cells.
+``-macro_clustering_size 16`` stopped the tree builder on an assertion for
+net ``clk`` (13 sinks), and ``-no_insertion_delay`` left the free flops at
+277 ps against 429 ps for the gated ones, which the balancing cannot pull
+earlier (-199.3 ps).
+
+The tree builder splits ``clk`` at the port into a tree for the gates and
+macros (root buffer ``clkbuf_0_clk``) and a chain of ten delay buffers in
+front of the free registers' tree, and repeats the split below every gate,
+with 100 delay buffers in all. On the worst path (``u_shelf.head_select_q[9]``,
+free, to ``u_select.g_port[1].tags_q[1]``, below a copy of the issue gate)
+launch and capture share no pin, so clock reconvergence pessimism removal
+gives back nothing, and the port's own drive and wire delay (88 to 106 ps,
+derated) sits on each branch. Feeding the free registers' chain from the root
+buffer's output gives every free-to-gated path a common pin: 15.9 ps of
+pessimism came back on the worst path, and the worst setup before repair
+went from -72.5 to -59.7 ps. With three chain buffers removed the free flops
+came out before the gated branches and hold fell to -58.2 ps; with two they
+stay behind them. The sessions measured no slew, no repair and no route. The
+change is being written into ``flow/post_cts.tcl`` on a branch of its own and
+judged through the tree and global-route stages (below).
+
+The same sessions found that ``balance_gated_branches`` stops with a Tcl error
+when no gate is 10 ps early, since it then never measures a buffer's delay.
+
+Global route against the detailed route (run rc1)
+-------------------------------------------------
+
+Run rc1 read -25.1 ps at SS after the repair at global route and -75.4 ps on
+its clean detailed route with OpenRCX's parasitics, before the ECO; run d2n
+had lost about 62 ps the same way. Scratch sessions timed copies of rc1's
+global-route and routed databases with ``5_1_grt.sdc`` and propagated clocks,
+as ``flow/eco_repair.tcl`` does. The routed database's estimate from its own
+guides equals the global-route database's (-25.1 ps, -4.79 ns), so the loss
+lies between the estimate and the extraction of the same routes.
+
+On the 60 worst routed paths, each timed through the same pins with both
+sources, the loss is in the data path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - extracted less estimated, SS
+     - 60 worst routed paths
+     - 60 worst paths at global route
+   * - launch clock arrival, late
+     - +16.9 ps
+     - +17.3 ps
+   * - capture clock arrival, early
+     - +17.1 ps
+     - +17.6 ps
+   * - clock pin to data pin
+     - +66.3 ps
+     - +16.4 ps
+
+The tree is about 17 ps slower on both sides, which costs the paths nothing.
+The 66.3 ps of data splits into 5.8 ps of clock to output, 44.1 ps of cell
+arcs (the larger load slows the drivers) and 16.4 ps of wire. A fit of every
+signal net's extracted capacitance and resistance on its routed length per
+layer and its vias (62,115 nets, R squared 0.993 for C and 1.000 for R) gives
+the unit values against the platform's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - layer
+     - routed length, um
+     - C, platform, fF/um
+     - C, extracted (ground + coupling)
+     - R, platform / extracted, ohm/um
+     - extracted C over estimated, on global-route lengths
+   * - M2
+     - 100,825
+     - 0.185
+     - 0.166 (0.079 + 0.087)
+     - 46.2 / 29.7
+     - 1.16
+   * - M3
+     - 155,347
+     - 0.154
+     - 0.155 (0.063 + 0.092)
+     - 36.3 / 31.3
+     - 1.18
+   * - M4
+     - 153,032
+     - 0.189
+     - 0.206 (0.066 + 0.140)
+     - 20.3 / 18.0
+     - 1.16
+   * - M5
+     - 71,808
+     - 0.172
+     - 0.175 (0.089 + 0.086)
+     - 19.3 / 19.0
+     - 1.04
+   * - M6
+     - 110,933
+     - 0.176
+     - 0.221 (0.068 + 0.153)
+     - 11.9 / 11.9
+     - 1.25
+   * - M7
+     - 38,882
+     - 0.147
+     - 0.194 (0.089 + 0.105)
+     - 12.5 / 12.5
+     - 1.30
+
+Vias extract at 17.6 to 17.8 ohm on V1 to V3 against the platform's 17.2, and
+only 6 of the 999 nets on the 200 worst paths run more than 10% longer than
+their global route, so neither vias nor detours explain the loss. The worst
+paths carry two thirds of their wire on M6 and M7, and nets with half or more
+of their length there account for 47.2 of the 60.5 ps of cell and wire loss
+on the 60 same-pin paths. The largest single one is an ``INVx1`` driving
+60 um of wire (``_006699_``, 20.9 ps on 25 of the 60 paths), which repair at
+global route had left in place on its estimated 10.9 fF (13.8 fF extracted).
+
+Re-timing the global-route database with other layer values, with no repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - layer values
+     - setup, ps
+     - endpoints
+     - total, ns
+     - estimated less routed slack, 200 worst, mean / sd, ps
+   * - routed, with OpenRCX's parasitics (the target)
+     - -75.4
+     - 1,269
+     - -39.59
+     - 0
+   * - the platform's (the flow until now)
+     - -25.1
+     - 455
+     - -4.79
+     - +47.3 / 10.1
+   * - M6 and M7 capacitance from the fit
+     - -62.7
+     - 1,096
+     - -29.97
+     - +9.0 / 7.6
+   * - M4, M6 and M7 capacitance from the fit
+     - -67.9
+     - 1,220
+     - -35.72
+     - +4.4 / 7.1
+   * - capacitance of M2 to M7 from the fit
+     - -75.3
+     - 1,505
+     - -51.24
+     - -4.3 / 6.1
+
+Raising M4, M6 and M7 to the fitted capacitance brings the estimate within
+4.4 ps of the extraction on the worst endpoints and within 10% on the total,
+and moves hold by less than 1 ps at FF. Taking every layer from the fit
+matches the worst slack but reads the total 30% pessimistic, since M2 and
+M3 extract below the platform's values. ``flow/layer_rc.tcl`` now sets the
+three layers' capacitance from the fit and keeps the platform's resistance,
+which the extraction does not exceed. No run has yet repaired with it: the
+gain in routed slack is not measured, and global-route repair will start
+about 43 ps further from closure than in run rc1. The comparison was made
+against OpenRCX's parasitics only, at SS, and on 60 paths each way for the
+same-pin split.

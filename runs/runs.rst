@@ -532,6 +532,24 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - 0 after round 11 (the same counts as d2n); every item of routing, drc and lvs passes
      - -
+   * - e3
+     - as d2p, ECO extracting in a session of its own (flow f8e9a74), 8 threads
+     - ECO threshold-voltage swaps on d2p's route, final stages, ``signoff --only routing,drc,lvs``
+     - -50.4
+     - -
+     - -
+     - 0
+     - every item of routing, drc and lvs passes (the patch wires kept)
+     - -
+   * - g1
+     - as d2, SLVT clock tree and slew and capacitance margins (flow d11a914), from d2's placement, 14 threads
+     - tree stage, ended in hold repair by a machine restart
+     - -30.7
+     - -6,500
+     - -
+     - -
+     - -
+     - -
 
 Records:
 
@@ -562,5 +580,8 @@ Records:
 - ``r15_gate_split.rst``: clock gates split by location (run d1), the gated branches
   balanced and the scan chains stitched again after the tree (run d2), and the tree's
   non-default rules taken off the routing of run d1 (run d1nd)
-- ``signoff.csv``: the figures of the whole sign-off run on run ms, written by
-  ``signoff run signoff/outcrop_sch.toml --record``
+- ``r16_clock_latency.rst``: the ECO with its own extraction session (run e3), the
+  clock latency that the derates charge (run d2n), SLVT tree variants on run d2's
+  placement, run g1, and ``make signoff`` from a clean checkout (run rc1)
+- ``signoff.csv``: the figures of the last whole sign-off run written by
+  ``signoff run signoff/outcrop_sch.toml --record`` (the run is named in the README)
