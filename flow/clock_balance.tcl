@@ -36,6 +36,17 @@ proc clock_balance_arrivals {} {
     return $result
 }
 
+# Give the late rising arrival in ps at one pin (instance/pin)
+proc clock_balance_pin_arrival {pin_name} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} {
+        utl::error FLW 980 "$pin_name has no arrival of the clock."
+    }
+    return [expr {1e12 * [$path arrival]}]
+}
+
 # Give the mean of a list of numbers
 proc clock_balance_mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -62,6 +73,20 @@ proc clock_balance_insert {pin_name master index} {
     [$buffer findITerm Y] connect $new_net
     $buffer setLocation {*}[$gate getLocation]
     $buffer setPlacementStatus PLACED
+}
+
+# Give the delay in ps that one buffer of master_name, just inserted, added to the mean
+# late arrival of the given clock pins, whose mean was old_mean
+proc clock_balance_step {master_name pins old_mean} {
+    estimate_parasitics -placement
+    set after [clock_balance_arrivals]
+    set values [lmap pin $pins {lindex [dict get $after $pin] 0}]
+    set step [expr {[clock_balance_mean $values] - $old_mean}]
+    if {$step < 5.0} {
+        utl::error FLW 955 [format "One $master_name delayed the branch by %.1f ps only." $step]
+    }
+    utl::info FLW 956 [format "One %s in front of a branch delays it by %.1f ps." $master_name $step]
+    return $step
 }
 
 # Balance the clock gates' branches against the free flops with buffers of master_name,
@@ -132,20 +157,14 @@ proc balance_gated_branches {master_name max_buffers} {
             incr changed
             if {$step eq ""} {
                 # Measure one buffer's delay on the first gate, then go on with it
-                estimate_parasitics -placement
-                set after [clock_balance_arrivals]
-                set values {}
-                dict for {pin entry} $after {
+                set pins {}
+                dict for {pin entry} $arrivals {
                     if {[lindex $entry 1 $level] eq $gate} {
-                        lappend values [lindex $entry 0]
+                        lappend pins $pin
                     }
                 }
                 set old_values [lmap member $members {lindex $member 1}]
-                set step [expr {[clock_balance_mean $values] - [clock_balance_mean $old_values]}]
-                if {$step < 5.0} {
-                    utl::error FLW 955 [format "One $master_name delayed the branch by %.1f ps only." $step]
-                }
-                utl::info FLW 956 [format "One %s in front of a clock gate delays its branch by %.1f ps." $master_name $step]
+                set step [clock_balance_step $master_name $pins [clock_balance_mean $old_values]]
             }
         }
         if {$changed > 0} {
@@ -157,6 +176,7 @@ proc balance_gated_branches {master_name max_buffers} {
     # Delay each branch that is still early at its own root, the input pin just after its
     # gate, where that pin leads to none of the branch's child gates
     set roots [dict create]
+    set root_pins [dict create]
     set through [dict create]
     dict for {pin entry} $arrivals {
         lassign $entry arrival gates root cells
@@ -165,6 +185,7 @@ proc balance_gated_branches {master_name max_buffers} {
         }
         if {[llength $gates] > 0 && $root ne ""} {
             dict lappend roots $root $arrival
+            dict lappend root_pins $root $pin
         }
     }
     set changed 0
@@ -173,8 +194,13 @@ proc balance_gated_branches {master_name max_buffers} {
         if {[dict size [dict get $through [file dirname $root]]] > 1} {
             continue
         }
+        # The step is still unmeasured when no gate was early enough for a buffer
         set early [expr {$target - [clock_balance_mean $values]}]
-        set count [expr {min($max_buffers, int(floor($early / $step + 0.5)))}]
+        if {$step eq ""} {
+            set count [expr {$early >= 10.0 ? 1 : 0}]
+        } else {
+            set count [expr {min($max_buffers, int(floor($early / $step + 0.5)))}]
+        }
         if {$count <= 0} {
             continue
         }
@@ -183,6 +209,9 @@ proc balance_gated_branches {master_name max_buffers} {
             incr inserted
         }
         incr changed
+        if {$step eq ""} {
+            set step [clock_balance_step $master_name [dict get $root_pins $root] [clock_balance_mean $values]]
+        }
     }
     if {$changed > 0} {
         estimate_parasitics -placement

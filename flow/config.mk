@@ -105,6 +105,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The scan chains are stitched again by the tree's leaf clusters before hold repair
 export SCAN_RESTITCH = 1
+# The chain of delay buffers in front of the free flops' tree is fed from the macro
+# tree's root buffer, and shortened by as many buffers as that buffer and its wire
+# replace, rounded down (flow/post_cts.tcl). On run rc1's placement, before repair and
+# after balancing, this took the worst setup slack from -72.5 to -59.7 ps and the total
+# from -33.1 to -18.9 ns, with hold at SS unchanged at -39.4 ps and 40 more balancing
+# buffers (95). One buffer fewer in the chain left the free flops early, and hold fell to -58 ps.
+export CLOCK_SHARED_ROOT = 1
 # The gated branches that the tree leaves early against the free flops get up to this
 # many buffers of this master in front of their gates or branch roots before repair
 # (flow/clock_balance.tcl).

@@ -26,12 +26,128 @@ repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/clock_balance.tcl
+
+# Feed the free flops' tree from the macro tree's root buffer (CLOCK_SHARED_ROOT).
+# The tree builder splits the clock at the port into the macro tree and a chain of delay
+# buffers in front of the free flops' tree, so that a free launch and a gated capture
+# share only the port and CRPR gives nothing back. The chain's head moves to the root
+# buffer's output, and the chain loses as many buffers as the root buffer and its wire
+# replace, rounded down: the free flops must not end up earlier than the gated branches,
+# since the balancing below can only delay those.
+if {[info exists ::env(CLOCK_SHARED_ROOT)] && $::env(CLOCK_SHARED_ROOT)} {
+    # Find the clock port's net and its loads
+    set block [ord::get_db_block]
+    set clock_port [lindex [get_property [lindex [all_clocks] 0] sources] 0]
+    set port_net [[$block findBTerm [get_full_name $clock_port]] getNet]
+    set port_loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend port_loads $iterm
+        }
+    }
+
+    # Tell the free flops' chain head from the macro tree's root buffer by a free flop's clock path
+    set free_before {}
+    set free_cells {}
+    dict for {pin entry} [clock_balance_arrivals] {
+        lassign $entry arrival gates root cells
+        if {[llength $gates] == 0} {
+            lappend free_before $arrival
+            set free_cells $cells
+        }
+    }
+    set head_input ""
+    set root_buffer ""
+    foreach iterm $port_loads {
+        if {[[$iterm getInst] getName] in $free_cells} {
+            set head_input $iterm
+        } else {
+            set root_buffer [$iterm getInst]
+        }
+    }
+    if {[llength $port_loads] != 2 || $head_input eq "" || $root_buffer eq ""
+        || ![get_property [get_lib_cells -of_objects [get_cells [$root_buffer getName]]] is_buffer]} {
+        utl::warn FLW 979 "The clock port drives [llength $port_loads] cells, not a root buffer and a chain to the free flops; the tree is left as built."
+    } else {
+        # Collect the chain of single-load buffers from the head
+        set chain {}
+        set inst [$head_input getInst]
+        while {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]} {
+            lappend chain $inst
+            set loads {}
+            foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] != 1} {
+                break
+            }
+            set inst [[lindex $loads 0] getInst]
+        }
+
+        # Move the head behind the root buffer and measure what that added
+        set head_name [[$head_input getInst] getName]
+        set head_pin [[$head_input getMTerm] getName]
+        set arrival_before [clock_balance_pin_arrival $head_name/$head_pin]
+        set root_net [[$root_buffer getFirstOutput] getNet]
+        $head_input disconnect
+        $head_input connect $root_net
+        estimate_parasitics -placement
+        set arrival_after [clock_balance_pin_arrival $head_name/$head_pin]
+        set added [expr {$arrival_after - $arrival_before}]
+
+        # Measure one chain buffer with its wire, from its input to the next one's
+        set count 0
+        set stage 0.0
+        if {[llength $chain] > 1} {
+            set next_inputs {}
+            foreach iterm [[[[$head_input getInst] getFirstOutput] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend next_inputs $iterm
+                }
+            }
+            set next_input [lindex $next_inputs 0]
+            set next_pin [[$next_input getInst] getName]/[[$next_input getMTerm] getName]
+            set stage [expr {[clock_balance_pin_arrival $next_pin] - $arrival_after}]
+            if {$stage > 0} {
+                set count [expr {min([llength $chain] - 1, int(floor($added / $stage)))}]
+            }
+        }
+
+        # Remove that many buffers from the head, their loads moving to the root buffer's output
+        foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+            set output_net [[$buffer getFirstOutput] getNet]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $root_net
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output_net
+        }
+        estimate_parasitics -placement
+
+        # Report the move
+        set free_after {}
+        dict for {pin entry} [clock_balance_arrivals] {
+            if {[llength [lindex $entry 1]] == 0} {
+                lappend free_after [lindex $entry 0]
+            }
+        }
+        utl::info FLW 978 [format "Clock chain %s moved behind %s, %+.1f ps at its input; removed %d of its %d buffers of %.1f ps; free flops' mean clock arrival %.1f -> %.1f ps." \
+            $head_name [$root_buffer getName] $added $count [llength $chain] $stage \
+            [clock_balance_mean $free_before] [clock_balance_mean $free_after]]
+    }
+}
+
 # Delay the gated branches that the tree left early against the free flops
 # (flow/clock_balance.tcl). On run d1's tree this took the worst setup slack before
 # repair from -107.5 to -70.3 ps and the total from -81.7 to -43.1 ns, with 77 buffers
 # (runs/r15_gate_split.rst). CLOCK_BALANCE_MAX_BUFFERS = 0 leaves the tree as built.
 if {$::env(CLOCK_BALANCE_MAX_BUFFERS) > 0} {
-    source $::env(FLOW_DIR)/clock_balance.tcl
     balance_gated_branches $::env(CLOCK_BALANCE_BUFFER) $::env(CLOCK_BALANCE_MAX_BUFFERS)
     detailed_placement
     estimate_parasitics -placement
