@@ -128,6 +128,6 @@ foreach net {VDD VSS} {
 }
 
 if {$failures} {
-    utl::error FLW 930 "$failures checks failed after the $stage stage."
+    utl::error FLW 987 "$failures checks failed after the $stage stage."
 }
 puts "All checks passed after the $stage stage."

@@ -12,4 +12,4 @@ foreach net [[ord::get_db_block] getNets] {
         incr count
     }
 }
-utl::info FLW 960 "Took the non-default rule off $count clock nets."
+utl::info FLW 988 "Took the non-default rule off $count clock nets."

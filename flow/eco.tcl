@@ -72,7 +72,7 @@ foreach {net wire} $wires {
 }
 foreach {net wire} $wires {
     if {[$net getWire] ne $wire} {
-        utl::error FLW 955 "[$net getName] lost its wire in the ECO."
+        utl::error FLW 985 "[$net getName] lost its wire in the ECO."
     }
 }
 
@@ -83,22 +83,22 @@ foreach inst [$block getInsts] {
     incr count
     set name [$inst getName]
     if {![dict exists $before $name]} {
-        utl::error FLW 951 "ECO added $name."
+        utl::error FLW 981 "ECO added $name."
     }
     set master [$inst getMaster]
     lassign [dict get $before $name] old_master width height location orient
     if {[$master getWidth] != $width || [$master getHeight] != $height ||
         [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-        utl::error FLW 952 "ECO moved or resized $name ($old_master to [$master getName])."
+        utl::error FLW 982 "ECO moved or resized $name ($old_master to [$master getName])."
     }
     if {[$master getName] ne $old_master} {
         incr swapped
     }
 }
 if {$count != [dict size $before]} {
-    utl::error FLW 953 "ECO removed [expr {[dict size $before] - $count}] instances."
+    utl::error FLW 983 "ECO removed [expr {[dict size $before] - $count}] instances."
 }
-utl::info FLW 954 "ECO swapped the threshold voltage of $swapped cells, and moved or resized none."
+utl::info FLW 984 "ECO swapped the threshold voltage of $swapped cells, and moved or resized none."
 eco_report "after"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

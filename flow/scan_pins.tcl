@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 set heights [lsort -integer $heights]
 set total [llength $heights]
 if {$total < $chains} {
-    utl::error FLW 930 "Only $total scan flops for $chains chains."
+    utl::error FLW 986 "Only $total scan flops for $chains chains."
 }
 
 # Put each chain's scan_in and scan_out on the east edge at the heights of its band
