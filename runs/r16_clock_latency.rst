@@ -208,6 +208,113 @@ ended by the same restart, after its repair had found 75 slew violations and
 830 setup endpoints; its result is not known. Neither run's database survived,
 so the next run starts from synthesis (run rc1, below).
 
+Run rc1: make signoff from a clean checkout
+-------------------------------------------
+
+The machine that had run g1 was replaced, and no database survived. Run rc1
+is one ``make signoff NUM_CORES=12`` in a clean clone of commit 6fc8347 (the
+SLVT tree, the slew and capacitance margins and the macro branches in the
+balancing), started at 04:33. It reached GDS at 07:14 (2 h 41 min), and its
+sign-off run ended at 07:47 with ``SIGNOFF OPEN``: 27 checks pass, and slack
+and electrical are open on the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, SS
+     - run d2 / d2n
+     - run rc1
+   * - setup after placement
+     - +0.1 ps
+     - +0.1 ps
+   * - free flops' mean clock arrival after the tree
+     - 577.9 ps
+     - 500.2 ps
+   * - setup after the tree, before repair / after repair
+     - - / -38.2 ps
+     - -72.5 / -33.6 ps
+   * - tree stage
+     - 3,651 s of setup repair alone
+     - 2,332 s in all
+   * - global route: overflow, wire
+     - 0, 774,593 um
+     - 0, 774,355 um
+   * - setup at global route, before repair / after repair
+     - - / -26.2 ps
+     - -59.0 / -25.1 ps
+   * - detailed route
+     - 34 min, 11 rounds, 0 markers
+     - 39 min, 9 rounds, 0 markers, 26.5 GB at the most
+   * - routed setup, before / after the ECO's swaps
+     - -88.1 / -50.4 ps (1,371 swaps)
+     - -75.4 / -47.3 ps (1,451 swaps)
+   * - sign-off setup at SS
+     - -50.4 ps, 833 endpoints, -14.84 ns
+     - -47.3 ps, 854 endpoints, -16.02 ns
+   * - sign-off hold, worst corner
+     - +10.3 ps
+     - +9.5 ps (FF)
+   * - pins over the slew limit at SS / TT / FF
+     - 56 / 12 / 14
+     - 9 / 0 / 0
+   * - routing, DRC, LVS
+     - fail (the ECO's dropped patch wires)
+     - pass
+
+The detailed route left 31,423, 8,824, 8,236, 412, 66, 22, 20, 20, 1 and 0
+violations after its rounds. The worst sign-off path runs from
+``u_dispatch.group_valid_q[0]`` to ``u_queue.g_hazard_row[1].row_q[7]``. Port
+skew is 21.8 ps at SS (limit 53.3 ps), clock-pin slew 41.3 ps at TT (limit
+60 ps), static IR drop 1.63% on VDD and 2.72% on VSS, and power 82.96 mW at TT
+in the sustained run. The 9 slew pins are inputs of ``AO32x1`` cells, the
+worst two 330.8 ps on one net that a placement buffer (``BUFx5``) drives to
+13 loads. The cause of both open items is read in the section after next.
+
+After the sign-off run, ``make signoff`` ran the reset simulation (0 unknown
+control outputs), the views (every view built, the abstract passing the pin
+order check) and the project's checks, all of which passed except the own
+clock budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - check
+     - run rc1
+   * - ``make check-floorplan``
+     - every item passes, 48.09% at the floorplan, 8 chains of 492 or 493 flops
+   * - ``make check-shares``
+     - 91.3% of flops gated, 18.5% SLVT (11,462 of 62,064 cells)
+   * - ``make scan-sim``
+     - all eight chains shift, 1,974 or 1,975 bits compared each
+   * - ``make gate-enable``
+     - passes, and fails on each broken copy
+   * - ``make idle-power``
+     - idle 1.635 mW against sustained 25.003 mW of standard-cell power at TT (6.5%)
+   * - ``make bank-slack``
+     - least slack 409.9 ps, port 1 bank 2, address path, 75.4 um from its IS2 register
+   * - ``make clock-skew``
+     - fails: 16 groups miss at SS and 14 at FF, 14 of them the payload write gates'
+       macro clock pins, 23.4 to 32.6 ps before the free flops at SS; the loop's
+       groups are 30.4 ps apart (budget 60)
+
+The whole ``make signoff`` took 3 h 38 min 37 s. Its sign-off run does not
+record, so ``signoff run --record`` ran again on the same final database from
+a second clean clone of commit 6fc8347, and wrote ``runs/signoff.csv``
+(``SIGNOFF OPEN``, 26 checks passing and the record check not applicable).
+The first attempt at that run beside the sign-off run of ``make signoff`` and
+an ECO trial ran the machine out of memory and was killed by the kernel.
+
+The macro write gates' branches were balanced on placement estimates, where
+they were less than half a buffer's delay (23.0 ps) early and got no buffer:
+each write gate's clock pin hangs on a net of the tree builder's own, and the
+balancing inserted 55 buffers, none in front of a write gate. After
+the route they are 20 to 33 ps early. On the worst paths the routed clocks
+arrive about 17 ps later than global route estimated (below), while a macro
+gate's branch is one short net, which would account for most of that; it has
+not been measured branch by branch.
+
 Tree settings and a shared root on run rc1's placement
 ------------------------------------------------------
 
@@ -277,11 +384,67 @@ pessimism came back on the worst path, and the worst setup before repair
 went from -72.5 to -59.7 ps. With three chain buffers removed the free flops
 came out before the gated branches and hold fell to -58.2 ps; with two they
 stay behind them. The sessions measured no slew, no repair and no route. The
-change is being written into ``flow/post_cts.tcl`` on a branch of its own and
-judged through the tree and global-route stages (below).
+change is now a step of ``flow/post_cts.tcl`` (below).
 
 The same sessions found that ``balance_gated_branches`` stops with a Tcl error
 when no gate is 10 ps early, since it then never measures a buffer's delay.
+
+The shared root in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/post_cts.tcl`` now finds the clock port's two loads by query, moves
+the head of the free flops' chain behind the root buffer, measures what that
+added at the head (86.5 ps) and what one chain buffer with its wire takes
+(33.8 ps), and removes the quotient rounded down (2 of 12) from the chain
+(``CLOCK_SHARED_ROOT``, message FLW-0978). The balancing now also measures a
+buffer's delay at a branch root when no gate needed one. The tree and
+global-route stages ran from run rc1's placed database in a work folder of
+their own on 4 threads, with the flow otherwise that of run rc1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure, SS
+     - run rc1
+     - shared root
+   * - setup after the tree, before repair
+     - -72.46 ps / -33.09 ns
+     - -59.69 ps / -18.91 ns
+   * - setup after the tree's repair
+     - -33.64 ps / -9.38 ns
+     - -22.57 ps / -2.53 ns
+   * - hold after the tree's repair
+     - +14.48 ps
+     - +13.58 ps
+   * - hold cells in the tree stage's database
+     - 1,223
+     - 1,270
+   * - balancing buffers
+     - 55
+     - 95
+   * - mean clock latency, 3,961 sinks
+     - 499.6 ps
+     - 517.8 ps
+   * - setup at global route, before repair
+     - -59.03 ps / -29.21 ns
+     - -42.81 ps / -15.75 ns
+   * - setup at global route after repair
+     - -26.38 ps / -5.17 ns (205 iterations)
+     - -19.29 ps / -2.66 ns when stopped at iteration 122
+   * - overflow, wire
+     - 0, 774,355 um
+     - 0, 773,881 um
+
+The worst path after the tree now launches from a gated register
+(``u_queue.broadcast_tag[13]``, below the queue gate) and captures below a
+copy of the issue gate, and the two share the clock path down to
+``delaybuf_79``: 31.4 ps of pessimism come back, where run rc1's worst path
+had none. The repair at global route was stopped before it ended, to keep the
+machine free for the sign-off runs, so its final figure, hold at global route
+and everything after are not measured. The balancing's new branch-root
+measurement did not run, since a gate needed a buffer first. No run has yet
+combined the shared root with the new layer capacitances.
 
 Global route against the detailed route (run rc1)
 -------------------------------------------------

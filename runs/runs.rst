@@ -550,6 +550,33 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - -
+   * - rc1 grt
+     - 9a455a2, flow 6fc8347 (SLVT tree, margins, macro branches balanced), ``make signoff`` from a clean checkout, 12 threads
+     - global route, repair of slew, setup and hold
+     - -25.1
+     - -5,167
+     - met with its margin
+     - 0
+     - -
+     - -
+   * - rc1
+     - as rc1 grt
+     - detailed route, ECO threshold-voltage swaps, final stages, sign-off, views and the project's checks (3 h 39 min in all)
+     - -47.3
+     - -16,020
+     - +9.5 (FF)
+     - 0
+     - 0 after round 9, 39 min; every item of routing, drc and lvs passes
+     - 7,945 (cells)
+   * - sr1
+     - as rc1, free flops' delay chain fed from the macro tree's root buffer (flow 596cecf), from rc1's placement, 4 threads
+     - tree stage, global route with its repair stopped at iteration 122
+     - -19.3
+     - -2,660
+     - -
+     - 0
+     - -
+     - -
 
 Records:
 

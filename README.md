@@ -8,8 +8,8 @@ ports fed from sixteen payload macros. It is one flat ASAP7 block,
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final database of run d2n (flow of commit a428752, the
-first clean detailed route since run ms; `runs/r15_gate_split.rst`), drawn by
+The picture is the final database of run rc1 (`make signoff` from a clean
+checkout of commit 6fc8347, `runs/r16_clock_latency.rst`), drawn by
 `make layout-picture` from its final DEF: the die and core outlines, the
 twenty macros outlined and labelled (payload port and bank along the south
 edge, shelf tag banks at the north-east), and every standard cell coloured by
@@ -20,98 +20,128 @@ M8, M9 and the power grid are left out.
 
 ## Status
 
-Not signed off. Run d2n (flow of commit a428752) reached a detailed route
-with no marker in 34 minutes, the first clean route since run ms, and its
-`signoff run --record` (the record in `runs/signoff.csv`) passed 22 checks
-and every item of clocks, with hold met at every corner. Open are setup
-(-50.4 ps at SS), signal slew on 56 pins at SS, and routing, DRC and LVS,
-which fail on patch wires that the ECO's extraction dropped from the routed
-database (`signoff/pending`). The same route taken to GDS without the ECO
-(run d2p) passes every item of routing, DRC and LVS. The ECO extracts in a
-session of its own from commit a2748ca, which no run with the ECO has used
-yet. Its verdict was `SIGNOFF FAIL` only because the pending row for
-clocks no longer had a miss to hold; that row is removed.
+Not signed off. Run rc1, one `make signoff` from a clean checkout of commit
+6fc8347 on 12 threads, rebuilt the block from synthesis to GDS in 2 h 41 min
+and then ran the sign-off command, the reset simulation, the hand-off views
+and the project's own checks. Its sign-off verdict is `SIGNOFF OPEN`: 27
+checks pass, among them routing, DRC, LVS, static IR drop, clocks (port skew
+and clock-pin slew), power and every function check, and two are open on the
+pending list (`signoff/pending`):
 
-Since run ms the flow places each macro's clock gates beside its clock pin and
-the other gates at their sinks' centres, pads cells in detailed placement
-only, repairs setup after the tree and at global route, routes globally with
-resistance awareness (commit 6302efc, `runs/r08_clock_gates.rst`), stitches
-the scan chains by location within pieces of each clock branch with each
-chain's scan pins at its band's height (`runs/r09_scan_stitch.rst`), lets hold
-repair alone use the delay cells `HB1xp67` to `HB4xp67`
-(`flow/hold_cells.tcl`), and widens the shelf tag channels to 20 um
-(`runs/r12_shelf_channel.rst`). The ECO stage swaps threshold voltages on the
-routed database and keeps every wire through the swaps; a round with buffers
-and sizing and its incremental route is written (`ECO_REPAIR=1`,
-`runs/r10_eco.rst`) but its detailed route has not yet run.
+- setup at SS, -47.3 ps on 854 of 9,157 endpoints (-16.02 ns), with hold met
+  at every corner and mode (+9.5 ps at FF);
+- signal slew at SS on 9 pins, 330.8 ps against the 320 ps limit, none at TT
+  or FF and none over capacitance.
 
-Commit 79dc1ff adds three sites of padding on each side of the select's 631
-port multiplexers in every legalization (`flow/select_padding.tcl`), where
-run b1's router left its last markers (`runs/r13_route_b1.rst`). Run c1 took
-that flow from synthesis on 14 threads (`runs/r14_select_padding.rst`): setup
-+0.3 ps placed, -39.3 ps after the tree and -27.6 ps at global route (run b1:
--27.9 ps), hold met at global route with its 15 ps margin, no overflow, in
-1 h 24 min from synthesis. Its detailed route was stopped after round 5 by a
-command-line setting
-(`DETAILED_ROUTE_END_ITERATION=5`, not part of the flow), with 402 markers, so
-that it could be measured in the session: 1 h 33 min for rounds 0 to 5, which
-left more markers than run b1's route after each round from the second, at the
-same square of the queue and select as before. After the ECO's threshold-voltage
-swaps the sign-off run on that database (`signoff run`, without `--record`)
-gave setup -59.8 ps at SS (855 endpoints), hold met at every corner (+7.1 ps),
-port skew 41.7 ps at SS (passes), clock slew 84.4 ps at TT on 3 pins, 104 pins
-over the signal slew limit, static IR drop 1.63% and 2.71%, and power
-81.8 mW; routing, DRC and LVS fail on the unconverged route. Its verdict was
-`SIGNOFF FAIL`, and `runs/signoff.csv` was not rewritten from it.
+Both have the same cause, found on run rc1's databases (run record
+`runs/r16_clock_latency.rst`, Global route against the detailed route): the
+estimates that every repair before the detailed route works on give M4, M6
+and M7 16 to 30% less capacitance than the extraction of the routed wires,
+and the loop's critical nets run mostly on M6 and M7. Global route read
+-25.1 ps after its repair and the routed database -75.4 ps, and the ECO's
+threshold-voltage swaps recovered 28 ps of that. Commit 68f3b74 sets the three
+layers' capacitance from the extraction, which re-times rc1's global route to
+-67.9 ps, within 4.4 ps of the routed database on its worst endpoints; no
+run has yet repaired with it. The flow of this commit therefore differs from
+run rc1's by that change, by the shared clock root (commit 2862991) and by
+renumbered flow messages, and no full run has used it. Release 1.0 has not
+been made: `signoff run --release` was not run, since its bars admit no open
+item.
 
-Commits 2a59856, c4d24eb and 5f23890 change the flow at the cause that run c1's
-markers pointed to and at the tree's skew (`runs/r15_gate_split.rst`). Each
-queue entry's clock gate sat between register groups up to 76 um apart, and the
-25 entry clocks' double-spaced roots crossed the loop's square, so every
-register gate whose sinks spread wider than 60 um is now split by location
-into copies on the same enable (42 gates, 51 copies). The tree stage then
-stitches the scan chains again by the tree's leaf clusters and delays the
-gated branches that the tree leaves early against the free flops (up to
-63 ps) with 77 buffers. Run d1 (the split alone) reached -57.5 ps at global
-route, and its detailed route left 667 markers after round 5, 504 of them in
-the square at x 120 to 130 um, y 40 to 60 um, where the split entry gates'
-eastern copies and their double-spaced roots now sit. Run d2 (all three
-changes, from run d1's placement) reached -38.2 ps after the tree and
--26.2 ps at global route (run c1: -39.3 and -27.6 ps), with 1,377 hold cells
-(run c1: 1,597), no overflow and 774,593 um of wire. Run d1nd took the tree's double-spacing rule off the clock nets of run d1's
-global route: 352 markers after round 3 against 1,433, in 31 minutes against
-90, with the markers spread over the die. Commit a428752 takes the rule off
-before every detailed route (`flow/detail_route.tcl`), and run d2n routed run
-d2's global route with it to no marker after round 11 (31,503, 8,541, 8,788,
-520, 48 and then 20 to 0), in 33 min 48 s on 14 threads with 27.5 GB at the
-most. The ECO's swaps took it from -88.1 to -50.4 ps. On run d2n's final
-database the project's clock-skew check finds the loop's groups 33.5 ps apart
-at SS (budget 60, run c1 78.7) and 19 branches off their budget, 16 of them
-macro gates' single pins 22 to 28 ps early (run c1: 69).
+The sign-off record in `runs/signoff.csv` comes from `signoff run
+--record` on run rc1's final database in a second clean clone of the same
+commit, since `make signoff` runs the command without recording (`SIGNOFF
+OPEN`, 26 checks passing and the record check not applicable). Of the
+project's own checks that `make signoff` runs after the sign-off command,
+all pass except `make clock-skew`, whose budgets are open (below).
 
-CI (`.ci/run`, which calls `make ci`) passed in 912 s (15.2 minutes) in a
-clean clone of commit a2748ca with an empty HOME, beside a detailed route on
-14 threads, and in 1,154 s (19.2 minutes) on commit faf0548 beside another. It passed in 1,036 s (17.3 minutes) in a clean clone of commit
-a602dfe on an otherwise idle machine.
-It passed in 1,083 s (18.1 minutes) in a clean clone of commit c62d082 with an empty HOME, beside run c1's tree stage
-(one busy thread): synthesis 309 s, floorplan 46 s, global placement 570 s on
-8 threads, early sign-off 56 s, with the function checks in the background.
-The 2,605 and 2,178 s of the two CI runs before it shared the machine with a
-detailed route on 12 to 14 threads.
+CI (`.ci/run`, which calls `make ci`) passed in 951 s (15.9 minutes) in a
+clean clone of commit 6fc8347 with an empty HOME, beside run rc1's first
+stages.
 
-Open, with their causes in the run records and `signoff/pending`: setup
-(-50.4 ps at SS; the route costs about 62 ps on the worst path against global
-route, not yet read net by net); signal slew on 56 pins at SS, at the enable
-nets that the split clock gates' copies share, with no repair after the route;
-routing, DRC and LVS on the ECO's dropped patch wires (run d2p, without the
-ECO, passes them; the fix in commit a2748ca has not run with the ECO); the own clock
-budgets of the macro gates' branches; about 1,400 hold cells, 770
-of them on the rename bus; the buses' bit order on their edges (tried: 1.6%
-more wire and 13.5 ps less setup before placed repair, so left out); and the
-detailed route of the ECO's repair round, which also still extracts before it
-writes. The bank table of the floorplan note in `doc/integration.rst` still
-rests on run ms. Release 1.0 has not been made: it waits for a `make signoff`
-run with routing, DRC and LVS clean.
+## Targets
+
+Every figure below comes from run rc1, one `make signoff` from a clean
+checkout of commit 6fc8347 on 12 threads (RTL of commit 9a455a2), unless the
+row names another run.
+
+| target | requirement | measured | run | state |
+|---|---|---|---|---|
+| sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, run rc1 | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines (376) and branches (122); 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rc1 | met |
+| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered; load hits driven alone, in mid-traffic and in the first cycle after reset, where no port can show them (table *Reset tests* in `doc/plan.rst`) | signoff bench, run rc1 | met |
+| four-state reset | no control output unknown | pass (0 unknown outputs, 12 micro-ops sent and issued after reset) | `scripts/reset_sim.sh`, run rc1 | met |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -47.3 ps at SS (854 of 9,157 endpoints, -16.02 ns); hold met at every corner and mode (+9.5 ps at FF); +0.1 ps placed, -33.6 ps after the tree, -25.1 ps at global route, -75.4 ps on the routed database before the ECO's swaps | signoff slack, run rc1 | open |
+| logic cells | about 50,000 | 49,403 cells without buffers and ties (sign-off size check); 49,207 logic cells at `QUEUE_DEPTH` 25 at freeze | signoff size, run rc1; freeze-c446487 | met |
+| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.09% at the floorplan | `make check-floorplan` and signoff goals, run rc1 | met, frozen |
+| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rc1 | met |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rc1 | met |
+| SLVT share | at most 32% of cells | 18.5% (11,462 of 62,064 cells in the final netlist) | `make check-shares`, run rc1 | met |
+| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) | `make check-shares`, run rc1 | met |
+| idle power | at most 15% of full load | 6.5% of standard-cell power (1.635 against 25.003 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.686 mW | `make idle-power`, run rc1 | met |
+| select-to-port slack per bank | every bank at least 0 | address 409.9 to 641.4 ps, data 627.7 to 689.8 ps; least slack port 1 bank 2, address path, 75.4 um from its IS2 register; every net on the 32 measured paths has parasitics (table in `doc/integration.rst`) | `make bank-slack`, run rc1 | met |
+| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 30.4 ps apart at SS; 16 groups miss at SS and 14 at FF: 14 of the 16 payload write gates' macro clock pins are 23.4 to 32.6 ps early at SS (20.5 to 29.3 at FF), port 0's port gate is 23.1 ps early, and the free branch spreads 23.8 ps. Port skew and clock slew pass at sign-off | `make clock-skew`, run rc1 | open |
+| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built, and the abstract passes the pin-order check | `make views`, run rc1 | met |
+| static IR drop | 3% per rail at 1.5 mW per macro | VSS 2.72% (19.1 mV, payload port 2 bank 0), VDD 1.63% (11.4 mV), from the feed points under the 14 bump pads | signoff ir, run rc1 | met |
+| routing, antenna, DRC, LVS | clean | detailed route with no marker after 9 rounds; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rc1 | met |
+| signal slew and capacitance | 320 ps, Liberty capacitance | 9 pins over at SS (330.8 ps worst), none at TT or FF; none over capacitance | signoff electrical, run rc1 | open |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; slack and electrical open on the pending list | `make signoff` (and `signoff run --record` on the same database), run rc1 | open |
+
+## Open
+
+- Setup at SS (-47.3 ps) and slew on 9 pins at SS. The cause is the
+  estimates' light M4, M6 and M7 capacitance (above). Two flow changes made
+  after run rc1 have not yet run through a detailed route: the layer
+  capacitances from the extraction (commit 68f3b74), and the free flops' delay
+  chain fed from the macro tree's root buffer, so that free launches and
+  gated captures share that buffer (commit 2862991). On run rc1's placement
+  the second took setup after the tree's repair from -33.6 to -22.6 ps, and
+  global-route repair had reached -19.3 ps (rc1: -25.1 ps at its end) when it
+  was stopped unfinished (`runs/r16_clock_latency.rst`, The shared root in
+  the flow).
+- The own clock budgets: after the route, 14 of the 16 payload write gates'
+  macro clock pins arrive 23 to 33 ps before the free flops at SS, port 0's
+  port gate 23 ps before them, and the free branch spreads 23.8 ps. The
+  balancing works on placement estimates. At global route the estimates
+  already read the clocks of the worst paths about 17 ps earlier than the
+  routed extraction does, while a macro gate's single-pin branch has little
+  wire to gain. That explanation is read from the figures and has not been
+  tested.
+- The ECO's repair round (`ECO_REPAIR=1`): on run rc1's swapped route its
+  repair took setup from -47.3 to -44.3 ps on estimated nets and left no slew
+  violation (157 cells added, 125 resized, 614 nets touched).
+  Its incremental detailed route (run x1) was ended by the kernel for lack
+  of memory in its first round, beside two sign-off runs, and was started
+  again alone.
+- 1,223 hold cells in run rc1's tree-stage database; on run d2n 770 of about
+  1,400 sat on the rename bus into the D0 registers.
+- The buses carry no bit order on their edges (tried: 1.6% more wire and
+  13.5 ps less setup before placed repair, so left out).
+- Release 1.0 has not been made.
+- Weaknesses carried over: the broken RTL copies of the reset cases
+  (`tests/cases/reset_*_bad.sed`) are applied by hand and no make target runs
+  them; load hits during reset cannot be observed at any port; the gate-enable
+  check runs on the RTL only; scan pins sit up to 8.5 um outside their
+  chains' bands; `scripts/bank_slack.tcl` and `scripts/clock_skew.tcl` repeat
+  about 40 lines of extraction and annotation checks.
+
+## Integration
+
+Six copies sit in the application processor, one in each core. The notes in
+`doc/integration.rst` give the figures of run rc1; in short:
+
+| topic | what chip integration does |
+|---|---|
+| clocking | one clock, `clk`, on the east edge, rising edge only; 937.5 MHz in `func`, ratio-synchronous to the LPDDR5X-7500 command clock, so feed all six copies from that clock's source; 100 MHz in `shift` with `scan_en` high; balance the chip's tree to the block's mean register arrival (section Clocking) |
+| reset | `rst_n` per copy, active low, asynchronous assert, released through the block's own two-flop synchronizer; reset each copy with its core's rename and reorder buffer (section Reset) |
+| budgets | 430 ps on the rename bus and issue ports, 530 ps on load hits, flush and commit, 4 and 5 ns in `shift`, counted from the mean register arrival; the context SDC of each mode carries them (section Interface budgets) |
+| abstract and pin order | a `CLASS BLOCK` LEF of 180.684 x 114.48 um; rename north, issue ports and load hits south, flush and commit west, clock, reset and scan east, with each interface's span, layer and pitch in a table (section Pin order) |
+| power feed | VDD and VSS only through the block's M9 straps, 1.96 um wide, 6 um apart for each rail; bumps 50 um apart for each rail, eight VDD and six VSS on each copy (sections Power and Supply) |
+
+`make views` builds the hand-off views from the final database: GDS, the LEF
+abstract, Liberty and SPEF at SS, TT and FF (one session a corner), the final
+netlist, the SDC of each mode and the context SDC of each mode. They are
+built, not committed.
 
 ### RTL freeze
 
@@ -197,7 +227,7 @@ outside the checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks, case files against the model, reset simulation, flow through global placement, floorplan check, early sign-off |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, to GDS; `make eco` swaps threshold voltages on the routed database before fill, and with `ECO_REPAIR=1` adds a round of buffers and sizing with its incremental route (not yet seen to finish, `runs/r10_eco.rst`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, to GDS; `make eco` swaps threshold voltages on the routed database before fill, and with `ECO_REPAIR=1` adds a round of buffers and sizing with its incremental route (`runs/r10_eco.rst`, `runs/r16_clock_latency.rst`) |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode, and the abstract's pin-order check |
 | `make signoff` | rebuilds from an empty work folder to GDS, then runs `signoff`, the reset simulation, the views and the checks below |
 | `make scan-sim`, `make idle-power`, `make bank-slack`, `make clock-skew`, `make check-shares` | the project's own target checks on the final database |
