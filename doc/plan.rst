@@ -662,7 +662,12 @@ the critical nets up to M6 and M7 (57% and 20% used), with no overflow; the
 worst setup slack at global route went from -219.7 ps with the same
 adjustments and no resistance awareness to -106.0 ps. After global route the
 flow repairs slew and capacitance, then setup (at most 80 moves) and hold,
-with the global route's parasitics.
+with the global route's parasitics. Those estimates take the capacitance of
+M4, M6 and M7 from the extraction of run rc1's detailed route
+(``flow/layer_rc.tcl``), 16 to 30% above the platform's values, because the
+loop's critical nets run mostly on M6 and M7 and with the platform's values
+the routed database read about 50 ps worse than global route (run record
+*Clock latency and the derate*, Global route against the detailed route).
 
 After detailed routing, ``flow/eco.tcl`` (``make eco``) repairs the routed
 database with extracted parasitics at both corners, legalizes only the new and
@@ -697,12 +702,19 @@ macros' clock pins with their registers (run record *Clock gates, placement
 and global route on the frozen RTL*). Smaller or larger sink clusters and
 stronger buffers were tried and gave more skew.
 
-What the tree still costs is its depth: a free launch and a gated capture share
-nothing below the clock port, so the 5% early and late derates act on about
-530 ps of insertion on each side, about 53 ps of the loop's period. A shallower
-tree, with the region gates as the true first level next to the clock port and
-the free registers behind a branch of the same depth, is the next step; the
-budgets that it has to meet are under Clock budgets.
+What the tree still costs is its depth. The tree builder splits the clock at
+the port into a tree for the gates and macros and a chain of delay buffers in
+front of the free registers, so a free launch and a gated capture share
+nothing below the port, and the 5% early and late derates act on about 500 ps
+of insertion on each side, about 50 ps of the loop's period. After the tree
+the flow therefore moves the head of the free registers' chain behind the
+root buffer of the gates' tree and removes as many chain buffers as that
+buffer and its wire replace (``CLOCK_SHARED_ROOT``). On run rc1's placement
+that gave the worst path 31 ps of clock reconvergence pessimism back and took
+setup after the tree's repair from -33.6 to -22.6 ps (run record *Clock
+latency and the derate*, The shared root in the flow). A shallower tree, with
+the region gates as the true first level next to the clock port, would cut
+the rest; the budgets that it has to meet are under Clock budgets.
 
 After the tree the flow reads the SDC again with ``::clock_tree_built`` set,
 so the port budgets count from the built tree's mean arrival
