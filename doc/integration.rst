@@ -7,10 +7,19 @@ to place, clock, reset, constrain and supply them. The ports and their cycle
 rules are in *Outcrop-SCH interface*, and the floorplan and clocking in
 *Outcrop-SCH plan*.
 
-Every figure here comes from run ms, the routed database of commit 47b4677
-(run record *Full route and make signoff*). That database is not signed off:
-setup and hold miss at every corner, so the timing models below carry negative
-slack. The views will be built again from the next routed run.
+Every figure here comes from run rc1, one ``make signoff`` from a clean
+checkout of commit 6fc8347 (run record *Clock latency and the derate, the
+ECO's patch wires, and run g1*, section *Run rc1: make signoff from a clean
+checkout*), unless the text names another run. That database is not signed
+off. Setup misses by 47.3 ps at the slow corner (854 of 9,157 endpoints,
+-16.02 ns in all), and 9 pins exceed the 320 ps slew limit there (330.8 ps at
+the worst), so the timing models below carry negative setup slack at that
+corner. Sign-off meets hold at every corner (+9.5 ps at FF), and its routing,
+DRC, LVS, IR drop and clock checks pass. The project's own clock-skew check
+fails on 16 groups at SS and 14 at FF. Most of them are payload write gates,
+whose macro clock pins arrive 23.4 to 32.6 ps before the free registers at SS,
+against a budget of 20 ps. The views will be built again from the next routed
+run.
 
 Clocking
 --------
@@ -25,7 +34,7 @@ its only synchronizer is the reset's.
 
 In mode ``shift`` the same pin runs at 100 MHz (10 ns) with ``scan_en`` held
 high. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, 492 or 493
-flops each on run ms. The chip's test controller drives ``scan_en`` and the
+flops each on run rc1. The chip's test controller drives ``scan_en`` and the
 scan inputs, and in ``func`` it must hold ``scan_en`` low.
 
 The clock tree, with its region and fine clock gates, lies inside the block.
@@ -43,22 +52,29 @@ context SDCs report:
      - latest register, ps
      - mean, ``func`` (``shift``), ps
    * - slow (SS, 0.63 V, 100 C)
-     - 471.0
-     - 698.7
-     - 574.7 (565.1)
+     - 350.9
+     - 403.4
+     - 483.8 (487.5)
    * - typical (TT, 0.70 V, 25 C)
-     - 334.6
-     - 529.9
-     - 421.8 (416.7)
+     - 269.4
+     - 307.9
+     - 352.7 (355.5)
    * - fast (FF, 0.77 V, 0 C)
-     - 258.0
-     - 432.7
-     - 335.4 (333.2)
+     - 224.5
+     - 258.5
+     - 281.6 (285.5)
 
 Balance the chip's tree so that the registers that launch into and capture
 from the block, in rename, the execution cluster and the core's retirement
-logic, are clocked at the block's mean arrival. The ``clk`` pin loads the
-chip's tree with about 7.1 fF.
+logic, are clocked at the block's mean arrival. The ``clk`` pin drives two
+clock buffers inside the block and loads the chip's tree with about 28 fF
+(27.7 fF in the slow model and 28.0 fF in the fast one).
+
+The Liberty figures start from an ideal edge at the pin, since the models are
+written without a driving cell. The mean arrival is measured with the
+``BUFx2_ASAP7_75t_R`` driver that sign-off assumes at every input, and the
+pin's load slows that driver. The mean therefore lies above the latest Liberty
+figure at every corner.
 
 Reset
 -----
@@ -152,21 +168,22 @@ The views hold these budgets as SDC, one file a mode
 written by ``scripts/views/write_context.tcl`` from ``constraints/``. Each
 holds the clock, the drivers and loads that sign-off assumed
 (``BUFx2_ASAP7_75t_R`` and 5 fF at every port), the budgets and the reset
-bound, without the block's derates. The budgets count from a reference
-register whose clock arrives within 3 ps of the mean at every corner
-(on run ms ``u_queue.g_entry[17].word_q[31]$_DFF_P_`` in ``func`` and
-``u_scoreboard.reserved_q[68]$_SDFF_PP0_`` in ``shift``). Read the file with the
-block's netlist and SPEF, at the chip after ``current_instance`` for each
-copy. With the Liberty model, which has no inner pins, add the mean arrival to
-each input delay and subtract it from each output delay instead. OpenSTA read
-the ``func`` file of run ms with the views' netlist and slow SPEF with no
-error and no warning about the SDC.
+bound, without the block's derates. The budgets count from the reference
+register whose clock arrives nearest the mean at every corner. On run rc1
+that is ``u_queue.g_entry[20].word_q[21]$_DFF_P_`` in ``func`` and
+``u_scoreboard.reserved_q[87]$_SDFF_PP0_`` in ``shift``, both within 1 ps of
+the mean. Read the file with the block's netlist and SPEF, at the chip after
+``current_instance`` for each copy. With the Liberty model, which has no inner
+pins, add the mean arrival to each input delay and subtract it from each output
+delay instead. On run ms, OpenSTA read the ``func`` file with the views'
+netlist and slow SPEF and gave no error and no warning about the SDC. That
+reading was not repeated on run rc1.
 
 The generator also gives the block's own worst slack against each budget in
 mode ``func``, with its derates and driving cells, from one OpenROAD session
-that loads all three corners. On run ms the commit inputs and the load hits
-miss setup at the slow corner, and the rename bus, the load hits and the scan
-inputs miss hold by up to 21 ps:
+that loads all three corners. On run rc1 only the rename inputs miss, by
+9.3 ps of setup at the slow corner, and every interface meets hold at every
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -180,61 +197,61 @@ inputs miss hold by up to 21 ps:
      - fast setup, ps
      - fast hold, ps
    * - rename in
-     - 0.3
-     - -3.2
-     - 151.0
-     - -14.0
-     - 231.1
-     - -18.6
+     - -9.3
+     - 40.2
+     - 163.0
+     - 25.5
+     - 249.4
+     - 11.5
    * - rename out
-     - 277.3
-     - 112.6
-     - 373.7
-     - 78.0
-     - 429.1
-     - 57.8
+     - 280.4
+     - 138.3
+     - 372.6
+     - 91.4
+     - 421.4
+     - 65.1
    * - issue ports
-     - 88.5
-     - 112.1
-     - 268.3
-     - 82.3
-     - 363.1
-     - 63.4
+     - 255.1
+     - 69.0
+     - 355.9
+     - 45.5
+     - 412.6
+     - 30.3
    * - load hits
-     - -39.1
-     - -1.3
-     - 119.8
-     - -14.7
-     - 190.0
-     - -20.8
+     - 93.2
+     - 55.0
+     - 219.8
+     - 33.6
+     - 287.2
+     - 16.8
    * - flush
-     - 103.8
-     - 77.2
-     - 229.0
-     - 56.0
-     - 290.5
-     - 41.7
-   * - commit
-     - -121.6
-     - 164.5
-     - 17.2
-     - 108.4
-     - 94.3
-     - 76.7
-   * - scan in
-     - 247.7
-     - -18.7
-     - 318.8
-     - -20.9
-     - 351.8
-     - -19.5
-   * - scan out
-     - 401.4
-     - 87.9
-     - 455.9
-     - 61.8
-     - 480.4
+     - 155.1
+     - 63.3
+     - 264.8
      - 43.6
+     - 318.8
+     - 28.9
+   * - commit
+     - 26.0
+     - 123.5
+     - 152.9
+     - 91.4
+     - 225.0
+     - 66.2
+   * - scan in
+     - 217.2
+     - 38.9
+     - 306.3
+     - 20.7
+     - 354.2
+     - 12.4
+   * - scan out
+     - 429.5
+     - 92.7
+     - 484.9
+     - 60.8
+     - 516.7
+     - 41.1
 
 In mode ``shift`` the clock gates' test enable is held at 1, and OpenSTA then
 passes no clock through the gates. That session therefore clocks only the 343
@@ -245,8 +262,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/views`` from the final database,
-or from the database that ``VIEWS_DB`` and ``VIEWS_GDS`` name. On run ms it
-took 11 minutes with three threads, about 4 of them in the two context
+or from the database that ``VIEWS_DB`` and ``VIEWS_GDS`` name. On run rc1 it
+took about 14 minutes with twelve threads, about 6 of them in the two context
 sessions, which load all three corners.
 
 .. list-table::
@@ -276,11 +293,14 @@ sessions, which load all three corners.
 
 The timing models are written from an SDC without ``set_driving_cell``, and
 they carry the block's 5% derate on its own paths (10% on the macros). Do not
-derate the block's arcs again at the top. On run ms the sessions that wrote
-them gave a worst setup slack of -859.2, -460.0 and -259.1 ps and a worst hold
-slack of -207.8, -161.8 and -142.9 ps at the slow, typical and fast corners.
-The models' ``area`` of 9,752.8 um2 is not the block's footprint, which you
-take from the abstract.
+derate the block's arcs again at the top. On run rc1 the sessions that wrote
+them gave a worst setup slack of -44.8, 178.6 and 243.4 ps and a worst hold
+slack of -6.5, 0.4 and -0.8 ps at the slow, typical and fast corners. Those
+sessions drive the inputs with an ideal edge. Sign-off, which drives every
+input through ``BUFx2_ASAP7_75t_R``, met hold at every corner on the same
+database (+9.5 ps at FF) and gave -47.3 ps of setup at SS. The models'
+``area`` of 9,592.3 um2 is not the block's footprint, which you take from the
+abstract.
 
 The block's own constraints source the sign-off command's helper for the mean
 clock arrival, so read them only where that command is installed. The context
@@ -386,7 +406,8 @@ bit on a free track near its logic, so take each bit's position from the
 abstract, and give the abutting rename block the same order on its south
 edge. On the east edge, ``scan_in[i]`` and ``scan_out[i]`` sit at the heights
 of scan chain i's flops, which are counted in eight bands from the south, so
-their positions also come from each placement. On run ms the pins took these stretches of their edges:
+their positions also come from each placement. On run rc1 the pins took
+these stretches of their edges:
 
 .. list-table::
    :header-rows: 1
@@ -400,17 +421,17 @@ their positions also come from each placement. On run ms the pins took these str
    * - rename
      - north
      - 389
-     - 43.308
+     - 70.668
      - 107.916
    * - issue port 0
      - south
      - 77
-     - 36.204
+     - 45.804
      - 63.276
    * - issue port 1
      - south
      - 77
-     - 74.508
+     - 73.836
      - 90.444
    * - load hits
      - south
@@ -420,23 +441,23 @@ their positions also come from each placement. On run ms the pins took these str
    * - issue port 2
      - south
      - 77
-     - 101.868
+     - 98.604
      - 117.612
    * - issue port 3
      - south
      - 77
-     - 123.372
-     - 144.780
+     - 117.708
+     - 138.444
    * - flush and commit
      - west
      - 9
-     - 60.684
-     - 90.156
+     - 72.780
+     - 86.028
    * - clock, reset and scan
      - east
      - 19
-     - 0.780
-     - 56.364
+     - 3.564
+     - 103.596
 
 ``make views-pins`` runs ``scripts/check_pins_lef.py``, which reads the
 abstract and the table above and checks that every pin is on its edge and
@@ -452,7 +473,7 @@ Power
 
 Power is measured at the typical corner (TT, 0.7 V, 25 C) from gate-level
 runs of the testbench on the final netlist, with parasitics extracted from
-the layout (``make idle-power``, run d2n):
+the layout (``make idle-power``, run rc1):
 
 .. list-table::
    :header-rows: 1
@@ -466,22 +487,22 @@ the layout (``make idle-power``, run d2n):
    * - idle
      - ``+test=idle``, 600 cycles with no valid micro-op, load hits and
        a flush arriving
-     - 1.422
+     - 1.635
      - 2.578
-     - 4.000
+     - 4.213
    * - sustained
      - ``+test=sustained``, 2,678 cycles at 4.000 issues a cycle
-     - 24.164
+     - 25.003
      - 27.994
-     - 52.157
+     - 52.997
    * - shelf
      - ``+test=full``, the 30 cycles in which a backlog of about 120
        micro-ops drains from the shelf banks at 3.933 issues a cycle
-     - 6.236
+     - 6.686
      - 21.255
-     - 27.491
+     - 27.941
 
-The idle run's standard-cell power is 5.9% of the sustained run's, against the
+The idle run's standard-cell power is 6.5% of the sustained run's, against the
 specification's limit of 15%. The sustained run places its shelf micro-ops
 straight into the head window, and its dump shows no edge on the shelf banks'
 read clocks, so the shelf run is measured beside it (107 read-clock edges in
@@ -511,11 +532,11 @@ on a 20 um pad over two or three straps of its rail (*Outcrop-SCH plan*, Power
 grid).
 
 The sign-off IR check fed the straps at the 400 points under those pads, with
-the block drawing 84.5 mW at the typical corner (the sustained run, and 1.5 mW
-added for each macro). The static drop was 11.4 mV (1.62%) on VDD and
-19.1 mV (2.73%) on VSS, against the specification's 3% (run ms). The chip's
-drop in its bumps and package adds to the block's, so the two levels share the
-limit. Six copies at that load draw about 507 mW.
+the block drawing 82.96 mW at the typical corner (the sustained run, and
+1.5 mW added for each macro). The static drop was 11.4 mV (1.63%) on VDD and
+19.1 mV (2.72%) on VSS, against the specification's 3%. The chip's drop in its
+bumps and package adds to the block's, so the two levels share the limit. Six
+copies at that load draw about 498 mW.
 
 Select to issue port
 --------------------
@@ -554,14 +575,13 @@ that bank's IS2 register unplaced, and ``tests/cases/bank_slack_tight.sed``
 cuts the period to 400 ps.
 
 The table and the paragraph under it are generated by
-``scripts/bank_table.py`` from the ``bank_slack.csv`` of run ms, the fully
-routed database of commit 47b4677 (run record *Full route and make signoff*).
-Macro x and y give the lower-left corner of each macro. To rebuild them from
-another routed run, run ``make bank-slack WORK=FLOW_DIRECTORY
-BANK_OUT=DIRECTORY`` and then ``scripts/bank_table.py
+``scripts/bank_table.py`` from the ``bank_slack.csv`` of run rc1, the routed
+database of commit 6fc8347. Macro x and y give the lower-left corner of each
+macro. To rebuild them from another routed run, run ``make bank-slack
+WORK=FLOW_DIRECTORY BANK_OUT=DIRECTORY`` and then ``scripts/bank_table.py
 DIRECTORY/bank_slack.csv RUN doc/integration.rst``.
 
-.. Generated by scripts/bank_table.py from the bank_slack.csv of run ms.
+.. Generated by scripts/bank_table.py from the bank_slack.csv of run rc1.
 
 .. list-table::
    :header-rows: 1
@@ -577,121 +597,119 @@ DIRECTORY/bank_slack.csv RUN doc/integration.rst``.
      - 0
      - 36.16
      - 2.16
-     - 404.7
-     - 515.7
+     - 570.8
+     - 654.7
    * - 0
      - 1
      - 36.16
      - 18.96
-     - 450.2
-     - 483.7
+     - 580.4
+     - 686.3
    * - 0
      - 2
      - 57.24
      - 2.16
-     - 449.5
-     - 495.6
+     - 609.9
+     - 627.7
    * - 0
      - 3
      - 57.24
      - 18.96
-     - 562.6
-     - 486.1
+     - 625.8
+     - 670.9
    * - 1
      - 0
      - 63.32
      - 2.16
-     - 328.5
-     - 736.9
-   * - 1
-     - 1
-     - 63.32
-     - 18.96
-     - 388.6
-     - 691.6
-   * - 1
-     - 2
-     - 84.40
-     - 2.16
-     - 397.1
-     - 628.9
-   * - 1
-     - 3
-     - 84.40
-     - 18.96
-     - 396.9
-     - 667.5
-   * - 2
-     - 0
-     - 90.48
-     - 2.16
-     - 521.2
-     - 516.5
-   * - 2
-     - 1
-     - 90.48
-     - 18.96
-     - 411.7
-     - 658.8
-   * - 2
-     - 2
-     - 111.56
-     - 2.16
-     - 400.6
-     - 653.2
-   * - 2
-     - 3
-     - 111.56
-     - 18.96
-     - 445.1
-     - 639.4
-   * - 3
-     - 0
-     - 117.64
-     - 2.16
-     - 415.2
-     - 663.0
-   * - 3
-     - 1
-     - 117.64
-     - 18.96
-     - 408.4
-     - 689.5
-   * - 3
-     - 2
-     - 138.72
-     - 2.16
-     - 412.8
-     - 650.5
-   * - 3
-     - 3
-     - 138.72
-     - 18.96
-     - 582.1
+     - 572.4
      - 658.3
+   * - 1
+     - 1
+     - 63.32
+     - 18.96
+     - 475.6
+     - 680.6
+   * - 1
+     - 2
+     - 84.40
+     - 2.16
+     - 409.9
+     - 651.1
+   * - 1
+     - 3
+     - 84.40
+     - 18.96
+     - 567.2
+     - 662.5
+   * - 2
+     - 0
+     - 90.48
+     - 2.16
+     - 577.5
+     - 675.5
+   * - 2
+     - 1
+     - 90.48
+     - 18.96
+     - 605.0
+     - 687.9
+   * - 2
+     - 2
+     - 111.56
+     - 2.16
+     - 581.7
+     - 642.9
+   * - 2
+     - 3
+     - 111.56
+     - 18.96
+     - 638.6
+     - 666.4
+   * - 3
+     - 0
+     - 117.64
+     - 2.16
+     - 627.4
+     - 668.7
+   * - 3
+     - 1
+     - 117.64
+     - 18.96
+     - 641.4
+     - 689.8
+   * - 3
+     - 2
+     - 138.72
+     - 2.16
+     - 626.4
+     - 646.5
+   * - 3
+     - 3
+     - 138.72
+     - 18.96
+     - 545.7
+     - 666.2
 
-Every bank meets both paths. Bank 0 of port 1
-(``u_payload.g_port[1].g_bank[0].u_ram.u_macro``) has the least slack, 328.5
+Every bank meets both paths. Bank 2 of port 1
+(``u_payload.g_port[1].g_bank[2].u_ram.u_macro``) has the least slack, 409.9
 ps on its address path. Its worst address path starts at the IS2 register
-``u_select.g_port[1].tags_q[3]`` and ends at ``raddr_in[1]`` of the macro,
-99.1 um away. Its worst data path leaves the macro at ``rdata_out[43]`` and
-ends at the issue-port register ``u_payload.g_port[1].uop_q[43]``, 10.8 um
-away. The distances are Manhattan distances between the placed pins.
+``u_select.g_port[1].tags_q[1]`` and ends at ``ENA`` of
+``u_payload.g_port[1].g_bank[2].u_ram.u_read_gate.u_cell``, 75.4 um away. Its
+worst data path leaves the macro at ``rdata_out[45]`` and ends at the
+issue-port register ``u_payload.g_port[1].uop_q[45]``, 12.5 um away. The
+distances are Manhattan distances between the placed pins.
 
 .. End of generated text.
 
-On run ms every net on the 32 measured paths and on their capture clocks has
-extracted parasitics. The 392 drivers that OpenSTA lists without parasitics on
-that database drive no load. 356 are the dummy loads that the tree builder adds
+On run rc1 every net on the 32 measured paths and on their capture clocks has
+extracted parasitics. The 348 drivers that OpenSTA lists without parasitics on
+that database drive no load. 312 are the dummy loads that the tree builder adds
 (``clkload*``), whose outputs have no net, and 36 are the read data outputs 37
 to 45 of the four shelf tag banks, which the shelf leaves unused.
 
-On run ms the issue-port registers of port 0 are spread further than those of
-the other ports. Of its 46 payload bits, 33 sit in its channel (x 42.8 to 50.3
-um, y under 11 um, by cell origin), and the other 13 lie west of its group or
-north of the payload band. The farthest is bit 19
-(``u_payload.g_port[0].uop_q[19]``) at (63.8, 102.1) um, near the north edge.
-Every worst data path of port 0 ends at it, 88 to 120 um from the bank's pin,
-and still has at least 483.7 ps of slack. Its scan neighbours
-(``u_payload.g_port[0].ip_tags_q[4]`` and ``u_dispatch.skid_q[75]``) lie in
-the north half. Why placement put these registers there was not analysed.
+On run rc1 the 46 payload bits of every port's issue-port register sit in that
+port's channel, with y at most 8.6 um by cell origin, and every
+worst data path ends 10.6 to 28.2 um from its bank's pin. On run ms 13 of port
+0's payload registers had been placed west of its group or north of the
+payload band, up to 120 um from the bank's pin. That spread did not recur, and
+why placement made it was not analysed.
