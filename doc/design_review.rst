@@ -218,3 +218,27 @@ findings below. Each names the fix and the check or run that covers it.
        ``ICGx4``.
      - A model of ``ICGx4`` beside that of ``ICGx1``.
      - ``make scan-sim`` on run h6's placed netlist
+   * - F8
+     - serious
+     - OpenRCX gives M4, M6 and M7 16 to 30% more capacitance per um than the
+       estimates that every repair before the detailed route used, so run
+       rc1 lost 50 ps of setup from global route to the routed database on
+       nets that run mostly on M6 and M7.
+     - The estimates take the three layers' capacitance from a fit of rc1's
+       extraction (``flow/layer_rc.tcl``); re-timed with it, rc1's global
+       route reads within 4.4 ps of the routed database.
+     - the re-timing of run rc1's global route; no full run yet
+   * - F9
+     - moderate
+     - The tree builder splits the clock at the port, so a free launch and a
+       gated capture share no clock pin and the derates act on their whole
+       latency.
+     - After the tree the free registers' delay chain is fed from the gates'
+       root buffer and shortened by what that buffer replaces.
+     - run sr1 through the tree stage (-33.6 to -22.6 ps); no full run yet
+   * - F10
+     - moderate
+     - ``balance_gated_branches`` stopped with a Tcl error when no clock gate
+       needed a buffer, since it never measured one.
+     - The branch-root pass measures a buffer's delay itself.
+     - not yet run on such a tree
