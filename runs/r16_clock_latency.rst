@@ -588,3 +588,54 @@ gain in routed slack is not measured, and global-route repair will start
 about 43 ps further from closure than in run rc1. The comparison was made
 against OpenRCX's parasitics only, at SS, and on 60 paths each way for the
 same-pin split.
+
+The ECO's repair round on run rc1's route (run x1)
+--------------------------------------------------
+
+Run x1 took a copy of run rc1's routed database after the ECO's
+threshold-voltage swaps through the repair round that ``ECO_REPAIR=1`` adds
+(``flow/eco_repair.tcl`` and ``flow/eco_route.tcl`` of commit 6fc8347), then
+the final stages, and ran ``signoff run --only
+slack,electrical,routing,drc,lvs`` on it. The first attempt at its detailed
+route was ended by the kernel for lack of memory, 4 minutes in, beside two
+sign-off runs; the second ran alone on 14 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, SS
+     - run rc1 (swaps only)
+     - run x1 (swaps and the repair round)
+   * - repair
+     - -
+     - 74 buffers and 5 resized cells for slew, then 36 buffers and 137
+       resized cells for setup (157 added, 125 resized in all, 614 nets
+       touched)
+   * - setup after the repair, touched nets estimated
+     - -
+     - -44.3 ps, 0 slew violations
+   * - detailed route of the touched nets
+     - -
+     - 21 min, 5,000, 543, 407, 81, 20, 14, 11, 11 and 0 violations, 26.2 GB
+   * - sign-off setup
+     - -47.3 ps, 854 endpoints, -16.02 ns
+     - -101.2 ps, 906 endpoints, -28.71 ns
+   * - pins over the slew limit at SS
+     - 9
+     - 0
+   * - routing, DRC, LVS
+     - pass
+     - pass
+
+The repair mended slew, and its route is clean, but setup came out 54 ps
+worse. Its worst path (``u_queue.g_entry[24].word_q[29]`` to
+``u_select.g_port[1].tags_q[27]``) passes ``_068484_``, which the repair
+resized from ``AND5x1_ASAP7_75t_SL`` to ``AND5x2_ASAP7_75t_L`` and which now
+takes 151.9 ps. Of the 125 resized cells, 36 went from SLVT to LVT: the round
+skips threshold-voltage swaps, but its sizing moves choose the master of the
+new size in any threshold voltage. The repair also judged the touched nets on
+global-route estimates, which read M4, M6 and M7 too light (above). The round
+therefore stays off in ``make eco`` and ``make signoff``. Keeping each resized
+cell's threshold voltage and judging the touched nets on the new layer
+values are the changes it needs; neither has been made or run.

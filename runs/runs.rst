@@ -577,6 +577,15 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - -
      - -
+   * - x1
+     - rc1's route after the ECO's swaps, ECO repair round (``ECO_REPAIR=1``, flow 6fc8347), 14 threads
+     - repair, incremental detailed route, final stages, ``signoff --only slack,electrical,routing,drc,lvs``
+     - -101.2
+     - -28,710
+     - -
+     - 0
+     - 0 after round 8 of the ECO route, 21 min; routing, drc and lvs pass; no pin over slew
+     - -
 
 Records:
 

@@ -107,12 +107,11 @@ row names another run.
   routed extraction does, while a macro gate's single-pin branch has little
   wire to gain. That explanation is read from the figures and has not been
   tested.
-- The ECO's repair round (`ECO_REPAIR=1`): on run rc1's swapped route its
-  repair took setup from -47.3 to -44.3 ps on estimated nets and left no slew
-  violation (157 cells added, 125 resized, 614 nets touched).
-  Its incremental detailed route (run x1) was ended by the kernel for lack
-  of memory in its first round, beside two sign-off runs, and was started
-  again alone.
+- The ECO's repair round (`ECO_REPAIR=1`) stays off. On run rc1's swapped
+  route (run x1) it mended every slew pin and routed clean in 21 minutes, but
+  sign-off setup came out at -101.2 ps against rc1's -47.3 ps: 36 of its 125
+  resized cells went from SLVT to LVT, one of them on the worst path, and it
+  judged the touched nets on the light estimates.
 - 1,223 hold cells in run rc1's tree-stage database; on run d2n 770 of about
   1,400 sat on the rename bus into the D0 registers.
 - The buses carry no bit order on their edges (tried: 1.6% more wire and
