@@ -57,7 +57,9 @@ all pass except `make clock-skew`, whose budgets are open (below).
 
 CI (`.ci/run`, which calls `make ci`) passed in 951 s (15.9 minutes) in a
 clean clone of commit 6fc8347 with an empty HOME, beside run rc1's first
-stages.
+stages, and in 1,012 s (16.9 minutes) in a clean clone of commit af7751a,
+which has the flow changes made after run rc1, beside an ECO route on 14
+threads.
 
 ## Targets
 
