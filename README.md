@@ -144,7 +144,7 @@ abstract, Liberty and SPEF at SS, TT and FF (one session a corner), the final
 netlist, the SDC of each mode and the context SDC of each mode. They are
 built, not committed.
 
-### RTL freeze
+## RTL freeze
 
 The RTL is frozen at commit `c446487`: `QUEUE_DEPTH` 25, 57,043 cells after
 synthesis (49,207 logic cells without buffers and ties, 3,941 flops, 103
@@ -167,35 +167,6 @@ enable pins keep the exact write, because the exact enables missed the write
 gates by up to 143 ps after the first tree (`runs/r05_first_full_pass.rst`).
 It has 57,087 cells after synthesis, and the flow keeps the frozen outline
 (`FROZEN_CORE_WIDTH` and `FROZEN_CORE_HEIGHT`), which it fills to 48.09%.
-
-### Targets
-
-Run d2n's figures come from the flow of commit a428752 on the RTL of commit
-9a455a2, from run d1's synthesis and pin placement (flow files unchanged
-since commit 79dc1ff up to that stage); the checks of its final database ran
-on the files of the same commit. Rows without a run d2n figure give the run
-they name.
-
-| target | requirement | measured | run | state |
-|---|---|---|---|---|
-| sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, commit 9a455a2 | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff `--only lock,design,bench,coverage,mutants`, commit 9938d80; signoff `--only mutants` and `make gate-enable`, commit 112e9eb | met |
-| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered; load hits driven alone, in mid-traffic and in the first cycle after reset, where no port can show them (table *Reset tests* in `doc/plan.rst`) | signoff `--only lock,design,bench,mutants,coverage`, commit f733d90 | met |
-| four-state reset | no control output unknown | pass (0 unknown outputs) | `scripts/reset_sim.sh`, commit 9a455a2 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | run d2n: setup -50.4 ps at SS (833 of 9,157 endpoints, -14.84 ns); hold met at every corner and mode (+10.3 ps); +0.1 ps placed, -38.2 ps after the tree, -26.2 ps at global route, -88.1 ps on the routed database before the ECO's swaps. Run c1: -59.8 ps on a stopped route | signoff slack on run d2n (`runs/r15_gate_split.rst`); run c1 (`runs/r14_select_padding.rst`) | open |
-| logic cells | about 50,000 | 49,207 logic cells at `QUEUE_DEPTH` 25 (57,087 cells in all at 9a455a2) | freeze-c446487 synthesis | met |
-| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), 48.03% at freeze, 48.09% at 9a455a2 | `make check-floorplan`, freeze-c446487 and vC | met, frozen |
-| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge | `make check-floorplan`, run d2n | met |
-| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes on the final netlist; 13,024 um of scan hops, none over the 125 um budget | `make check-floorplan`, `make scan-sim`, `make scan-hops`, run d2n | met |
-| SLVT share | at most 32% of cells | 17.1% of 62,106 cells in the final netlist | `make check-shares`, run d2n | met |
-| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) in the final netlist | `make check-shares`, run d2n | met |
-| idle power | at most 15% of full load | 5.9% of standard-cell power (1.422 against 24.164 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.236 mW. Before the dumps were moved to start at time zero, the script gave 6.2% and -88,427,072,000 mW for the shelf window on this run | `make idle-power` on run d2n's netlist | met |
-| select-to-port slack per bank | every bank at least 0 | address 406.8 to 632.9 ps, data 620.6 to 693.8 ps; least slack port 1 bank 1, address path; every net on the 32 measured paths has parasitics. Run ms: address 328.5 to 582.1 ps, data 483.7 to 736.9 ps (table in `doc/integration.rst`) | `make bank-slack`, run d2n; run ms | met |
-| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 33.5 ps apart at SS (run c1 78.7); the free branch spreads 19.6 ps; 19 branches miss at SS (16 of them single macro clock pins 22 to 28 ps early) and 1 at FF (run c1: 69 and 34); port skew and clock slew pass at sign-off | `make clock-skew`, run d2n | open |
-| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built, and the abstract passes the pin-order check | `make views`, run d2n | met |
-| static IR drop | 3% per rail at 1.5 mW per macro | VSS 2.72% (19 mV, payload port 2 bank 0), VDD 1.63% (11.4 mV), from the feed points under the 14 bump pads | signoff ir, run d2n | met |
-| routing, antenna, DRC, LVS | clean | run d2n's detailed route ended with no marker, but its final database lost the router's patch wires to the ECO's extraction (corner spacing on M2 to M7, 15,735 `V1.M2.EN.2`; fixed in commit a2748ca, not yet run with the ECO), and 3 patch wires on M2 are missing from the GDS; LVS finds no short and no open. The same route without the ECO (run d2p) passes every item of all three; the kit has no antenna rules | signoff routing, drc, lvs, run d2n; `signoff --only routing,drc,lvs`, run d2p | open |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 22 checks pass and every clocks item; clocks failed only on its stale pending row (removed); routing, drc, lvs, slack and electrical open | signoff --record, run d2n | open |
 
 ## Layout of the repository
 
