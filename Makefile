@@ -42,8 +42,9 @@ route: cts
 # sizing, legalizes only the new and resized cells, destroys the wires of the nets it
 # touched and routes them globally (flow/eco_repair.tcl, into 5_2_eco_grt.odb). The third
 # routes them in detail into 5_2_route.odb (flow/eco_route.tcl, also make eco-route).
-# The second and third sessions run only with ECO_REPAIR=1: their detailed route has not
-# yet been seen to finish (runs/r10_eco.rst), so make eco and make signoff swap alone.
+# The second and third sessions run only with ECO_REPAIR=1: on run rc1's route they mended
+# slew and routed clean but left setup 54 ps worse, since the sizing turned SLVT cells into
+# LVT (runs/r16_clock_latency.rst), so make eco and make signoff swap alone.
 # ECO_DETAILED_ROUTE=0 stops before the third, and 5_2_route.odb then holds the swaps alone.
 # The flow's fill stage runs again after the ECO; the stamps keep a second make from
 # repeating a session on the same route.
