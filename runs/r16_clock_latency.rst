@@ -639,3 +639,51 @@ global-route estimates, which read M4, M6 and M7 too light (above). The round
 therefore stays off in ``make eco`` and ``make signoff``. Keeping each resized
 cell's threshold voltage and judging the touched nets on the new layer
 values are the changes it needs; neither has been made or run.
+
+Both changes at global route (run h1)
+-------------------------------------
+
+Run h1 took run sr1's tree-stage database (the shared root on run rc1's
+placement; the layer capacitances do not enter placement estimates, which use
+the platform's mean wire values) through global route with the flow of
+commit 7bb3e62, which adds the layer capacitances, on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - global route, SS
+     - run rc1
+     - run sr1 (shared root)
+     - run h1 (both)
+   * - setup before repair
+     - -59.0 ps / -29.2 ns
+     - -42.8 ps / -15.8 ns
+     - -86.1 ps / -73.2 ns
+   * - setup after repair
+     - -25.1 ps / -5.2 ns
+     - -19.3 ps / -2.7 ns, stopped
+     - -51.7 ps / -15.7 ns, 736 endpoints
+   * - setup repair
+     - 1,577 s, 996 resized, 17 buffers
+     - stopped at iteration 122
+     - 3,136 s, 1,353 resized (1,298 of them threshold-voltage swaps), 13 buffers
+   * - hold after repair, hold buffers
+     - met, 14
+     - -
+     - met (+15.1 ps), 14
+   * - overflow, wire
+     - 0, 774,355 um
+     - 0, 773,881 um
+     - 0, 774,222 um
+   * - routed setup, before the ECO's swaps
+     - -75.4 ps
+     - -
+     - not measured
+
+With the new layer values global route reads the block as the extraction
+would, so run h1's -51.7 ps is the first global-route figure that can be set
+against a routed one: about 24 ps better than run rc1's routed -75.4 ps,
+before the ECO's swaps, which recovered 28 ps on rc1. The repair now works on
+the real misses and took twice as long. Its detailed route was started at
+09:22 on 12 threads and had not ended when this record was written.

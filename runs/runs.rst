@@ -577,6 +577,15 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - -
      - -
+   * - h1 grt
+     - as sr1, layer capacitances from rc1's extraction (flow 7bb3e62), from sr1's tree, 4 threads
+     - global route, repair of slew, setup and hold
+     - -51.7
+     - -15,720
+     - met with its margin
+     - 0
+     - -
+     - -
    * - x1
      - rc1's route after the ECO's swaps, ECO repair round (``ECO_REPAIR=1``, flow 6fc8347), 14 threads
      - repair, incremental detailed route, final stages, ``signoff --only slack,electrical,routing,drc,lvs``

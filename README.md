@@ -100,7 +100,11 @@ row names another run.
   the second took setup after the tree's repair from -33.6 to -22.6 ps, and
   global-route repair had reached -19.3 ps (rc1: -25.1 ps at its end) when it
   was stopped unfinished (`runs/r16_clock_latency.rst`, The shared root in
-  the flow).
+  the flow). Run h1 took both to global route from the same placement: with
+  the new layer values its repair ended at -51.7 ps (-15.7 ns), the first
+  global-route figure that can be set against a routed one, about 24 ps
+  better than rc1's routed -75.4 ps before the ECO's swaps. Its detailed
+  route had not ended when this README was written.
 - The own clock budgets: after the route, 14 of the 16 payload write gates'
   macro clock pins arrive 23 to 33 ps before the free flops at SS, port 0's
   port gate 23 ps before them, and the free branch spreads 23.8 ps. The
