@@ -59,7 +59,8 @@ CI (`.ci/run`, which calls `make ci`) passed in 951 s (15.9 minutes) in a
 clean clone of commit 6fc8347 with an empty HOME, beside run rc1's first
 stages, and in 1,012 s (16.9 minutes) in a clean clone of commit af7751a,
 which has the flow changes made after run rc1, beside an ECO route on 14
-threads.
+threads, and in 865 s (14.4 minutes) in a clean clone of commit e9d5c97
+beside run h1's global-route repair.
 
 ## Targets
 
