@@ -677,13 +677,18 @@ commit 7bb3e62, which adds the layer capacitances, on 4 threads:
      - 0, 773,881 um
      - 0, 774,222 um
    * - routed setup, before the ECO's swaps
-     - -75.4 ps
+     - -75.4 ps, 9 slew pins
      - -
-     - not measured
+     - -62.1 ps, 15 slew pins (the ECO session's count)
 
 With the new layer values global route reads the block as the extraction
 would, so run h1's -51.7 ps is the first global-route figure that can be set
 against a routed one: about 24 ps better than run rc1's routed -75.4 ps,
 before the ECO's swaps, which recovered 28 ps on rc1. The repair now works on
-the real misses and took twice as long. Its detailed route was started at
-09:22 on 12 threads and had not ended when this record was written.
+the real misses and took twice as long. Its detailed route on 12 threads
+ended with no violation after 8 rounds (31,804, 8,826, 8,574, 558, 93, 17, 17
+and 0) in 34 min 44 s, 26.9 GB at the most, and the ECO's extraction read
+-62.1 ps at SS, hold +8.8 ps at FF: 13.3 ps better than run rc1's route, and
+10.4 ps short of its own global-route figure, where the re-timing of rc1 had
+left 4.4 ps. The ECO's swaps, the final stages and sign-off on this route had
+not run when this record was written.

@@ -586,6 +586,15 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - -
      - -
+   * - h1 route
+     - as h1 grt, 12 threads
+     - detailed route, the ECO's extraction (its swaps not ended)
+     - -62.1
+     - -
+     - +8.8 (FF)
+     - 0
+     - 0 after round 7, 35 min
+     - -
    * - x1
      - rc1's route after the ECO's swaps, ECO repair round (``ECO_REPAIR=1``, flow 6fc8347), 14 threads
      - repair, incremental detailed route, final stages, ``signoff --only slack,electrical,routing,drc,lvs``

@@ -105,7 +105,9 @@ row names another run.
   the new layer values its repair ended at -51.7 ps (-15.7 ns), the first
   global-route figure that can be set against a routed one, about 24 ps
   better than rc1's routed -75.4 ps before the ECO's swaps. Its detailed
-  route had not ended when this README was written.
+  route ended clean in 35 minutes and read -62.1 ps before the swaps, 13 ps
+  better than rc1's route and 10 ps short of its global route; its ECO, final
+  stages and sign-off have not run.
 - The own clock budgets: after the route, 14 of the 16 payload write gates'
   macro clock pins arrive 23 to 33 ps before the free flops at SS, port 0's
   port gate 23 ps before them, and the free branch spreads 23.8 ps. The
