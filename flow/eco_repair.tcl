@@ -115,6 +115,12 @@ foreach net [$block getNets] {
 # ECO session made them.
 global_route -start_incremental
 
+# Keep each resized cell's threshold voltage: on run rc1's route the sizing chose the
+# new size in any threshold voltage and turned 36 SLVT cells into LVT, one of them on
+# the worst path (run x1, runs/r16_clock_latency.rst). Threshold voltages are the first
+# ECO session's work.
+set_opt_config -keep_sizing_vt true
+
 if {$::env(ECO_REPAIR_DESIGN)} {
     repair_design_helper
 }
@@ -159,6 +165,21 @@ foreach inst [$block getInsts] {
         dict set moving $name 1
     }
 }
+
+# Every resized cell kept its threshold voltage
+set vt_changed 0
+foreach inst $resized {
+    regexp {_(SL|L|R)$} [lindex [dict get $before [$inst getName]] 0] -> old_vt
+    regexp {_(SL|L|R)$} [[$inst getMaster] getName] -> new_vt
+    if {$old_vt ne $new_vt} {
+        puts "Threshold voltage changed: [$inst getName], [lindex [dict get $before [$inst getName]] 0] to [[$inst getMaster] getName]"
+        incr vt_changed
+    }
+}
+if {$vt_changed > 0} {
+    utl::error FLW 989 "Repair changed the threshold voltage of $vt_changed resized cells."
+}
+
 set removed {}
 dict for {name state} $before {
     if {[$block findInst $name] eq "NULL"} {
