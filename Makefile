@@ -14,7 +14,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route eco eco-repair eco-route final check-floorplan ci layout-picture check-shares scan-sim congestion
+.PHONY: synth floorplan place cts route eco eco-repair eco-route final check-floorplan ci layout-picture check-shares scan-sim congestion setup-paths
 
 synth:
 	$(ORFS) synth
@@ -95,6 +95,18 @@ congestion:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion \
 		CONGEST_DB=$(abspath $(CONGEST_DB)) CONGEST_OUT=$(WORK)/congestion
 	python3 scripts/congestion_map.py $(WORK)/congestion/congestion.rpt
+
+# Clock side of the failing setup paths at SS on a routed database: launch and capture
+# arrivals, nominal skew, and the derate on the clock paths below their common point
+# (development aid). The parser must also refuse a path without its capture clock pin.
+PATHS_ODB ?= $(RESULTS)/6_final.odb
+PATHS_SPEF ?=
+setup-paths:
+	PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_OUT=$(CURDIR)/build/setup_paths \
+		openroad -no_init -no_splash -exit -threads 2 scripts/setup_paths.tcl
+	python3 scripts/setup_paths.py build/setup_paths/setup_paths.rpt 1066.7
+	! python3 scripts/setup_paths.py tests/cases/setup_paths_bad.rpt 1066.7 2>/dev/null
+	echo "setup-paths: the parser refuses tests/cases/setup_paths_bad.rpt, as it should"
 
 # Checks on every landing: function checks, case files, reset simulation,
 # the flow through global placement with its checks, and the early sign-off
