@@ -190,9 +190,10 @@ POWER_ODB="$odb" POWER_OUT="$out" openroad -no_init -no_splash -exit -threads 2 
 measured=$(grep "^IDLE POWER \(PASS\|FAIL\)" "$out/power.log" || true)
 [ -n "$measured" ] || fail "the power session gives no verdict"
 
-# Measure again with the shelf dump opened late, which must fail on its negative figures
+# Measure again with the shelf dump opened late, which must fail on its first time stamp
 # tests/cases/idle_power_late_dump.sed puts back the fault that the shift to time zero
-# removes. The session reads the parasitics that the first one wrote.
+# removes. On run rc1's netlist it also gave negative figures, on run h1's the figures of
+# the dump at time zero. The session reads the parasitics that the first one wrote.
 if [ "$measured" = "IDLE POWER PASS" ]; then
   late=$out/late_dump
   mkdir -p "$late"
@@ -209,9 +210,9 @@ if [ "$measured" = "IDLE POWER PASS" ]; then
     tail -n 20 "$late/power.log"
     fail "the check does not fail on the late shelf dump"
   fi
-  if ! grep -q "^idle_power: shelf: .* is negative$" "$late/power.log"; then
+  if ! grep -q "^idle_power: shelf: the dump starts at '#900000000', not at time zero$" "$late/power.log"; then
     tail -n 20 "$late/power.log"
-    fail "the check fails on the late shelf dump, but not on a negative figure"
+    fail "the check fails on the late shelf dump, but not on its first time stamp"
   fi
   echo "idle_power: the check fails on the late shelf dump, as it should"
 fi

@@ -49,11 +49,34 @@ proc figure_fault {figure} {
     return ""
 }
 
+# First time stamp after a dump's definitions. A dump that opens late reads with
+# negative powers on some netlists (run rc1's) and with the figures of the same dump at
+# time zero on others (run h1's), so the time stamp is checked itself.
+proc first_stamp {file} {
+    set channel [open $file r]
+    set body 0
+    set stamp ""
+    while {[gets $channel line] >= 0} {
+        if {[string match {$enddefinitions*} [string trimleft $line]]} {
+            set body 1
+        } elseif {$body && [string index $line 0] eq "#"} {
+            set stamp $line
+            break
+        }
+    }
+    close $channel
+    return $stamp
+}
+
 # Annotate one run and measure it
 # design_power gives internal, switching, leakage and total power for the whole design,
 # then for sequential, combinational, clock, macro and pad cells, in watts.
 proc measure {run} {
     puts "idle_power: activity of the $run run"
+    set first [first_stamp $::env(POWER_OUT)/$run.vcd]
+    if {$first ne "#0"} {
+        fault "$run: the dump starts at '$first', not at time zero"
+    }
     read_vcd -scope power_dump/bench/dut $::env(POWER_OUT)/$run.vcd
     set report [sta::redirect_string_begin; report_activity_annotation; sta::redirect_string_end]
     puts $report
