@@ -690,5 +690,145 @@ ended with no violation after 8 rounds (31,804, 8,826, 8,574, 558, 93, 17, 17
 and 0) in 34 min 44 s, 26.9 GB at the most, and the ECO's extraction read
 -62.1 ps at SS, hold +8.8 ps at FF: 13.3 ps better than run rc1's route, and
 10.4 ps short of its own global-route figure, where the re-timing of rc1 had
-left 4.4 ps. The ECO's swaps, the final stages and sign-off on this route had
-not run when this record was written.
+left 4.4 ps.
+
+Run h1 to sign-off
+------------------
+
+The session that ran h1's detailed route ended before its ECO. A later session
+took the routed database on in the same worktree (commit 7bb3e62, 4 threads):
+``make final`` (the ECO's extraction and threshold-voltage swaps, fill, GDS),
+``signoff run``, the reset simulation, ``make views`` and the project's checks,
+the steps that ``make signoff`` runs after the GDS, in 85 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run rc1 (6fc8347)
+     - run h1 (7bb3e62)
+   * - ECO swaps, setup at SS before and after (ECO session)
+     - 1,451 cells, -75.4 to -47.3 ps
+     - 1,433 cells, -62.1 to -30.2 ps
+   * - sign-off setup at SS
+     - -47.3 ps, 854 of 9,157 endpoints, -16.02 ns
+     - -30.2 ps, 467 of 9,157 endpoints, -4.56 ns
+   * - worst path
+     - dispatch group valid to a queue hazard row
+     - ``u_shelf.head_select_q[8]`` to ``u_select.broadcast_tag[22]``
+   * - hold, SS and FF
+     - met, +9.5 ps at FF
+     - met, +16.5 ps at SS, +8.3 ps at FF
+   * - pins over the slew limit, SS / TT / FF
+     - 9 / 0 / 0 (330.8 ps)
+     - 15 / 11 / 11 (348.4 ps at SS, ``_077790_/B1``)
+   * - port skew, clock-pin slew at TT
+     - 21.8 ps, 41.3 ps
+     - 19.9 ps, 44.1 ps
+   * - static IR drop, the worse rail
+     - 2.72% (VSS)
+     - 2.72%
+   * - power, sign-off workload
+     - 82.96 mW
+     - 83.08 mW
+   * - sign-off verdict
+     - ``SIGNOFF OPEN``, 27 pass, slack and electrical open
+     - ``SIGNOFF OPEN``, 27 pass, slack and electrical open
+   * - SLVT share, chains, bank slack
+     - 18.5%; 8 chains of 492 or 493; least 409.9 ps
+     - 18.8% (11,684 of 62,184); the same chains, all eight shifted; least
+       473.8 ps (port 1 bank 2, address path, 75.4 um)
+   * - ``make clock-skew``
+     - 16 groups miss at SS, 14 at FF
+     - 1 at SS (the free branch spreads 23.0 ps), 22 at FF (the free branch
+       and 21 macro gates' pins 20.0 to 23.3 ps before the free flops)
+   * - ``make idle-power``
+     - pass, 6.5%
+     - 6.5% (1.635 against 25.117 mW), but the late-dump case did not fail
+       (below)
+
+The two flow changes together took sign-off setup from -47.3 to -30.2 ps and
+the failing endpoints from 854 to 467. Slew grew from 9 to 15 pins at SS and
+now misses at TT and FF too; no repair runs after the detailed route.
+
+``make idle-power`` measured run h1 as it did rc1, but its own bad case,
+the shelf dump moved 900 us late by ``tests/cases/idle_power_late_dump.sed``,
+read the same figures as the dump at time zero on h1's netlist, where on
+rc1's it had read negative clock powers; the check therefore failed for its
+bad case. OpenSTA's reading of a late dump depends on the netlist. Commit
+9e320b2 makes ``scripts/idle_power.tcl`` check each dump's first time
+stamp itself, and the bad case now has to fail on that. The scripts of that
+commit, run on h1's final database, read the same figures and passed, with the
+late dump failing on its time stamp.
+
+The clock side of the failing paths
+-----------------------------------
+
+The worst path of each of the 990 failing endpoints at SS on run h1's routed
+database before the swaps, with the ECO's extraction, was written with its
+clock paths expanded in an OpenROAD session by hand, with the command that
+``scripts/setup_paths.tcl`` now runs, and read by ``scripts/setup_paths.py``
+(both written for this reading; ``make setup-paths`` runs them on a routed
+database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 13 13 14
+
+   * - 925 paths launched by registers, ps
+     - mean
+     - least
+     - most
+   * - launch clock arrival (late derate)
+     - 535.3
+     - 523.5
+     - 543.9
+   * - capture clock arrival (early derate)
+     - 474.3
+     - 462.7
+     - 489.9
+   * - reconvergence credit
+     - 17.6
+     - 16.5
+     - 32.6
+   * - nominal skew, launch after capture
+     - 10.6
+     - -17.1
+     - 30.7
+   * - derate on the clock paths below their common point
+     - 32.9
+     - 16.9
+     - 34.9
+
+``make setup-paths`` on run h1's final database (after the swaps, its own
+extraction) read the 467 failing endpoints the same way: launch 532.6 ps and
+capture 473.3 ps on average, nominal skew 9.0 ps, derate below the common
+point 31.8 ps (17.1 to 35.4). Without that part of the derate 466 of the 467
+would pass, and the worst would read -0.3 ps.
+
+Launch and capture share only the clock port and ``clkbuf_0_clk``, about
+160 ps; below it each path runs some 340 ps through the tree, and the 5%
+derate, late on the launch and early on the capture, costs 33 ps on a typical
+path. Without that part of the derate, 691 of the 925 endpoints would pass and
+the worst would read -33.7 ps instead of -62.1 ps. The architecture plan
+(*Timing budget of the loop*) allows 65 ps of derate for the data path and the
+non-common clock path together; a data path of about 1,000 ps takes about
+50 ps of it, which leaves the derate of about 150 ps of non-common clock path
+on each side, not 340.
+
+The 340 ps come from the depth of the gated tree: a hazard row's flops sit
+below the clock port's root buffer, two levels of the top tree, the queue's
+region gate, three levels and two delay buffers of its tree, the row's own
+gate and two more levels; the free flops below a chain of eight delay buffers
+and four levels, which match them. The nominal skew is small (the free flops
+at the late end of their 23 ps spread against the earliest gated branches),
+and the branches' means lie within 15 ps of the free flops' (``make
+clock-skew``). The remaining misses are therefore a matter of the tree's depth
+below the common point, and of the data path's fan-out buffering (the worst
+path spends 330 of its 1,049 ps in three buffer stages after the broadcast
+tag's flop and three after the grant), not of branch balance. A tree with
+fewer levels under each gate, or one whose delay buffers sit above the split,
+has not been tried. Depth-based derates, which sign-off accepts with a
+reason (``depth_derates``), would relax the requirements' flat 5% and are
+not used.

@@ -595,6 +595,15 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - 0 after round 7, 35 min
      - -
+   * - h1
+     - as h1 route, 4 threads
+     - the ECO's swaps, final stages, ``signoff run``, views and the project's checks
+     - -30.2
+     - -4,563
+     - +8.3 (FF)
+     - 0
+     - routing, drc and lvs pass; 15 pins over slew at SS
+     - -
    * - x1
      - rc1's route after the ECO's swaps, ECO repair round (``ECO_REPAIR=1``, flow 6fc8347), 14 threads
      - repair, incremental detailed route, final stages, ``signoff --only slack,electrical,routing,drc,lvs``
@@ -636,6 +645,8 @@ Records:
   non-default rules taken off the routing of run d1 (run d1nd)
 - ``r16_clock_latency.rst``: the ECO with its own extraction session (run e3), the
   clock latency that the derates charge (run d2n), SLVT tree variants on run d2's
-  placement, run g1, and ``make signoff`` from a clean checkout (run rc1)
+  placement, run g1, ``make signoff`` from a clean checkout (run rc1), the layer
+  capacitances and the shared clock root (runs sr1 and h1), the ECO repair round (runs
+  x1 and x2), and the clock side of the failing paths
 - ``signoff.csv``: the figures of the last whole sign-off run written by
   ``signoff run signoff/outcrop_sch.toml --record`` (the run is named in the README)
