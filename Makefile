@@ -42,16 +42,17 @@ route: cts
 # sizing, legalizes only the new and resized cells, destroys the wires of the nets it
 # touched and routes them globally (flow/eco_repair.tcl, into 5_2_eco_grt.odb). The third
 # routes them in detail into 5_2_route.odb (flow/eco_route.tcl, also make eco-route).
-# The second and third sessions run only with ECO_REPAIR=1: on run rc1's route they mended
-# slew and routed clean but left setup 54 ps worse, since the sizing turned SLVT cells into
-# LVT (runs/r16_clock_latency.rst), so make eco and make signoff swap alone.
+# The second and third sessions run unless ECO_REPAIR=0. Sizing keeps each cell's threshold
+# voltage: on run rc1's route it did not, and setup came out 54 ps worse (run x1). With it,
+# on run h1's route, every slew pin was mended at each corner and setup read -34.7 ps
+# against -30.2 ps with the swaps alone (run x2, runs/r16_clock_latency.rst).
 # ECO_DETAILED_ROUTE=0 stops before the third, and 5_2_route.odb then holds the swaps alone.
 # The flow's fill stage runs again after the ECO; the stamps keep a second make from
 # repeating a session on the same route.
 ECO_STAMP = $(RESULTS)/5_2_route_eco.done
 ECO_REPAIR_STAMP = $(RESULTS)/5_2_eco_repair.done
 ECO_ROUTE_STAMP = $(RESULTS)/5_2_eco_route.done
-ECO_REPAIR ?= 0
+ECO_REPAIR ?= 1
 ECO_DETAILED_ROUTE ?= 1
 eco: route
 	if [ ! -f $(ECO_STAMP) ] || [ $(RESULTS)/5_1_grt.odb -nt $(ECO_STAMP) ]; then \
@@ -61,7 +62,7 @@ eco: route
 	if [ "$(ECO_REPAIR)" = 1 ]; then \
 		$(MAKE) --no-print-directory eco-repair; \
 	else \
-		echo "ECO: threshold-voltage swaps only (ECO_REPAIR=1 adds the repair round)"; \
+		echo "ECO: threshold-voltage swaps only (ECO_REPAIR=0)"; \
 	fi
 
 eco-repair:

@@ -824,11 +824,138 @@ gate and two more levels; the free flops below a chain of eight delay buffers
 and four levels, which match them. The nominal skew is small (the free flops
 at the late end of their 23 ps spread against the earliest gated branches),
 and the branches' means lie within 15 ps of the free flops' (``make
-clock-skew``). The remaining misses are therefore a matter of the tree's depth
-below the common point, and of the data path's fan-out buffering (the worst
-path spends 330 of its 1,049 ps in three buffer stages after the broadcast
-tag's flop and three after the grant), not of branch balance. A tree with
-fewer levels under each gate, or one whose delay buffers sit above the split,
-has not been tried. Depth-based derates, which sign-off accepts with a
-reason (``depth_derates``), would relax the requirements' flat 5% and are
-not used.
+clock-skew``). Every 100 ps taken off the non-common latency of both the
+launch and the capture gives back about 10 ps. The deepest branch is bound to
+about 250 ps below ``clkbuf_0_clk`` by its structure (two levels of the top
+tree, the region gate, the two levels of its tree to the fine gates, which the
+tree builder clusters four gates at a time (CTS-0029), the fine gate, and two
+levels to the flops), so a tree without delay buffers below the split could
+give back about 9 ps, not the 30 ps that are missing. The rest has to come
+from the data path's fan-out buffering: the worst path spends 330 of its
+1,049 ps in three buffer stages after the broadcast tag's flop and three after
+the grant. Neither has been tried. Depth-based derates, which sign-off accepts
+with a reason (``depth_derates``), would relax the requirements' flat 5% and
+are not used.
+
+The repair round with each cell's threshold voltage kept (run x2)
+-----------------------------------------------------------------
+
+Commit 25d9569 makes the repair round keep each resized cell's threshold
+voltage (``set_opt_config -keep_sizing_vt``) and stop if one changes anyway
+(FLW-0989). Run x2 took a copy of run h1's route after the ECO's swaps through
+the round (``make eco-repair`` and ``make final`` with ``ECO_REPAIR=1``, 4 and
+8 threads) and ran ``signoff run`` on it. The first attempt at its detailed
+route was ended by the kernel for lack of memory beside run rel2's sign-off and
+two scripts; the second started after rel2's sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run h1 (swaps only)
+     - run x2 (swaps and the round)
+   * - repair
+     - -
+     - 28 buffers and 89 cells sized up for slew and setup, none with a new
+       threshold voltage, 51 hold buffers (121 added, 79 resized, 459 nets
+       touched)
+   * - setup after the repair, touched nets estimated
+     - -
+     - -22.3 ps, 0 slew violations
+   * - detailed route of the touched nets
+     - -
+     - 18 min, 2,745, 302, 147, 22, 6, 6 and 0 violations, 23.9 GB
+   * - sign-off setup at SS
+     - -30.2 ps, 467 endpoints, -4.56 ns
+     - -34.7 ps, 395 endpoints, -4.15 ns
+   * - sign-off hold at FF
+     - +8.3 ps
+     - +13.9 ps
+   * - pins over the slew limit, SS / TT / FF
+     - 15 / 11 / 11
+     - 0 / 0 / 0
+   * - routing, DRC, LVS
+     - pass
+     - pass
+
+With the threshold voltages kept the round mends every slew pin at each corner
+and routes clean, and the estimated -22.3 ps comes out 12.4 ps worse once
+routed, where run x1 lost 57 ps. The worst path gets 4.5 ps worse than with
+the swaps alone, while 72 fewer endpoints fail and the total improves by
+0.41 ns. Sign-off read ``SIGNOFF FAIL`` only because the pending list of
+commit 25d9569 still held the electrical row, under which nothing failed. The
+round is therefore on by default from the next commit (``ECO_REPAIR ?= 1`` in
+the Makefile), and the electrical row leaves the pending list. No ``make
+signoff`` from a clean checkout has run the round yet.
+
+Run rel2: make signoff from a clean checkout of commit 2cc068b
+--------------------------------------------------------------
+
+Run rel2 is one ``make signoff NUM_CORES=12`` in a clean clone of commit
+2cc068b, which has both flow changes of run h1, started at 10:23. It reached
+GDS at 12:39 (2 h 16 min) and ended at 13:24 (3 h 1 min 17 s). The layer
+capacitances do not enter placement, so its placement, tree stage and global
+route repeat runs rc1, sr1 and h1 exactly (the same slack, resize and buffer
+counts); its detailed route and ECO differ from h1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run rc1 (6fc8347)
+     - run rel2 (2cc068b)
+   * - setup after the tree's repair, SS
+     - -33.6 ps
+     - -22.6 ps (1,270 hold buffers)
+   * - global route, setup after repair at SS, overflow
+     - -25.1 ps, 0
+     - -51.7 ps, 0 (36 min)
+   * - detailed route
+     - 39 min, 9 rounds, 26.5 GB
+     - 31 min, 13 rounds, 26.4 GB
+   * - routed setup at SS before / after the ECO's swaps
+     - -75.4 / -47.3 ps (1,451 swaps)
+     - -65.4 / -32.5 ps (1,368 swaps)
+   * - sign-off setup at SS
+     - -47.3 ps, 854 endpoints, -16.02 ns
+     - -32.5 ps, 513 endpoints, -5.22 ns
+   * - sign-off hold, SS / FF
+     - met, +9.5 ps at FF
+     - +15.6 / +7.4 ps
+   * - pins over the slew limit, SS / TT / FF
+     - 9 / 0 / 0
+     - 13 / 4 / 18 (337.7 ps at SS, ``_077790_/B1``)
+   * - port skew, clock-pin slew at TT, IR drop, power
+     - 21.8 ps, 41.3 ps, 2.72%, 82.96 mW
+     - 19.3 ps, 43.2 ps, 2.72%, 83.07 mW
+   * - sign-off verdict
+     - ``SIGNOFF OPEN``, 27 pass
+     - ``SIGNOFF OPEN``, 27 pass, slack and electrical open
+   * - SLVT share, gated flops, chains
+     - 18.5%, 91.3%, 8 of 492 or 493
+     - 18.7% (11,619 of 62,184), 91.3%, the same chains, all eight shifted
+   * - idle against full load, standard cells at TT
+     - 6.5%
+     - 6.5% (1.631 against 25.114 mW; shelf run 6.689 mW)
+   * - least select-to-port slack
+     - 409.9 ps
+     - 481.2 ps (port 1 bank 2, address path, 75.4 um)
+   * - ``make clock-skew`` misses, SS / FF
+     - 16 / 14
+     - 1 / 22
+   * - steps of ``make signoff`` that failed
+     - ``clock-skew``
+     - ``idle-power``, ``clock-skew``
+
+The worst sign-off path runs from ``u_shelf.head_select_q[8]`` to
+``u_select.broadcast_tag[17]``, as on run h1. The slew pins are the same
+``AO32x1``-type inputs on placement-buffered nets as before, now at every
+corner. ``make idle-power`` measured 6.5% but failed on its own bad case, the
+late shelf dump, exactly as on run h1 (commit 9e320b2 changes the check, and
+it has run on h1's database only). ``make clock-skew`` misses at SS only on
+the free branch's spread (22.3 ps against 20), and at FF on 18 macro gates'
+pins and 4 shelf slot gates, 20.1 to 25.6 ps before the free flops. The
+sign-off record in ``runs/signoff.csv`` comes from ``signoff run --record``
+on run rel2's final database in a second clean clone of commit 2cc068b.
