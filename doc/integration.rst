@@ -7,19 +7,25 @@ to place, clock, reset, constrain and supply them. The ports and their cycle
 rules are in *Outcrop-SCH interface*, and the floorplan and clocking in
 *Outcrop-SCH plan*.
 
-Every figure here comes from run rc1, one ``make signoff`` from a clean
-checkout of commit 6fc8347 (run record *Clock latency and the derate, the
-ECO's patch wires, and run g1*, section *Run rc1: make signoff from a clean
-checkout*), unless the text names another run. That database is not signed
-off. Setup misses by 47.3 ps at the slow corner (854 of 9,157 endpoints,
--16.02 ns in all), and 9 pins exceed the 320 ps slew limit there (330.8 ps at
-the worst), so the timing models below carry negative setup slack at that
-corner. Sign-off meets hold at every corner (+9.5 ps at FF), and its routing,
-DRC, LVS, IR drop and clock checks pass. The project's own clock-skew check
-fails on 16 groups at SS and 14 at FF. Most of them are payload write gates,
-whose macro clock pins arrive 23.4 to 32.6 ps before the free registers at SS,
-against a budget of 20 ps. The views will be built again from the next routed
-run.
+Every figure here comes from run rel2, one ``make signoff`` from a clean
+checkout of commit 2cc068b (run record *Clock latency and the derate, the
+ECO's patch wires, and run g1*, section *Run rel2: make signoff from a clean
+checkout of commit 2cc068b*), unless the text names another run. That database
+is not signed off. Setup misses by 32.5 ps at the slow corner (513 of 9,157
+endpoints, -5.22 ns in all), and 13 pins exceed the 320 ps slew limit there
+(337.7 ps at the worst), so the timing models below carry negative setup slack
+at that corner. The slew limit is also exceeded on 4 pins at the typical
+corner and on 18 at the fast corner. The ECO's repair round, which the flow
+runs from commit 2d862e9, mended every one of them on run h1's route (run x2,
+same record, section *The repair round with each cell's threshold voltage
+kept*). Sign-off meets hold at every corner
+(+7.4 ps at FF), and its routing, DRC, LVS, IR drop and clock checks pass. The
+project's own clock-skew check fails on one group at SS and 22 at FF. At SS
+the clock arrivals of the free registers spread over 22.3 ps, against a budget
+of 20 ps. At FF the macro clock pins behind 18 read and write gates and the
+flops behind 4 shelf slot gates arrive 20.1 to 25.6 ps before the free
+registers, against a budget of 20 ps. The views will be built again from the
+next routed run.
 
 Clocking
 --------
@@ -34,7 +40,7 @@ its only synchronizer is the reset's.
 
 In mode ``shift`` the same pin runs at 100 MHz (10 ns) with ``scan_en`` held
 high. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, 492 or 493
-flops each on run rc1. The chip's test controller drives ``scan_en`` and the
+flops each on run rel2. The chip's test controller drives ``scan_en`` and the
 scan inputs, and in ``func`` it must hold ``scan_en`` low.
 
 The clock tree, with its region and fine clock gates, lies inside the block.
@@ -52,23 +58,23 @@ context SDCs report:
      - latest register, ps
      - mean, ``func`` (``shift``), ps
    * - slow (SS, 0.63 V, 100 C)
-     - 350.9
-     - 403.4
-     - 483.8 (487.5)
+     - 377.6
+     - 422.0
+     - 503.2 (504.3)
    * - typical (TT, 0.70 V, 25 C)
-     - 269.4
-     - 307.9
-     - 352.7 (355.5)
+     - 288.0
+     - 325.1
+     - 366.9 (372.9)
    * - fast (FF, 0.77 V, 0 C)
-     - 224.5
-     - 258.5
-     - 281.6 (285.5)
+     - 235.4
+     - 275.4
+     - 292.9 (302.2)
 
 Balance the chip's tree so that the registers that launch into and capture
 from the block, in rename, the execution cluster and the core's retirement
-logic, are clocked at the block's mean arrival. The ``clk`` pin drives two
-clock buffers inside the block and loads the chip's tree with about 28 fF
-(27.7 fF in the slow model and 28.0 fF in the fast one).
+logic, are clocked at the block's mean arrival. The ``clk`` pin drives one
+clock buffer inside the block and loads the chip's tree with about 27 fF
+(27.3 fF in the slow model and 27.5 fF in the fast one).
 
 The Liberty figures start from an ideal edge at the pin, since the models are
 written without a driving cell. The mean arrival is measured with the
@@ -169,21 +175,21 @@ written by ``scripts/views/write_context.tcl`` from ``constraints/``. Each
 holds the clock, the drivers and loads that sign-off assumed
 (``BUFx2_ASAP7_75t_R`` and 5 fF at every port), the budgets and the reset
 bound, without the block's derates. The budgets count from the reference
-register whose clock arrives nearest the mean at every corner. On run rc1
-that is ``u_queue.g_entry[20].word_q[21]$_DFF_P_`` in ``func`` and
-``u_scoreboard.reserved_q[87]$_SDFF_PP0_`` in ``shift``, both within 1 ps of
+register whose clock arrives nearest the mean at every corner. On run rel2
+that is ``u_queue.g_entry[24].word_q[14]$_DFF_P_`` in ``func`` and
+``u_scoreboard.reserved_q[15]$_SDFF_PP0_`` in ``shift``, both within 1 ps of
 the mean. Read the file with the block's netlist and SPEF, at the chip after
 ``current_instance`` for each copy. With the Liberty model, which has no inner
 pins, add the mean arrival to each input delay and subtract it from each output
 delay instead. On run ms, OpenSTA read the ``func`` file with the views'
 netlist and slow SPEF and gave no error and no warning about the SDC. That
-reading was not repeated on run rc1.
+reading was not repeated on run rc1 or on run rel2.
 
 The generator also gives the block's own worst slack against each budget in
 mode ``func``, with its derates and driving cells, from one OpenROAD session
-that loads all three corners. On run rc1 only the rename inputs miss, by
-9.3 ps of setup at the slow corner, and every interface meets hold at every
-corner:
+that loads all three corners. On run rel2 every interface meets setup and
+hold at every corner, and the flush input has the least margin, 13.5 ps of
+setup at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -197,61 +203,61 @@ corner:
      - fast setup, ps
      - fast hold, ps
    * - rename in
-     - -9.3
-     - 40.2
-     - 163.0
-     - 25.5
-     - 249.4
-     - 11.5
-   * - rename out
-     - 280.4
-     - 138.3
-     - 372.6
-     - 91.4
-     - 421.4
-     - 65.1
-   * - issue ports
-     - 255.1
-     - 69.0
-     - 355.9
-     - 45.5
-     - 412.6
-     - 30.3
-   * - load hits
-     - 93.2
-     - 55.0
-     - 219.8
-     - 33.6
-     - 287.2
-     - 16.8
-   * - flush
-     - 155.1
-     - 63.3
-     - 264.8
-     - 43.6
-     - 318.8
+     - 65.2
+     - 50.7
+     - 211.2
      - 28.9
+     - 278.4
+     - 14.2
+   * - rename out
+     - 281.7
+     - 131.2
+     - 369.8
+     - 90.8
+     - 414.5
+     - 67.6
+   * - issue ports
+     - 195.8
+     - 75.1
+     - 303.9
+     - 49.2
+     - 364.4
+     - 33.0
+   * - load hits
+     - 92.2
+     - 34.2
+     - 222.5
+     - 29.1
+     - 293.7
+     - 17.6
+   * - flush
+     - 13.5
+     - 195.0
+     - 168.2
+     - 127.4
+     - 248.3
+     - 85.5
    * - commit
-     - 26.0
-     - 123.5
-     - 152.9
-     - 91.4
-     - 225.0
-     - 66.2
+     - 42.1
+     - 125.8
+     - 170.7
+     - 87.1
+     - 243.5
+     - 59.2
    * - scan in
-     - 217.2
-     - 38.9
-     - 306.3
-     - 20.7
-     - 354.2
-     - 12.4
+     - 201.1
+     - 51.3
+     - 293.6
+     - 31.1
+     - 344.2
+     - 22.4
    * - scan out
-     - 429.5
-     - 92.7
-     - 484.9
-     - 60.8
-     - 516.7
-     - 41.1
+     - 438.6
+     - 102.8
+     - 486.0
+     - 68.0
+     - 509.0
+     - 46.4
 
 In mode ``shift`` the clock gates' test enable is held at 1, and OpenSTA then
 passes no clock through the gates. That session therefore clocks only the 343
@@ -262,8 +268,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/views`` from the final database,
-or from the database that ``VIEWS_DB`` and ``VIEWS_GDS`` name. On run rc1 it
-took about 14 minutes with twelve threads, about 6 of them in the two context
+or from the database that ``VIEWS_DB`` and ``VIEWS_GDS`` name. On run rel2 it
+took about 9 minutes with twelve threads, about 4 of them in the two context
 sessions, which load all three corners.
 
 .. list-table::
@@ -293,13 +299,13 @@ sessions, which load all three corners.
 
 The timing models are written from an SDC without ``set_driving_cell``, and
 they carry the block's 5% derate on its own paths (10% on the macros). Do not
-derate the block's arcs again at the top. On run rc1 the sessions that wrote
-them gave a worst setup slack of -44.8, 178.6 and 243.4 ps and a worst hold
-slack of -6.5, 0.4 and -0.8 ps at the slow, typical and fast corners. Those
+derate the block's arcs again at the top. On run rel2 the sessions that wrote
+them gave a worst setup slack of -32.4, 187.2 and 261.6 ps and a worst hold
+slack of 13.3, 13.5 and 4.3 ps at the slow, typical and fast corners. Those
 sessions drive the inputs with an ideal edge. Sign-off, which drives every
 input through ``BUFx2_ASAP7_75t_R``, met hold at every corner on the same
-database (+9.5 ps at FF) and gave -47.3 ps of setup at SS. The models'
-``area`` of 9,592.3 um2 is not the block's footprint, which you take from the
+database (+7.4 ps at FF) and gave -32.5 ps of setup at SS. The models'
+``area`` of 9,606.9 um2 is not the block's footprint, which you take from the
 abstract.
 
 The block's own constraints source the sign-off command's helper for the mean
@@ -406,7 +412,7 @@ bit on a free track near its logic, so take each bit's position from the
 abstract, and give the abutting rename block the same order on its south
 edge. On the east edge, ``scan_in[i]`` and ``scan_out[i]`` sit at the heights
 of scan chain i's flops, which are counted in eight bands from the south, so
-their positions also come from each placement. On run rc1 the pins took
+their positions also come from each placement. On run rel2 the pins took
 these stretches of their edges:
 
 .. list-table::
@@ -473,7 +479,7 @@ Power
 
 Power is measured at the typical corner (TT, 0.7 V, 25 C) from gate-level
 runs of the testbench on the final netlist, with parasitics extracted from
-the layout (``make idle-power``, run rc1):
+the layout (``make idle-power``, run rel2):
 
 .. list-table::
    :header-rows: 1
@@ -487,20 +493,20 @@ the layout (``make idle-power``, run rc1):
    * - idle
      - ``+test=idle``, 600 cycles with no valid micro-op, load hits and
        a flush arriving
-     - 1.635
+     - 1.631
      - 2.578
-     - 4.213
+     - 4.209
    * - sustained
      - ``+test=sustained``, 2,678 cycles at 4.000 issues a cycle
-     - 25.003
+     - 25.114
      - 27.994
-     - 52.997
+     - 53.107
    * - shelf
      - ``+test=full``, the 30 cycles in which a backlog of about 120
        micro-ops drains from the shelf banks at 3.933 issues a cycle
-     - 6.686
+     - 6.689
      - 21.255
-     - 27.941
+     - 27.944
 
 The idle run's standard-cell power is 6.5% of the sustained run's, against the
 specification's limit of 15%. The sustained run places its shelf micro-ops
@@ -512,13 +518,21 @@ figures rest on the kit's typical view of ``fakeregfile_32x46`` and are
 estimates.
 
 Each dump is moved to start at time zero before it is read. OpenROAD's
-``read_vcd`` gives static probabilities above one to a dump that opens late,
-which turned run d2n's shelf figure into -88,427,072,000 mW and raised the
-idle figure by about 5%. The script fails when any figure of a run's power
-report is negative or not a finite number, when a pin of any run has no
-activity, or when the idle share is over 15%. It then measures once more with
-the shelf dump opened 900 us late by ``tests/cases/idle_power_late_dump.sed``,
-and fails unless that measurement fails on a negative figure.
+``read_vcd`` misreads a dump that opens late. On run d2n it gave static
+probabilities above one, which turned the shelf figure into
+-88,427,072,000 mW and raised the idle figure by about 5%. On run rel2's
+netlist it read the late dump with the figures of the same dump at time zero.
+The script fails when a dump does not start at time zero, when any figure of a
+run's power report is negative or not a finite number, when a pin of any run
+has no activity, or when the idle share is over 15%. It then measures once
+more with the shelf dump opened 900 us late by
+``tests/cases/idle_power_late_dump.sed``, and fails unless that measurement
+fails on its first time stamp. Run rel2 ran the script of commit 2cc068b,
+which required a negative figure instead, so its ``make idle-power`` failed on
+that case although the measurement in the table passed. The time-stamp check
+was added after run rel2 and was tried on run h1's final database, where the
+late dump failed on its time stamp (run record *Clock latency and the derate,
+the ECO's patch wires, and run g1*, section *Run h1 to sign-off*).
 
 Supply
 ------
@@ -532,7 +546,7 @@ on a 20 um pad over two or three straps of its rail (*Outcrop-SCH plan*, Power
 grid).
 
 The sign-off IR check fed the straps at the 400 points under those pads, with
-the block drawing 82.96 mW at the typical corner (the sustained run, and
+the block drawing 83.07 mW at the typical corner (the sustained run, and
 1.5 mW added for each macro). The static drop was 11.4 mV (1.63%) on VDD and
 19.1 mV (2.72%) on VSS, against the specification's 3%. The chip's drop in its
 bumps and package adds to the block's, so the two levels share the limit. Six
@@ -575,13 +589,13 @@ that bank's IS2 register unplaced, and ``tests/cases/bank_slack_tight.sed``
 cuts the period to 400 ps.
 
 The table and the paragraph under it are generated by
-``scripts/bank_table.py`` from the ``bank_slack.csv`` of run rc1, the routed
-database of commit 6fc8347. Macro x and y give the lower-left corner of each
+``scripts/bank_table.py`` from the ``bank_slack.csv`` of run rel2, the routed
+database of commit 2cc068b. Macro x and y give the lower-left corner of each
 macro. To rebuild them from another routed run, run ``make bank-slack
 WORK=FLOW_DIRECTORY BANK_OUT=DIRECTORY`` and then ``scripts/bank_table.py
 DIRECTORY/bank_slack.csv RUN doc/integration.rst``.
 
-.. Generated by scripts/bank_table.py from the bank_slack.csv of run rc1.
+.. Generated by scripts/bank_table.py from the bank_slack.csv of run rel2.
 
 .. list-table::
    :header-rows: 1
@@ -597,101 +611,101 @@ DIRECTORY/bank_slack.csv RUN doc/integration.rst``.
      - 0
      - 36.16
      - 2.16
-     - 570.8
-     - 654.7
+     - 568.7
+     - 677.0
    * - 0
      - 1
      - 36.16
      - 18.96
-     - 580.4
-     - 686.3
+     - 577.1
+     - 684.2
    * - 0
      - 2
      - 57.24
      - 2.16
-     - 609.9
-     - 627.7
+     - 585.9
+     - 648.0
    * - 0
      - 3
      - 57.24
      - 18.96
-     - 625.8
-     - 670.9
+     - 619.1
+     - 669.9
    * - 1
      - 0
      - 63.32
      - 2.16
-     - 572.4
-     - 658.3
+     - 582.2
+     - 663.8
    * - 1
      - 1
      - 63.32
      - 18.96
-     - 475.6
-     - 680.6
+     - 522.6
+     - 685.6
    * - 1
      - 2
      - 84.40
      - 2.16
-     - 409.9
-     - 651.1
+     - 481.2
+     - 656.3
    * - 1
      - 3
      - 84.40
      - 18.96
-     - 567.2
-     - 662.5
-   * - 2
-     - 0
-     - 90.48
-     - 2.16
-     - 577.5
-     - 675.5
-   * - 2
-     - 1
-     - 90.48
-     - 18.96
-     - 605.0
-     - 687.9
-   * - 2
-     - 2
-     - 111.56
-     - 2.16
-     - 581.7
-     - 642.9
-   * - 2
-     - 3
-     - 111.56
-     - 18.96
-     - 638.6
+     - 615.0
      - 666.4
+   * - 2
+     - 0
+     - 90.48
+     - 2.16
+     - 610.9
+     - 672.9
+   * - 2
+     - 1
+     - 90.48
+     - 18.96
+     - 578.3
+     - 706.7
+   * - 2
+     - 2
+     - 111.56
+     - 2.16
+     - 602.8
+     - 666.0
+   * - 2
+     - 3
+     - 111.56
+     - 18.96
+     - 619.1
+     - 688.2
    * - 3
      - 0
      - 117.64
      - 2.16
-     - 627.4
-     - 668.7
+     - 611.2
+     - 666.1
    * - 3
      - 1
      - 117.64
      - 18.96
-     - 641.4
-     - 689.8
+     - 619.8
+     - 688.0
    * - 3
      - 2
      - 138.72
      - 2.16
-     - 626.4
-     - 646.5
+     - 610.5
+     - 645.5
    * - 3
      - 3
      - 138.72
      - 18.96
-     - 545.7
-     - 666.2
+     - 608.6
+     - 666.0
 
 Every bank meets both paths. Bank 2 of port 1
-(``u_payload.g_port[1].g_bank[2].u_ram.u_macro``) has the least slack, 409.9
+(``u_payload.g_port[1].g_bank[2].u_ram.u_macro``) has the least slack, 481.2
 ps on its address path. Its worst address path starts at the IS2 register
 ``u_select.g_port[1].tags_q[1]`` and ends at ``ENA`` of
 ``u_payload.g_port[1].g_bank[2].u_ram.u_read_gate.u_cell``, 75.4 um away. Its
@@ -701,15 +715,15 @@ distances are Manhattan distances between the placed pins.
 
 .. End of generated text.
 
-On run rc1 every net on the 32 measured paths and on their capture clocks has
+On run rel2 every net on the 32 measured paths and on their capture clocks has
 extracted parasitics. The 348 drivers that OpenSTA lists without parasitics on
 that database drive no load. 312 are the dummy loads that the tree builder adds
 (``clkload*``), whose outputs have no net, and 36 are the read data outputs 37
 to 45 of the four shelf tag banks, which the shelf leaves unused.
 
-On run rc1 the 46 payload bits of every port's issue-port register sit in that
+On run rel2 the 46 payload bits of every port's issue-port register sit in that
 port's channel, with y at most 8.6 um by cell origin, and every
-worst data path ends 10.6 to 28.2 um from its bank's pin. On run ms 13 of port
+worst data path ends 10.9 to 27.6 um from its bank's pin. On run ms 13 of port
 0's payload registers had been placed west of its group or north of the
 payload band, up to 120 um from the bank's pin. That spread did not recur, and
 why placement made it was not analysed.
