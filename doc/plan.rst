@@ -669,9 +669,16 @@ loop's critical nets run mostly on M6 and M7 and with the platform's values
 the routed database read about 50 ps worse than global route (run record
 *Clock latency and the derate*, Global route against the detailed route).
 
-After detailed routing, ``flow/eco.tcl`` (``make eco``) repairs the routed
-database with extracted parasitics at both corners, legalizes only the new and
-resized cells, routes their nets again and extracts again, before fill cells.
+After detailed routing, ``make eco`` works on the routed database with
+extracted parasitics at both corners, before fill cells. It first swaps
+threshold voltages alone (``flow/eco.tcl``), which needs no new wire. A
+repair round then buffers and sizes for slew, setup and hold, keeping each
+cell's threshold voltage, legalizes only the new and resized cells and routes
+their nets again (``flow/eco_repair.tcl``, ``flow/eco_route.tcl``). Sizing
+that chose any threshold voltage turned 36 SLVT cells into LVT and cost 54 ps
+(run x1); with the threshold voltage kept the round mended every slew pin at
+each corner for 4.5 ps of worst setup (run x2, run record *Clock latency and
+the derate*).
 
 Clock tree
 ~~~~~~~~~~

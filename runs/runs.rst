@@ -613,6 +613,24 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - 0 after round 8 of the ECO route, 21 min; routing, drc and lvs pass; no pin over slew
      - -
+   * - x2
+     - h1's route after the ECO's swaps, ECO repair round with threshold voltages kept (flow 25d9569), 4 and 8 threads
+     - repair, incremental detailed route, final stages, ``signoff run``
+     - -34.7
+     - -4,149
+     - +13.9 (FF)
+     - 0
+     - 0 after round 7 of the ECO route, 18 min; routing, drc and lvs pass; no pin over slew at any corner
+     - 7,977 (cells)
+   * - rel2
+     - 9a455a2, ``make signoff`` from a clean checkout of 2cc068b, 12 threads
+     - GDS in 2 h 16 min, whole target 3 h 1 min; ``SIGNOFF OPEN``
+     - -32.5
+     - -5,224
+     - +7.4 (FF)
+     - 0
+     - 0 after round 13, 31 min; routing, drc and lvs pass; 13 pins over slew at SS, 4 at TT, 18 at FF
+     - 7,959 (cells)
 
 Records:
 
