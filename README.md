@@ -8,8 +8,8 @@ ports fed from sixteen payload macros. It is one flat ASAP7 block,
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final database of run rc1 (`make signoff` from a clean
-checkout of commit 6fc8347, `runs/r16_clock_latency.rst`), drawn by
+The picture is the final database of run rel2 (`make signoff` from a clean
+checkout of commit 2cc068b, `runs/r16_clock_latency.rst`), drawn by
 `make layout-picture` from its final DEF: the die and core outlines, the
 twenty macros outlined and labelled (payload port and bank along the south
 edge, shelf tag banks at the north-east), and every standard cell coloured by
@@ -20,109 +20,95 @@ M8, M9 and the power grid are left out.
 
 ## Status
 
-Not signed off. Run rc1, one `make signoff` from a clean checkout of commit
-6fc8347 on 12 threads, rebuilt the block from synthesis to GDS in 2 h 41 min
-and then ran the sign-off command, the reset simulation, the hand-off views
-and the project's own checks. Its sign-off verdict is `SIGNOFF OPEN`: 27
-checks pass, among them routing, DRC, LVS, static IR drop, clocks (port skew
-and clock-pin slew), power and every function check, and two are open on the
-pending list (`signoff/pending`):
+Not signed off. Run rel2, one `make signoff` from a clean checkout of commit
+2cc068b on 12 threads, rebuilt the block from synthesis to GDS in 2 h 16 min
+and ended after 3 h 1 min with the sign-off command, the reset simulation, the
+hand-off views and the project's own checks. Its sign-off verdict is `SIGNOFF
+OPEN`: 27 checks pass, among them routing, DRC, LVS, static IR drop, clocks
+(port skew and clock-pin slew), power and every function check, and two are
+open on its pending list:
 
-- setup at SS, -47.3 ps on 854 of 9,157 endpoints (-16.02 ns), with hold met
-  at every corner and mode (+9.5 ps at FF);
-- signal slew at SS on 9 pins, 330.8 ps against the 320 ps limit, none at TT
-  or FF and none over capacitance.
+- setup at SS, -32.5 ps on 513 of 9,157 endpoints (-5.22 ns), with hold met
+  at every corner and mode (+7.4 ps at FF);
+- signal slew on 13 pins at SS (337.7 ps against the 320 ps limit), 4 at TT
+  and 18 at FF, none over capacitance.
 
-Both have the same cause, found on run rc1's databases (run record
-`runs/r16_clock_latency.rst`, Global route against the detailed route): the
-estimates that every repair before the detailed route works on give M4, M6
-and M7 16 to 30% less capacitance than the extraction of the routed wires,
-and the loop's critical nets run mostly on M6 and M7. Global route read
--25.1 ps after its repair and the routed database -75.4 ps, and the ECO's
-threshold-voltage swaps recovered 28 ps of that. Commit 68f3b74 sets the three
-layers' capacitance from the extraction, which re-times rc1's global route to
--67.9 ps, within 4.4 ps of the routed database on its worst endpoints; no
-run has yet repaired with it. The flow of this commit therefore differs from
-run rc1's by that change, by the shared clock root (commit 2862991) and by
-renumbered flow messages, and no full run has used it. Release 1.0 has not
-been made: `signoff run --release` was not run, since its bars admit no open
-item.
+Since then the ECO's repair round runs by default (commit 2d862e9). On run
+h1's route, which rel2's flow repeats up to global route, it mended every slew
+pin at every corner and left setup at -34.7 ps on 395 endpoints (run x2), so
+the pending list of this commit holds the setup row alone. No `make signoff`
+from a clean checkout has run the round yet; run rel3, started from commit
+2d862e9, had not ended when these figures were written.
+
+The cause of the setup miss is read in `runs/r16_clock_latency.rst` (The
+clock side of the failing paths): launch and capture clock paths share only
+the clock root, each runs some 340 ps through the gated tree below it, and the
+5% derate on those two paths costs 32 ps on a typical failing path. On run
+h1's final database 466 of its 467 failing endpoints would pass without that
+part of the derate. A tree without delay buffers below the split could give
+back about 9 ps; the rest has to come from shorter fan-out buffering on the
+broadcast-tag and grant nets. Neither has been tried.
 
 The sign-off record in `runs/signoff.csv` comes from `signoff run
---record` on run rc1's final database in a second clean clone of the same
-commit, since `make signoff` runs the command without recording (`SIGNOFF
-OPEN`, 26 checks passing and the record check not applicable). Of the
-project's own checks that `make signoff` runs after the sign-off command,
-all pass except `make clock-skew`, whose budgets are open (below).
+--record` on run rel2's final database in a second clean clone of commit
+2cc068b, since `make signoff` runs the command without recording. Of the
+project's own checks that `make signoff` ran after the sign-off command, all
+pass except `make clock-skew` (below) and `make idle-power`, whose measurement
+passed (6.5%) but whose bad case, a shelf dump opened late, read like the dump
+at time zero on this netlist and did not fail. Commit 9e320b2 makes the check
+test each dump's first time stamp; it has run on run h1's final database,
+where it passed and its bad case failed as it should.
 
-CI (`.ci/run`, which calls `make ci`) passed in 951 s (15.9 minutes) in a
-clean clone of commit 6fc8347 with an empty HOME, beside run rc1's first
-stages, and in 1,012 s (16.9 minutes) in a clean clone of commit af7751a,
-which has the flow changes made after run rc1, beside an ECO route on 14
-threads, and in 865 s (14.4 minutes) in a clean clone of commit e9d5c97
-beside run h1's global-route repair.
+Release 1.0 has not been made. `signoff run signoff/outcrop_sch.toml
+--release` on run rel2's database, in a clean clone of commit 2cc068b, gives
+`SIGNOFF FAIL`: 27 checks pass, and slack and electrical fail, since the
+release bars admit no open item.
+
+CI (`.ci/run`, which calls `make ci`) passed in 839 s (14.0 minutes) in a
+clean clone of commit 475dea8 with an empty HOME, beside run rel3's first
+stages and two sign-off runs; the commits after it change documents and the
+layout picture only.
 
 ## Targets
 
-Every figure below comes from run rc1, one `make signoff` from a clean
-checkout of commit 6fc8347 on 12 threads (RTL of commit 9a455a2), unless the
+Every figure below comes from run rel2, one `make signoff` from a clean
+checkout of commit 2cc068b on 12 threads (RTL of commit 9a455a2), unless the
 row names another run.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, run rc1 | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines (376) and branches (122); 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rc1 | met |
-| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered; load hits driven alone, in mid-traffic and in the first cycle after reset, where no port can show them (table *Reset tests* in `doc/plan.rst`) | signoff bench, run rc1 | met |
-| four-state reset | no control output unknown | pass (0 unknown outputs, 12 micro-ops sent and issued after reset) | `scripts/reset_sim.sh`, run rc1 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -47.3 ps at SS (854 of 9,157 endpoints, -16.02 ns); hold met at every corner and mode (+9.5 ps at FF); +0.1 ps placed, -33.6 ps after the tree, -25.1 ps at global route, -75.4 ps on the routed database before the ECO's swaps | signoff slack, run rc1 | open |
-| logic cells | about 50,000 | 49,403 cells without buffers and ties (sign-off size check); 49,207 logic cells at `QUEUE_DEPTH` 25 at freeze | signoff size, run rc1; freeze-c446487 | met |
-| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.09% at the floorplan | `make check-floorplan` and signoff goals, run rc1 | met, frozen |
-| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rc1 | met |
-| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rc1 | met |
-| SLVT share | at most 32% of cells | 18.5% (11,462 of 62,064 cells in the final netlist) | `make check-shares`, run rc1 | met |
-| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) | `make check-shares`, run rc1 | met |
-| idle power | at most 15% of full load | 6.5% of standard-cell power (1.635 against 25.003 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.686 mW | `make idle-power`, run rc1 | met |
-| select-to-port slack per bank | every bank at least 0 | address 409.9 to 641.4 ps, data 627.7 to 689.8 ps; least slack port 1 bank 2, address path, 75.4 um from its IS2 register; every net on the 32 measured paths has parasitics (table in `doc/integration.rst`) | `make bank-slack`, run rc1 | met |
-| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 30.4 ps apart at SS; 16 groups miss at SS and 14 at FF: 14 of the 16 payload write gates' macro clock pins are 23.4 to 32.6 ps early at SS (20.5 to 29.3 at FF), port 0's port gate is 23.1 ps early, and the free branch spreads 23.8 ps. Port skew and clock slew pass at sign-off | `make clock-skew`, run rc1 | open |
-| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built, and the abstract passes the pin-order check | `make views`, run rc1 | met |
-| static IR drop | 3% per rail at 1.5 mW per macro | VSS 2.72% (19.1 mV, payload port 2 bank 0), VDD 1.63% (11.4 mV), from the feed points under the 14 bump pads | signoff ir, run rc1 | met |
-| routing, antenna, DRC, LVS | clean | detailed route with no marker after 9 rounds; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rc1 | met |
-| signal slew and capacitance | 320 ps, Liberty capacitance | 9 pins over at SS (330.8 ps worst), none at TT or FF; none over capacitance | signoff electrical, run rc1 | open |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; slack and electrical open on the pending list | `make signoff` (and `signoff run --record` on the same database), run rc1 | open |
+| sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, run rel2 | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rel2 | met |
+| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered; load hits driven alone, in mid-traffic and in the first cycle after reset, where no port can show them (table *Reset tests* in `doc/plan.rst`) | signoff bench, run rel2 | met |
+| four-state reset | no control output unknown | pass | `scripts/reset_sim.sh`, run rel2 | met |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -32.5 ps at SS (513 of 9,157 endpoints, -5.22 ns); hold met at every corner and mode (+7.4 ps at FF); -22.6 ps after the tree, -51.7 ps at global route, -65.4 ps on the routed database before the ECO's swaps. With the repair round, -34.7 ps on 395 endpoints (run x2) | signoff slack, runs rel2 and x2 | open |
+| logic cells | about 50,000 | 49,403 cells without buffers and ties (sign-off size check); 49,207 logic cells at `QUEUE_DEPTH` 25 at freeze | signoff size, run rel2; freeze-c446487 | met |
+| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.09% at the floorplan | `make check-floorplan` and signoff goals, run rel2 | met, frozen |
+| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rel2 | met |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rel2 | met |
+| SLVT share | at most 32% of cells | 18.7% (11,619 of 62,184 cells in the final netlist) | `make check-shares`, run rel2 | met |
+| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) | `make check-shares`, run rel2 | met |
+| idle power | at most 15% of full load | 6.5% of standard-cell power (1.631 against 25.114 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.689 mW. The check's own bad case did not fail on this netlist (above) | `make idle-power`, run rel2 | met; the check's bad case open |
+| select-to-port slack per bank | every bank at least 0 | address 481.2 to 619.8 ps, data 645.5 to 706.7 ps; least slack port 1 bank 2, address path, 75.4 um from its IS2 register; every net on the 32 measured paths has parasitics (table in `doc/integration.rst`) | `make bank-slack`, run rel2 | met |
+| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 30.2 ps apart at SS; at SS only the free branch misses (22.3 ps spread); at FF 22 groups miss: 18 macro gates' pins and 4 shelf slot gates' flops 20.1 to 25.6 ps before the free flops. Port skew and clock slew pass at sign-off | `make clock-skew`, run rel2 | open |
+| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built; the abstract passes the pin-order check; every interface meets its budget in the context timing | `make views`, run rel2 | met |
+| static IR drop | 3% per rail at 1.5 mW per macro | 2.72% on VSS, the worse rail, from the feed points under the 14 bump pads | signoff ir, run rel2 | met |
+| routing, antenna, DRC, LVS | clean | detailed route with no marker after 13 rounds; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rel2 | met |
+| signal slew and capacitance | 320 ps, Liberty capacitance | 13 pins over at SS (337.7 ps), 4 at TT, 18 at FF; none over capacitance. With the repair round none at any corner (run x2) | signoff electrical, runs rel2 and x2 | met by run x2; open for a clean `make signoff` |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; slack and electrical open on the pending list | `make signoff` (and `signoff run --record` on the same database), run rel2 | open |
 
 ## Open
 
-- Setup at SS (-47.3 ps) and slew on 9 pins at SS. The cause is the
-  estimates' light M4, M6 and M7 capacitance (above). Two flow changes made
-  after run rc1 have not yet run through a detailed route: the layer
-  capacitances from the extraction (commit 68f3b74), and the free flops' delay
-  chain fed from the macro tree's root buffer, so that free launches and
-  gated captures share that buffer (commit 2862991). On run rc1's placement
-  the second took setup after the tree's repair from -33.6 to -22.6 ps, and
-  global-route repair had reached -19.3 ps (rc1: -25.1 ps at its end) when it
-  was stopped unfinished (`runs/r16_clock_latency.rst`, The shared root in
-  the flow). Run h1 took both to global route from the same placement: with
-  the new layer values its repair ended at -51.7 ps (-15.7 ns), the first
-  global-route figure that can be set against a routed one, about 24 ps
-  better than rc1's routed -75.4 ps before the ECO's swaps. Its detailed
-  route ended clean in 35 minutes and read -62.1 ps before the swaps, 13 ps
-  better than rc1's route and 10 ps short of its global route; its ECO, final
-  stages and sign-off have not run.
-- The own clock budgets: after the route, 14 of the 16 payload write gates'
-  macro clock pins arrive 23 to 33 ps before the free flops at SS, port 0's
-  port gate 23 ps before them, and the free branch spreads 23.8 ps. The
-  balancing works on placement estimates. At global route the estimates
-  already read the clocks of the worst paths about 17 ps earlier than the
-  routed extraction does, while a macro gate's single-pin branch has little
-  wire to gain. That explanation is read from the figures and has not been
-  tested.
-- The ECO's repair round (`ECO_REPAIR=1`) stays off. On run rc1's swapped
-  route (run x1) it mended every slew pin and routed clean in 21 minutes, but
-  sign-off setup came out at -101.2 ps against rc1's -47.3 ps: 36 of its 125
-  resized cells went from SLVT to LVT, one of them on the worst path, and it
-  judged the touched nets on the light estimates.
-- 1,223 hold cells in run rc1's tree-stage database; on run d2n 770 of about
-  1,400 sat on the rename bus into the D0 registers.
+- Setup at SS (-32.5 ps on run rel2, -34.7 ps with the repair round). The
+  cause and the two remedies not yet tried are above (Status).
+- The own clock budgets: the free branch spreads 22.3 ps at SS, and at FF 18
+  macro gates' clock pins and 4 shelf slot gates' flops arrive 20 to 26 ps
+  before the free flops. The balancing works on placement estimates at SS.
+- `make idle-power` at commit 2cc068b fails on its own bad case on run rel2's
+  netlist; the corrected check has run on run h1's database only.
+- A clean `make signoff` with the repair round on (run rel3, commit 2d862e9)
+  has not ended.
+- 1,270 hold cells in run rel2's tree-stage database.
 - The buses carry no bit order on their edges (tried: 1.6% more wire and
   13.5 ps less setup before placed repair, so left out).
 - Release 1.0 has not been made.
@@ -136,7 +122,7 @@ row names another run.
 ## Integration
 
 Six copies sit in the application processor, one in each core. The notes in
-`doc/integration.rst` give the figures of run rc1; in short:
+`doc/integration.rst` give the figures of run rel2; in short:
 
 | topic | what chip integration does |
 |---|---|
@@ -206,13 +192,14 @@ outside the checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks, case files against the model, reset simulation, flow through global placement, floorplan check, early sign-off |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, to GDS; `make eco` swaps threshold voltages on the routed database before fill, and with `ECO_REPAIR=1` adds a round of buffers and sizing with its incremental route (`runs/r10_eco.rst`, `runs/r16_clock_latency.rst`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, to GDS; `make eco` swaps threshold voltages on the routed database before fill, then runs a round of buffers and sizing with its incremental route (`ECO_REPAIR=0` leaves the round out) (`runs/r10_eco.rst`, `runs/r16_clock_latency.rst`) |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode, and the abstract's pin-order check |
 | `make signoff` | rebuilds from an empty work folder to GDS, then runs `signoff`, the reset simulation, the views and the checks below |
 | `make scan-sim`, `make idle-power`, `make bank-slack`, `make clock-skew`, `make check-shares` | the project's own target checks on the final database |
 | `make scan-hops` | each scan chain traced from port to port, its hop lengths and clock-branch changes against a slew budget |
 | `make congestion` | global-route overflow of the placed database by layer and 10 um square, before congestion repair |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
+| `make setup-paths` | the clock side of every failing setup path at SS on a routed database: arrivals, nominal skew and the derate below the common point |
 | `python3 model/gen_cases.py` | rewrites the case files from the reference model |
 | `scripts/reset_sim.sh` | four-state reset simulation in Icarus |
 | `signoff run signoff/outcrop_sch.toml --only design,bench` | the testbench on the RTL |
