@@ -227,7 +227,8 @@ findings below. Each names the fix and the check or run that covers it.
      - The estimates take the three layers' capacitance from a fit of rc1's
        extraction (``flow/layer_rc.tcl``); re-timed with it, rc1's global
        route reads within 4.4 ps of the routed database.
-     - the re-timing of run rc1's global route; no full run yet
+     - runs h1 and rel2: sign-off setup -30.2 and -32.5 ps against rc1's
+       -47.3 ps, with the shared root of F9
    * - F9
      - moderate
      - The tree builder splits the clock at the port, so a free launch and a
@@ -235,10 +236,38 @@ findings below. Each names the fix and the check or run that covers it.
        latency.
      - After the tree the free registers' delay chain is fed from the gates'
        root buffer and shortened by what that buffer replaces.
-     - run sr1 through the tree stage (-33.6 to -22.6 ps); no full run yet
+     - run sr1 through the tree stage (-33.6 to -22.6 ps), runs h1 and rel2
    * - F10
      - moderate
      - ``balance_gated_branches`` stopped with a Tcl error when no clock gate
        needed a buffer, since it never measured one.
      - The branch-root pass measures a buffer's delay itself.
      - not yet run on such a tree
+   * - F11
+     - serious
+     - The ECO's repair round sized cells into any threshold voltage, turned
+       36 SLVT cells into LVT and left setup 54 ps worse (run x1).
+     - Sizing keeps each cell's threshold voltage, and the round stops if a
+       resized cell changed it (FLW-0989).
+     - run x2: no threshold voltage changed, every slew pin mended, setup
+       -34.7 ps against -30.2 ps with the swaps alone
+   * - F12
+     - moderate
+     - The idle-power check's bad case, a shelf dump opened 900 us late, gave
+       negative figures on run rc1's netlist but the figures of the dump at
+       time zero on runs h1 and rel2, so the check failed on its own bad
+       case.
+     - The check tests each dump's first time stamp, and the bad case must
+       fail on it.
+     - ``make idle-power`` scripts of commit 9e320b2 on run h1's final
+       database
+   * - F13
+     - serious
+     - Launch and capture clock paths share only the clock root, and each runs
+       some 340 ps through the gated tree, so the 5% derate on them costs
+       32 ps a failing path; the architecture's loop budget allows about 15.
+     - Not fixed. A tree without delay buffers below the split could give
+       back about 9 ps; the rest needs shorter fan-out buffering on the
+       broadcast-tag and grant nets.
+     - ``make setup-paths`` on run h1's final database: 466 of 467 failing
+       endpoints would pass without that derate
