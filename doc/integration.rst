@@ -530,8 +530,8 @@ more with the shelf dump opened 900 us late by
 fails on its first time stamp. Run rel2 ran the script of commit 2cc068b,
 which required a negative figure instead, so its ``make idle-power`` failed on
 that case although the measurement in the table passed. The time-stamp check
-was added after run rel2 and was tried on run h1's final database, where the
-late dump failed on its time stamp (run record *Clock latency and the derate,
+was added after run rel2 and was run on the final databases of runs h1 and
+rel2, where it passed and the late dump failed on its time stamp (run record *Clock latency and the derate,
 the ECO's patch wires, and run g1*, section *Run h1 to sign-off*).
 
 Supply

@@ -953,8 +953,9 @@ The worst sign-off path runs from ``u_shelf.head_select_q[8]`` to
 ``u_select.broadcast_tag[17]``, as on run h1. The slew pins are the same
 ``AO32x1``-type inputs on placement-buffered nets as before, now at every
 corner. ``make idle-power`` measured 6.5% but failed on its own bad case, the
-late shelf dump, exactly as on run h1 (commit 9e320b2 changes the check, and
-it has run on h1's database only). ``make clock-skew`` misses at SS only on
+late shelf dump, exactly as on run h1. The scripts of commit 9e320b2, run
+afterwards on rel2's final database, read the same figures and passed, with
+the late dump failing on its time stamp. ``make clock-skew`` misses at SS only on
 the free branch's spread (22.3 ps against 20), and at FF on 18 macro gates'
 pins and 4 shelf slot gates, 20.1 to 25.6 ps before the free flops. The
 sign-off record in ``runs/signoff.csv`` comes from ``signoff run --record``

@@ -56,8 +56,8 @@ project's own checks that `make signoff` ran after the sign-off command, all
 pass except `make clock-skew` (below) and `make idle-power`, whose measurement
 passed (6.5%) but whose bad case, a shelf dump opened late, read like the dump
 at time zero on this netlist and did not fail. Commit 9e320b2 makes the check
-test each dump's first time stamp; it has run on run h1's final database,
-where it passed and its bad case failed as it should.
+test each dump's first time stamp; run on the final databases of runs h1 and
+rel2, it passed and its bad case failed on its time stamp, as it should.
 
 Release 1.0 has not been made. `signoff run signoff/outcrop_sch.toml
 --release` on run rel2's database, in a clean clone of commit 2cc068b, gives
@@ -88,7 +88,7 @@ row names another run.
 | scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rel2 | met |
 | SLVT share | at most 32% of cells | 18.7% (11,619 of 62,184 cells in the final netlist) | `make check-shares`, run rel2 | met |
 | clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) | `make check-shares`, run rel2 | met |
-| idle power | at most 15% of full load | 6.5% of standard-cell power (1.631 against 25.114 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.689 mW. The check's own bad case did not fail on this netlist (above) | `make idle-power`, run rel2 | met; the check's bad case open |
+| idle power | at most 15% of full load | 6.5% of standard-cell power (1.631 against 25.114 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.689 mW. The check of commit 2cc068b did not fail on its own bad case here; that of commit 9e320b2, run on the same database, passes and fails on the bad case (above) | `make idle-power`, run rel2 | met |
 | select-to-port slack per bank | every bank at least 0 | address 481.2 to 619.8 ps, data 645.5 to 706.7 ps; least slack port 1 bank 2, address path, 75.4 um from its IS2 register; every net on the 32 measured paths has parasitics (table in `doc/integration.rst`) | `make bank-slack`, run rel2 | met |
 | clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 30.2 ps apart at SS; at SS only the free branch misses (22.3 ps spread); at FF 22 groups miss: 18 macro gates' pins and 4 shelf slot gates' flops 20.1 to 25.6 ps before the free flops. Port skew and clock slew pass at sign-off | `make clock-skew`, run rel2 | open |
 | hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built; the abstract passes the pin-order check; every interface meets its budget in the context timing | `make views`, run rel2 | met |
@@ -104,8 +104,8 @@ row names another run.
 - The own clock budgets: the free branch spreads 22.3 ps at SS, and at FF 18
   macro gates' clock pins and 4 shelf slot gates' flops arrive 20 to 26 ps
   before the free flops. The balancing works on placement estimates at SS.
-- `make idle-power` at commit 2cc068b fails on its own bad case on run rel2's
-  netlist; the corrected check has run on run h1's database only.
+- `make idle-power` of commit 9e320b2 has run on the databases of runs h1 and
+  rel2, but not yet inside a `make signoff`.
 - A clean `make signoff` with the repair round on (run rel3, commit 2d862e9)
   has not ended.
 - 1,270 hold cells in run rel2's tree-stage database.
