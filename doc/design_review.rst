@@ -259,8 +259,8 @@ findings below. Each names the fix and the check or run that covers it.
        case.
      - The check tests each dump's first time stamp, and the bad case must
        fail on it.
-     - ``make idle-power`` scripts of commit 9e320b2 on run h1's final
-       database
+     - ``make idle-power`` scripts of commit 9e320b2 on the final databases
+       of runs h1 and rel2
    * - F13
      - serious
      - Launch and capture clock paths share only the clock root, and each runs
