@@ -886,8 +886,12 @@ the swaps alone, while 72 fewer endpoints fail and the total improves by
 0.41 ns. Sign-off read ``SIGNOFF FAIL`` only because the pending list of
 commit 25d9569 still held the electrical row, under which nothing failed. The
 round is therefore on by default from the next commit (``ECO_REPAIR ?= 1`` in
-the Makefile), and the electrical row leaves the pending list. No ``make
-signoff`` from a clean checkout has run the round yet.
+the Makefile), and the electrical row leaves the pending list. Run rel3, one
+``make signoff NUM_CORES=12`` from a clean clone of commit 2d862e9, repeated
+run rel2's tree stage exactly (-22.57 ps after repair, 1,270 hold buffers) and
+was stopped during global route, 49 minutes in, since it could not have ended
+within the session; no ``make signoff`` from a clean checkout has run the
+round yet.
 
 Run rel2: make signoff from a clean checkout of commit 2cc068b
 --------------------------------------------------------------

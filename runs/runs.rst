@@ -631,6 +631,15 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - 0 after round 13, 31 min; routing, drc and lvs pass; 13 pins over slew at SS, 4 at TT, 18 at FF
      - 7,959 (cells)
+   * - rel3
+     - 9a455a2, ``make signoff`` from a clean checkout of 2d862e9 (repair round on), 12 threads
+     - tree stage; stopped during global route
+     - -22.6
+     - -
+     - met with its margin
+     - -
+     - -
+     - -
 
 Records:
 

@@ -37,8 +37,10 @@ Since then the ECO's repair round runs by default (commit 2d862e9). On run
 h1's route, which rel2's flow repeats up to global route, it mended every slew
 pin at every corner and left setup at -34.7 ps on 395 endpoints (run x2), so
 the pending list of this commit holds the setup row alone. No `make signoff`
-from a clean checkout has run the round yet; run rel3, started from commit
-2d862e9, had not ended when these figures were written.
+from a clean checkout has run the round yet. Run rel3, one from a clean clone
+of commit 2d862e9, repeated rel2's tree stage exactly (-22.57 ps, 1,270 hold
+buffers) and was stopped during global route, since it could not have ended
+within the session.
 
 The cause of the setup miss is read in `runs/r16_clock_latency.rst` (The
 clock side of the failing paths): launch and capture clock paths share only
@@ -66,8 +68,8 @@ release bars admit no open item.
 
 CI (`.ci/run`, which calls `make ci`) passed in 839 s (14.0 minutes) in a
 clean clone of commit 475dea8 with an empty HOME, beside run rel3's first
-stages and two sign-off runs; the commits after it change documents and the
-layout picture only.
+stages and two sign-off runs; the commits after it change documents, the
+sign-off record and the layout picture only.
 
 ## Targets
 
@@ -106,8 +108,8 @@ row names another run.
   before the free flops. The balancing works on placement estimates at SS.
 - `make idle-power` of commit 9e320b2 has run on the databases of runs h1 and
   rel2, but not yet inside a `make signoff`.
-- A clean `make signoff` with the repair round on (run rel3, commit 2d862e9)
-  has not ended.
+- A clean `make signoff` with the repair round on has not run to its end
+  (run rel3 was stopped during global route).
 - 1,270 hold cells in run rel2's tree-stage database.
 - The buses carry no bit order on their edges (tried: 1.6% more wire and
   13.5 ps less setup before placed repair, so left out).
