@@ -41,7 +41,8 @@ route: cts
 # 5_2_route.odb. The second repairs slew, capacitance, setup and hold with buffers and
 # sizing, legalizes only the new and resized cells, destroys the wires of the nets it
 # touched and routes them globally (flow/eco_repair.tcl, into 5_2_eco_grt.odb). The third
-# routes them in detail into 5_2_route.odb (flow/eco_route.tcl, also make eco-route).
+# routes them in detail into 5_2_route.odb (flow/eco_route.tcl, also make eco-route), and
+# a fourth swaps threshold voltages once more on that route's own parasitics (flow/eco.tcl).
 # The second and third sessions run unless ECO_REPAIR=0. Sizing keeps each cell's threshold
 # voltage: on run rc1's route it did not, and setup came out 54 ps worse (run x1). With it,
 # on run h1's route, every slew pin was mended at each corner and setup read -34.7 ps
@@ -79,6 +80,8 @@ eco-repair:
 eco-route:
 	if [ ! -f $(ECO_ROUTE_STAMP) ] || [ $(ECO_REPAIR_STAMP) -nt $(ECO_ROUTE_STAMP) ]; then \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_swap \
+			ECO_SPEF=5_2_eco_route.spef && \
 		touch $(ECO_ROUTE_STAMP); \
 	fi
 

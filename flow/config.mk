@@ -161,6 +161,12 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 # failing endpoints, and inserts hold buffers up to this share of the instance count.
 # Both bound the nets that it touches and routes again. The detailed route is tried again
 # up to ECO_ROUTE_ATTEMPTS times after a pin without access point (DRT-1231).
+# The threshold-voltage swap session (flow/eco.tcl) goes through up to ECO_SWAP_ROUNDS
+# rounds on the worst ECO_SWAP_PATHS paths of each failing endpoint, and takes back any
+# swap that leaves hold under ECO_SWAP_HOLD_MARGIN ps at either corner.
+export ECO_SWAP_ROUNDS ?= 20
+export ECO_SWAP_PATHS ?= 3
+export ECO_SWAP_HOLD_MARGIN ?= 5
 export ECO_TNS_END_PERCENT ?= 10
 export ECO_HOLD_BUFFER_PERCENT ?= 1
 export ECO_REPAIR_DESIGN ?= 1

@@ -8,10 +8,18 @@
 # Reads and writes 5_2_route.odb; the flow's fill, final report and GDS stages follow
 # (make eco, then make final).
 #
+# The swaps go round by round: every LVT cell on the worst ECO_SWAP_PATHS paths of each
+# failing endpoint at SS, flops included, takes its SLVT twin, until a round finds none
+# or ECO_SWAP_ROUNDS have run. repair_timing's own swap sequence left most LVT cells on
+# the failing paths as they were and never swaps a flop: on run x2's final database,
+# where it had run, these rounds took setup at SS from -34.7 to -9.6 ps and the failing
+# endpoints from 395 to 43 with 1,163 swaps (runs/r17_vt_rounds.rst). A swap that leaves
+# a hold path under ECO_SWAP_HOLD_MARGIN at either corner is taken back.
+#
 # Repairs that insert buffers or resize cells (hold, slew, capacitance) need new wires:
-# they follow in a session of their own (flow/eco_repair.tcl, then flow/eco_route.tcl),
-# which make eco runs only with ECO_REPAIR=1, since their detailed route has not yet
-# been seen to finish (runs/r10_eco.rst).
+# they follow in a session of their own (flow/eco_repair.tcl, then flow/eco_route.tcl).
+# The same swap session runs once more on the ECO's own route, from the parasitics that
+# flow/eco_route.tcl extracted (ECO_SPEF).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -20,6 +28,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+    set spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+}
+if {![file exists $spef]} {
+    utl::error FLW 990 "The parasitics $spef are missing."
+}
+puts "ECO: parasitics from $spef"
 
 # Annotate both corners from the SPEF of flow/eco_extract.tcl (the kit has one set of
 # extraction rules)
@@ -57,13 +72,95 @@ foreach net [$block getNets] {
     }
 }
 
+# Instances on the worst paths of the failing setup endpoints at SS, launch and capture
+# flops included. Clock gates are left out: they belong to the clock tree.
+proc failing_path_instances {count} {
+    set found [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
+            -endpoint_path_count $count -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {![string match ICG* [[$inst getMaster] getName]]} {
+                dict set found [$inst getName] $inst
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# The SLVT twin of an LVT master, or nothing
+proc slvt_twin {master} {
+    if {![regexp {^(.*_ASAP7_75t)_L$} [$master getName] -> stem]} {
+        return ""
+    }
+    set twin [[ord::get_db] findMaster ${stem}_SL]
+    if {$twin eq "NULL"} {
+        return ""
+    }
+    return $twin
+}
+
+# Worst hold slack of the two corners
+proc worst_hold {} {
+    return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+}
+
 # Threshold-voltage swaps on the failing paths, no other move
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 0 \
-    -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) \
-    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
-    -skip_last_gasp -verbose
+set hold_margin $::env(ECO_SWAP_HOLD_MARGIN)
+set hold_floor [expr {min([worst_hold], $hold_margin)}]
+set taken 0
+for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
+    set swaps {}
+    foreach inst [failing_path_instances $::env(ECO_SWAP_PATHS)] {
+        set twin [slvt_twin [$inst getMaster]]
+        if {$twin ne "" && ![$inst isDoNotTouch]} {
+            lappend swaps $inst [$inst getMaster]
+            $inst swapMaster $twin
+        }
+    }
+    if {[llength $swaps] == 0} {
+        break
+    }
+    # Take back the round's swaps on hold paths that fell under the margin (or under the
+    # hold slack that the round started from, where that was lower already)
+    set back 0
+    if {[worst_hold] < $hold_floor} {
+        set swapped [dict create {*}$swaps]
+        foreach corner {slow fast} {
+            foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+                    -endpoint_path_count 1 -slack_max $hold_floor] {
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    if {[get_property $pin is_port]} {
+                        continue
+                    }
+                    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                    if {[dict exists $swapped $inst]} {
+                        $inst swapMaster [dict get $swapped $inst]
+                        dict unset swapped $inst
+                        incr back
+                    }
+                }
+            }
+        }
+        set swaps $swapped
+    }
+    incr taken [expr {[llength $swaps] / 2}]
+    utl::info FLW 991 [format "ECO swap round %d: %d cells to SLVT, %d taken back for hold; setup %.1f ps at SS, %d failing endpoints; hold %.1f ps" \
+        $round [expr {[llength $swaps] / 2}] $back [sta::worst_slack -max -corner slow] \
+        [llength [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]] \
+        [worst_hold]]
+    if {[llength $swaps] == 0} {
+        break
+    }
+}
+utl::info FLW 992 "ECO swap rounds: $taken cells to SLVT in [expr {min($round, $::env(ECO_SWAP_ROUNDS))}] rounds."
 global_route -end_incremental
 
 # Attach the wires again, and check that every routed net has its own
