@@ -271,3 +271,15 @@ findings below. Each names the fix and the check or run that covers it.
        broadcast-tag and grant nets.
      - ``make setup-paths`` on run h1's final database: 466 of 467 failing
        endpoints would pass without that derate
+   * - F14
+     - serious
+     - The ECO's threshold-voltage repair (``repair_timing -sequence vt_swap``
+       on the worst tenth of the failing endpoints) left most LVT cells on
+       the failing paths and swaps no flop: on run x2's final database 353
+       launching or capturing registers of the 395 failing paths were LVT.
+     - The ECO swaps in rounds every LVT cell, flops included, on the three
+       worst paths of each failing endpoint at SS, takes back swaps that
+       leave hold under 5 ps, and runs again after the ECO route (commit
+       9855511).
+     - run v1 on x2's final route: sign-off setup -9.6 ps on 43 endpoints
+       against -34.7 ps on 395, hold met

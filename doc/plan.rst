@@ -671,14 +671,21 @@ the routed database read about 50 ps worse than global route (run record
 
 After detailed routing, ``make eco`` works on the routed database with
 extracted parasitics at both corners, before fill cells. It first swaps
-threshold voltages alone (``flow/eco.tcl``), which needs no new wire. A
-repair round then buffers and sizes for slew, setup and hold, keeping each
+threshold voltages alone (``flow/eco.tcl``), which needs no new wire: round
+after round, every LVT cell on the three worst paths of each failing endpoint
+at SS, flops included, takes its SLVT twin, and a swap that leaves a hold path
+under 5 ps at either corner is taken back. ``repair_timing``'s own swap
+sequence, used until commit 9855511, left most LVT cells on the failing paths
+and never swaps a flop; on run x2's final database the rounds took setup from
+-34.7 to -9.6 ps with 1,163 swaps (run record *Threshold-voltage rounds in the
+ECO*). A repair round then buffers and sizes for slew, setup and hold, keeping each
 cell's threshold voltage, legalizes only the new and resized cells and routes
 their nets again (``flow/eco_repair.tcl``, ``flow/eco_route.tcl``). Sizing
 that chose any threshold voltage turned 36 SLVT cells into LVT and cost 54 ps
 (run x1); with the threshold voltage kept the round mended every slew pin at
 each corner for 4.5 ps of worst setup (run x2, run record *Clock latency and
-the derate*).
+the derate*). The swap rounds then run once more on the ECO route's own
+parasitics.
 
 Clock tree
 ~~~~~~~~~~

@@ -640,6 +640,24 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - -
+   * - v1
+     - 9a455a2, x2's final route, the ECO swap rounds of 9855511, 2 and 4 threads
+     - swap session, final stages, ``signoff run``
+     - -9.6
+     - -169
+     - +9.2 (FF)
+     - 0
+     - x2's route unchanged; routing, drc and lvs pass; no pin over slew at any corner
+     - 7,977 (cells)
+   * - v2
+     - 9a455a2, v1's route, the ECO repair round again (9855511), 4 threads
+     - stopped in repair: RSZ-0074, a net without a complete global route on the ECO-routed database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records:
 
@@ -675,5 +693,7 @@ Records:
   placement, run g1, ``make signoff`` from a clean checkout (run rc1), the layer
   capacitances and the shared clock root (runs sr1 and h1), the ECO repair round (runs
   x1 and x2), and the clock side of the failing paths
+- ``r17_vt_rounds.rst``: the ECO's threshold-voltage rounds (runs v1 and v2), and
+  ``make signoff`` of the flow with them (run rel4)
 - ``signoff.csv``: the figures of the last whole sign-off run written by
   ``signoff run signoff/outcrop_sch.toml --record`` (the run is named in the README)

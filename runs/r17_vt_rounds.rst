@@ -1,0 +1,124 @@
+Threshold-voltage rounds in the ECO
+===================================
+
+This record covers the change to the ECO's first session made for the setup
+miss that run x2 left (-34.7 ps at SS on 395 endpoints, run record *Clock
+latency and the derate*): what its failing paths held, the scratch sessions
+that sized the change, the change itself (commit 9855511), and the runs that
+took it to sign-off.
+
+What the failing paths held
+---------------------------
+
+A scratch OpenSTA session read run x2's final database with the sign-off's
+own SS Liberty files and SS parasitics and the functional SDC, and gave the
+sign-off's figures: -34.7 ps, 395 failing endpoints, -4.15 ns in all. Of the
+395 worst paths (one for each endpoint), 184 start at one register,
+``u_shelf.head_select_q[2]``; the rest start at dispatch fields, the queue's
+broadcast tags and entry words. The worst path held eleven LVT cells among
+its 26 (a BUFx3 right after the launching register, OA22x2, AO21x1,
+OA211x2, OR3x1 and AND3x1 gates) and ended on an LVT scan flop
+(``SDFHx1_ASAP7_75t_L``, 18.2 ps of setup time). The flow's ECO had run
+``repair_timing -sequence vt_swap`` on the worst tenth of the failing
+endpoints with at most 80 iterations; it left these cells as they were, and
+it swaps no flop: 353 of the registers that launch or capture the 395 paths
+were LVT.
+
+The scratch sessions
+--------------------
+
+Each row swaps cells in the session's memory only and times again; the
+figures are setup at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - swaps
+     - cells
+     - worst
+     - failing endpoints
+     - total
+   * - none (run x2's final database)
+     - 0
+     - -34.7 ps
+     - 395
+     - -4.15 ns
+   * - the LVT flops that launch or capture a failing path, to SLVT
+     - 353
+     - -32.4 ps
+     - 265
+     - -2.77 ns
+   * - every LVT cell on the worst path of each failing endpoint, flops
+       included, in 8 rounds
+     - 1,033
+     - -15.4 ps
+     - 83
+     - -0.46 ns
+   * - the same on the three worst paths of each endpoint, 20 rounds
+     - 1,163
+     - -9.6 ps
+     - 43
+     - -0.17 ns
+
+With the last set of swaps, sessions with the sign-off's FF and SS files read
+hold at 9.2 ps at FF (13.9 ps before) and 16.4 ps at SS (unchanged); the
+worst hold endpoints at FF are scan inputs of the select's port tags and
+broadcast tags, whose capturing flops became SLVT. Rounds 17 to 20 swapped 17
+cells and moved nothing: the 43 paths left hold no LVT cell.
+
+The change (commit 9855511)
+---------------------------
+
+``flow/eco.tcl`` swaps in rounds: each round takes every LVT cell on the
+ECO_SWAP_PATHS (3) worst paths of each failing endpoint at SS, launching and
+capturing flops included and clock gates left out, to its SLVT twin, which has
+the same footprint and pins. After a round, a hold path at either corner that
+fell under ECO_SWAP_HOLD_MARGIN (5 ps), or under the hold slack that the
+session started from where that was lower, has its swapped cells taken back.
+The session stops when a round finds nothing to swap or after ECO_SWAP_ROUNDS
+(20). The wires stay detached meanwhile, as before, and the session still
+checks that no cell was added, moved or resized. The Makefile runs the session
+twice: first on the detailed route, before the repair round, and again on the
+ECO route's own parasitics after it (the fourth ECO session).
+
+Run v1: the swap session on run x2's final route
+-------------------------------------------------
+
+Run v1 ran ``flow/eco.tcl`` of commit 9855511 on 2 threads, on run x2's
+routed database (after its repair round and ECO route) with the parasitics
+that x2's ECO route had extracted, then the flow's fill, final and GDS stages
+(``do-5_3_fillcell do-5_route do-finish do-gds``) and ``signoff run
+signoff/outcrop_sch.toml`` in a worktree of commit 675f8ed with the session's
+two changed files.
+
+- The session repeated the scratch figures exactly: 1,163 cells to SLVT in 20
+  rounds (827, 60, 50, 37, ... 3), none taken back; setup -9.6 ps at SS on 43
+  endpoints, hold 16.4 ps at SS and 9.2 ps at FF, no slew or capacitance
+  violation. It took 33 minutes, most of it in the 20 path searches.
+- Sign-off: setup -9.6 ps at SS (func), 43 of 9,157 endpoints, -0.169 ns in
+  all, worst path ``u_queue.broadcast_tag[16]`` to ``u_shelf.head_q[6]``; 41 of
+  the slack check's 42 items pass (hold at every corner and mode among them);
+  electrical, routing, drc, lvs, power, ir and the others pass.
+
+The 43 paths left are SLVT from end to end; their slow stages are gates with
+slow outputs (an AND4x2 at 105.7 ps slew into 17.6 fF, a NOR3x2 at 73.5 ps),
+which only sizing or buffering mends.
+
+Sign-off's other figures on run v1: cell area 7,976.8 um2, power 83.24 mW
+(run rel2: 83.07 mW), hold +9.2 ps. Its verdict was ``SIGNOFF FAIL`` only
+because the record check compares against ``runs/signoff.csv`` of run rel2
+(setup -32.5 ps); slack stays open.
+
+Run v2: a second repair round on run v1's route
+------------------------------------------------
+
+Run v2 ran ``flow/eco_repair.tcl`` of commit 9855511 on run v1's swapped
+database, with the parasitics of x2's ECO route, to see what sizing would add
+on top of the swaps. It stopped in ``repair_design`` with RSZ-0074 ("found
+route to 9 pins, expected 10") on a net of a slew buffer that x2's repair
+round had inserted: the database that an ECO route writes does not hold a
+complete global route for every net, and the estimator warned of missing
+routes (EST-0026) before the stop. The flow never runs the repair round twice,
+so the flow is not affected; a second round on an ECO-routed database would
+need a fresh global route of the touched nets first. Not tried further.
