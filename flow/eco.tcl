@@ -131,22 +131,25 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
     # hold slack that the round started from, where that was lower already)
     set back 0
     if {[worst_hold] < $hold_floor} {
+        # Gather the instances first: a swap or a later search frees the paths
         set swapped [dict create {*}$swaps]
+        set on_hold_paths {}
         foreach corner {slow fast} {
             foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
                     -endpoint_path_count 1 -slack_max $hold_floor] {
                 foreach point [get_property $path points] {
                     set pin [get_property $point pin]
-                    if {[get_property $pin is_port]} {
-                        continue
-                    }
-                    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-                    if {[dict exists $swapped $inst]} {
-                        $inst swapMaster [dict get $swapped $inst]
-                        dict unset swapped $inst
-                        incr back
+                    if {![get_property $pin is_port]} {
+                        lappend on_hold_paths [sta::sta_to_db_inst [get_cells -of_objects $pin]]
                     }
                 }
+            }
+        }
+        foreach inst $on_hold_paths {
+            if {[dict exists $swapped $inst]} {
+                $inst swapMaster [dict get $swapped $inst]
+                dict unset swapped $inst
+                incr back
             }
         }
         set swaps $swapped
