@@ -306,6 +306,18 @@ close $file
 utl::info FLW 965 [format "ECO added %d cells, resized %d, swapped the threshold voltage of %d, removed %d; %d nets touched, %d wires destroyed (%s)." \
     [llength $added] [llength $resized] [llength $swapped] [llength $removed] [dict size $touched] $destroyed $changes]
 
+# Annotate every net from the routed parasitics again, then estimate the touched nets
+# from their new global routes. Repair estimates a net again whenever it tries a change
+# on it, and keeps that estimate if it takes the change back: on run rel4's route one
+# net that the repair left alone lost its extraction so (FLW-0966), and the round
+# stopped. Its wire was kept, so its extraction stands.
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+foreach name [dict keys $touched] {
+    est::estimate_parasitic_net [get_nets $name]
+}
+
 # The sampled nets that repair left alone keep their extracted wire capacitance
 set kept 0
 set lost 0
@@ -325,10 +337,6 @@ if {$lost > 0} {
 }
 utl::info FLW 967 "$kept sampled nets outside the repair keep their extracted parasitics."
 
-# Estimate the touched nets from their new global routes; the others keep their extraction
-foreach name [dict keys $touched] {
-    est::estimate_parasitic_net [get_nets $name]
-}
 eco_report "after repair, touched nets estimated"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_grt.odb
