@@ -85,6 +85,18 @@ eco-route:
 		touch $(ECO_ROUTE_STAMP); \
 	fi
 
+# Clock buffers for the failing registers with room to capture later (flow/eco_skew.tcl),
+# on the database that make eco left, then the ECO route and the swap session again.
+# Not part of make eco or make signoff: on run v1's route it took setup from -9.6 to
+# -8.0 ps at SS (runs/r17_vt_rounds.rst). Run make final afterwards.
+.PHONY: eco-skew
+eco-skew:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_2_eco_skew \
+		ECO_SPEF=5_2_eco_route.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_skew_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_skew_swap \
+		ECO_SPEF=5_2_eco_route.spef
+
 # Fill, final database, DEF, netlist and GDS
 final: eco
 	$(ORFS) finish

@@ -167,6 +167,14 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 export ECO_SWAP_ROUNDS ?= 20
 export ECO_SWAP_PATHS ?= 3
 export ECO_SWAP_HOLD_MARGIN ?= 5
+# make eco-skew (flow/eco_skew.tcl): a failing register gets one ECO_SKEW_BUFFER in front
+# of its clock pin if the paths that it launches keep ECO_SKEW_SETUP_ROOM ps at SS and
+# its data and scan inputs keep ECO_SKEW_HOLD_ROOM_FF ps of hold at FF and
+# ECO_SKEW_HOLD_ROOM_SS ps at SS, about the buffer's delay at each corner and 5 ps more.
+export ECO_SKEW_BUFFER ?= BUFx4_ASAP7_75t_SL
+export ECO_SKEW_SETUP_ROOM ?= 30
+export ECO_SKEW_HOLD_ROOM_FF ?= 14
+export ECO_SKEW_HOLD_ROOM_SS ?= 25
 export ECO_TNS_END_PERCENT ?= 10
 export ECO_HOLD_BUFFER_PERCENT ?= 1
 export ECO_REPAIR_DESIGN ?= 1

@@ -122,3 +122,45 @@ complete global route for every net, and the estimator warned of missing
 routes (EST-0026) before the stop. The flow never runs the repair round twice,
 so the flow is not affected; a second round on an ECO-routed database would
 need a fresh global route of the touched nets first. Not tried further.
+
+Run v3: a later clock for the failing registers with room
+----------------------------------------------------------
+
+Of run v1's 43 failing endpoints, most capture in registers whose own
+launched paths have slack to spare: the scoreboard's ready bits (launched
+paths 34 to 108 ps), the select's broadcast tags (220 to 268 ps) and the
+shelf's head pointer (54 ps). A register captured later by the delay of one
+clock buffer gains that delay at its inputs and loses it on the paths it
+launches and on its own hold. ``flow/eco_skew.tcl`` (``make eco-skew``, not
+part of ``make eco`` or ``make signoff``) gives each failing register one
+BUFx4 SLVT buffer of its own in front of its clock pin if its launched paths
+keep 30 ps at SS and its data and scan inputs keep 14 ps of hold at FF and
+25 ps at SS, about the buffer's delay at each corner and 5 ps more. It
+legalizes the new buffers alone and routes the touched nets globally;
+``flow/eco_route.tcl`` and the swap session follow.
+
+Run v3 ran it on run v1's swapped route (4 and 6 threads), then the fill,
+final and GDS stages and ``signoff run``:
+
+- 25 of the 43 registers got a buffer; 18 had no room: the queue's broadcast
+  tags and broadcast valid bits, whose launched paths fail too (-8.5 to
+  +18.3 ps: they sit in the wakeup-select loop), five of the select's
+  broadcast tags and two ready bits whose scan inputs hold only 9.3 to 13.1 ps
+  at FF, and one shelf broadcast tag (18.0 ps launched).
+- The ECO route needed a second attempt after DRT-1231 and ended with no
+  marker. Setup after it -8.0 ps at SS, hold 12.9 ps at SS and 0.2 ps at FF;
+  the swap session then found 13 more LVT cells and left -8.0 ps on 19
+  endpoints.
+- Sign-off: setup -8.0 ps at SS, 18 of 9,157 endpoints, -0.066 ns in all,
+  worst ``u_shelf.head_select_q[10]`` to ``u_queue.broadcast_tag[0]``; 41 of
+  the slack check's 42 items pass, hold among them at +0.2 ps (at FF; run v1:
+  +9.2 ps); clocks (port skew and clock-pin slew), electrical, routing, drc,
+  lvs and the others pass; cell area 7,979.4 um2, power 83.32 mW. Which hold
+  path fell from 9.2 to 0.2 ps was not read; the buffers' own registers were
+  chosen with 14 ps of hold room at FF, so it is likely a register on a leaf
+  net whose wire the ECO route rebuilt.
+
+With a hold margin of 0.2 ps and 1.6 ps gained on the worst path, the session
+stays out of ``make eco``. The registers that are left sit on the loop or have no hold room at their
+scan inputs: a later clock there needs a hold buffer on the scan input first,
+and on the loop it moves the miss from one register's input to its output.

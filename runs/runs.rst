@@ -649,6 +649,15 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - x2's route unchanged; routing, drc and lvs pass; no pin over slew at any corner
      - 7,977 (cells)
+   * - v3
+     - 9a455a2, v1's route, ``make eco-skew`` (flow/eco_skew.tcl), 4 and 6 threads
+     - skew session, ECO route, swap session, final stages, ``signoff run``
+     - -8.0
+     - -66
+     - +0.2 (FF)
+     - 0
+     - 0 after the second ECO-route attempt (DRT-1231 in the first); routing, drc and lvs pass; no pin over slew
+     - 7,979 (cells)
    * - v2
      - 9a455a2, v1's route, the ECO repair round again (9855511), 4 threads
      - stopped in repair: RSZ-0074, a net without a complete global route on the ECO-routed database
@@ -693,7 +702,8 @@ Records:
   placement, run g1, ``make signoff`` from a clean checkout (run rc1), the layer
   capacitances and the shared clock root (runs sr1 and h1), the ECO repair round (runs
   x1 and x2), and the clock side of the failing paths
-- ``r17_vt_rounds.rst``: the ECO's threshold-voltage rounds (runs v1 and v2), and
+- ``r17_vt_rounds.rst``: the ECO's threshold-voltage rounds (runs v1 and v2), a later clock for
+  failing registers with room (run v3), and
   ``make signoff`` of the flow with them (run rel4)
 - ``signoff.csv``: the figures of the last whole sign-off run written by
   ``signoff run signoff/outcrop_sch.toml --record`` (the run is named in the README)
