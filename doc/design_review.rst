@@ -283,3 +283,12 @@ findings below. Each names the fix and the check or run that covers it.
        9855511).
      - run v1 on x2's final route: sign-off setup -9.6 ps on 43 endpoints
        against -34.7 ps on 395, hold met
+   * - F15
+     - moderate
+     - The repair round's own check that nets it left alone keep their
+       extraction stopped run rel4's ``make signoff`` (FLW-0966): repair
+       keeps its estimate on a net where it took a trial change back.
+     - The round annotates every net from the routed parasitics again, then
+       estimates the touched nets, before the check (commit cc8c4f8).
+     - run rel4 continued from its repair round: all 291 sampled nets keep
+       their extraction
