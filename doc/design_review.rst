@@ -266,11 +266,13 @@ findings below. Each names the fix and the check or run that covers it.
      - Launch and capture clock paths share only the clock root, and each runs
        some 340 ps through the gated tree, so the 5% derate on them costs
        32 ps a failing path; the architecture's loop budget allows about 15.
-     - Not fixed. A tree without delay buffers below the split could give
-       back about 9 ps; the rest needs shorter fan-out buffering on the
-       broadcast-tag and grant nets.
+     - Not closed. The data paths were made faster instead: the ECO's
+       threshold-voltage rounds (F14) and, outside the flow, a later clock for
+       failing registers with room (``make eco-skew``). A tree without delay
+       buffers below the split could give back about 9 ps; not tried.
      - ``make setup-paths`` on run h1's final database: 466 of 467 failing
-       endpoints would pass without that derate
+       endpoints would pass without that derate; run rel4 -11.0 ps on 54
+       endpoints, run v3 -8.0 ps on 18
    * - F14
      - serious
      - The ECO's threshold-voltage repair (``repair_timing -sequence vt_swap``

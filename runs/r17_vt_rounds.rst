@@ -164,3 +164,59 @@ With a hold margin of 0.2 ps and 1.6 ps gained on the worst path, the session
 stays out of ``make eco``. The registers that are left sit on the loop or have no hold room at their
 scan inputs: a later clock there needs a hold buffer on the scan input first,
 and on the loop it moves the miss from one register's input to its output.
+
+Run rel4: make signoff with the rounds
+--------------------------------------
+
+Run rel4 started as ``make signoff NUM_CORES=12`` in a clean clone of commit
+675f8ed at 15:16, whose flow files are those of run rel3 (commit 2d862e9). The
+clone was moved forward to commit 9855511 at 16:22, during its global route,
+and to commit 3084543 at 17:36, during its detailed route. The files that
+these commits change (``flow/eco.tcl``, ``flow/config.mk``, the Makefile's ECO
+recipes and documents) are first read by the ECO, so every stage up to the
+detailed route ran the same files as a clean clone of the later commit would.
+
+- Synthesis to detailed route repeated runs rc1, rel2 and rel3: -22.57 ps and
+  1,270 hold buffers after the tree, detailed route with no marker after
+  round 13 (40 min, 26.1 GB peak). It ended at 17:45.
+- First ECO session (the swap rounds) on the route's own parasitics: -65.4 ps
+  and 27 slew pins before; 3,451 cells to SLVT in 20 rounds, none taken back;
+  -20.6 ps at SS, 7.4 ps of hold at FF (16 min).
+- Repair round: it added 453 cells and resized 16, then stopped at 18:37 on
+  its own check that the nets it left alone keep their extraction
+  (FLW-0966, one net of 291 sampled), and ``make signoff`` ended with
+  ``FAILED: final`` after 3 h 20 min. Repair estimates a net again whenever
+  it tries a change on it and keeps that estimate if it takes the change
+  back; the net's wire was kept. Commit cc8c4f8 annotates every net from the
+  routed parasitics again before the check. The clone was moved to it, and
+  the rest of ``make signoff`` was run by hand from 18:47: ``make final``
+  (the first session's stamp kept its swaps; the repair round ran again from
+  them), then ``signoff run``, the reset simulation, ``make views`` and the
+  project's checks, in the order of the ``signoff`` target.
+- Repair round, again: the same 453 cells and 16 resized, all 291 sampled
+  nets keep their extraction; estimate -8.3 ps at SS, hold 13.2 ps at FF, no
+  slew or capacitance violation (31 min).
+- ECO route: no marker, 14 min, 26.3 GB peak. Setup -12.9 ps at SS.
+- Second swap session on the ECO route's parasitics: 83 cells in 7 rounds,
+  -11.0 ps on 54 endpoints, hold 13.2 ps at FF (6 min). GDS at 19:46.
+- Sign-off: setup -11.0 ps at SS, 54 of 9,157 endpoints, -0.181 ns in all,
+  worst ``u_queue.broadcast_tag[16]`` to ``u_scoreboard.ready_q[34]``.
+- The rest of the ``signoff`` target on rel4's final database (the sign-off
+  command in rel4's clone, then the reset simulation, ``make views`` and the
+  project's checks, run by hand three at a time from 20:03 to 20:17): all
+  pass except ``make clock-skew``, which misses as in run rel2 (free branch
+  22.5 ps at SS; 22 groups at FF, 18 macro gates' pins and 4 shelf slot
+  gates' flops 20.1 to 25.5 ps early). SLVT 22.0% (13,785 of 62,637 cells),
+  gated 91.3%, idle 6.7% of full load (1.701 against 25.436 mW at TT), least
+  bank slack 499.4 ps (port 1 bank 2, address), port skew 19.3 ps, clock
+  slew 43.3 ps, IR drop 2.72%, power 83.40 mW, cell area 7,998.2 um2, hold
+  +13.2 ps at FF and +29.3 ps at SS.
+- The sign-off in rel4's clone gave ``SIGNOFF FAIL`` on the record check
+  alone (run rel2's record); ``signoff run --record`` on the same database in
+  a clean clone of commit 5851d5b gave ``SIGNOFF OPEN``, 27 pass, slack open,
+  and wrote ``runs/signoff.csv``.
+
+Run rel4 is therefore not one ``make signoff`` from a clean checkout, and
+``signoff run --release`` was not run on it. From the first stage to GDS it
+took 4 h 30 min, 35 minutes of it in the stopped repair round and 10 in the
+restart.

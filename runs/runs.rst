@@ -640,6 +640,15 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - -
+   * - rel4
+     - 9a455a2, ``make signoff`` from a clean clone of 675f8ed, moved to 9855511, 3084543 and cc8c4f8; continued by hand after FLW-0966, 12 threads
+     - GDS (4 h 30 min), ``signoff run``, own checks; ``SIGNOFF OPEN`` with its own record
+     - -11.0
+     - -181
+     - +13.2 (FF)
+     - 0
+     - 0 after round 13, 40 min, and in the ECO route; routing, drc and lvs pass; no pin over slew
+     - 7,998 (cells)
    * - v1
      - 9a455a2, x2's final route, the ECO swap rounds of 9855511, 2 and 4 threads
      - swap session, final stages, ``signoff run``

@@ -8,8 +8,8 @@ ports fed from sixteen payload macros. It is one flat ASAP7 block,
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final database of run rel2 (`make signoff` from a clean
-checkout of commit 2cc068b, `runs/r16_clock_latency.rst`), drawn by
+The picture is the final database of run rel4 (`make signoff` from a clean
+clone, continued after a fix in its ECO; `runs/r17_vt_rounds.rst`), drawn by
 `make layout-picture` from its final DEF: the die and core outlines, the
 twenty macros outlined and labelled (payload port and bank along the south
 edge, shelf tag banks at the north-east), and every standard cell coloured by
@@ -20,100 +20,113 @@ M8, M9 and the power grid are left out.
 
 ## Status
 
-Not signed off. Run rel2, one `make signoff` from a clean checkout of commit
-2cc068b on 12 threads, rebuilt the block from synthesis to GDS in 2 h 16 min
-and ended after 3 h 1 min with the sign-off command, the reset simulation, the
-hand-off views and the project's own checks. Its sign-off verdict is `SIGNOFF
-OPEN`: 27 checks pass, among them routing, DRC, LVS, static IR drop, clocks
-(port skew and clock-pin slew), power and every function check, and two are
-open on its pending list:
+Not signed off. The figures below come from run rel4 at commit cc8c4f8
+(`runs/r17_vt_rounds.rst`). Run rel4 started as `make signoff NUM_CORES=12`
+in a clean clone of commit 675f8ed. The clone was moved to commits 9855511
+and 3084543 during its global and detailed route; those commits change only
+files that the ECO reads first. Its ECO repair round then stopped on the
+round's own extraction check (FLW-0966), and `make signoff` ended with
+`FAILED: final` after 3 h 20 min. Commit cc8c4f8 fixes the check. The clone
+was moved to it, and the rest of the `signoff` target was run by hand from
+the repair round on: `make final`, `signoff run`, the reset simulation,
+`make views` and the project's checks. So rel4 is not one `make signoff`
+from a clean checkout. Release 1.0 waits for such a run.
 
-- setup at SS, -32.5 ps on 513 of 9,157 endpoints (-5.22 ns), with hold met
-  at every corner and mode (+7.4 ps at FF);
-- signal slew on 13 pins at SS (337.7 ps against the 320 ps limit), 4 at TT
-  and 18 at FF, none over capacitance.
+Its sign-off verdict is `SIGNOFF OPEN`: 27 checks pass, among them routing,
+DRC, LVS, electrical (no pin over slew or capacitance at any corner), static
+IR drop, clocks (port skew and clock-pin slew), power and every function
+check. One is open on its pending list:
 
-Since then the ECO's repair round runs by default (commit 2d862e9). On run
-h1's route, which rel2's flow repeats up to global route, it mended every slew
-pin at every corner and left setup at -34.7 ps on 395 endpoints (run x2), so
-the pending list of this commit holds the setup row alone. No `make signoff`
-from a clean checkout has run the round yet. Run rel3, one from a clean clone
-of commit 2d862e9, repeated rel2's tree stage exactly (-22.57 ps, 1,270 hold
-buffers) and was stopped during global route, since it could not have ended
-within the session.
+- setup at SS, -11.0 ps on 54 of 9,157 endpoints (-0.181 ns), with hold met
+  at every corner and mode (+13.2 ps at FF). Run rel2 had -32.5 ps on 513
+  endpoints.
 
-The cause of the setup miss is read in `runs/r16_clock_latency.rst` (The
-clock side of the failing paths): launch and capture clock paths share only
-the clock root, each runs some 340 ps through the gated tree below it, and the
-5% derate on those two paths costs 32 ps on a typical failing path. On run
-h1's final database 466 of its 467 failing endpoints would pass without that
-part of the derate. A tree without delay buffers below the split could give
-back about 9 ps; the rest has to come from shorter fan-out buffering on the
-broadcast-tag and grant nets. Neither has been tried.
+What changed since rel2 (commit 9855511) is the ECO's threshold-voltage
+session. It now works in rounds: every LVT cell on the three worst paths of
+each failing endpoint at SS, launching and capturing flops included, takes
+its SLVT twin. A swap that leaves hold under 5 ps at either corner is taken
+back. The session runs before the repair round and again on the ECO route.
+`repair_timing`'s own swap sequence, used until then, had left most LVT
+cells on the failing paths and swaps no flop. On run rel4 the first session
+took the routed -65.4 ps to -20.6 ps with 3,451 swaps. The repair round
+estimated -8.3 ps. The ECO route read -12.9 ps, and the second session
+left -11.0 ps. SLVT is 22.0% of cells (limit 32%).
+
+What is left: the paths are SLVT from end to end. Their registers sit on the
+wakeup-select loop (the queue's broadcast tags) or have no hold room at
+their scan inputs. The 5% derate on the 340 ps of clock path that launch and
+capture do not share still costs 32 ps a path (`runs/r16_clock_latency.rst`).
+A third attempt, a clock buffer of its own for each failing register whose
+launched paths and hold have room (`make eco-skew`, not in the default flow),
+took run v1's -9.6 ps on 43 endpoints (the new swap session on run x2's
+route) to -8.0 ps on 18 endpoints. Hold fell to +0.2 ps at FF. The pending
+row lists the three attempts with their figures.
 
 The sign-off record in `runs/signoff.csv` comes from `signoff run
---record` on run rel2's final database in a second clean clone of commit
-2cc068b, since `make signoff` runs the command without recording. Of the
-project's own checks that `make signoff` ran after the sign-off command, all
-pass except `make clock-skew` (below) and `make idle-power`, whose measurement
-passed (6.5%) but whose bad case, a shelf dump opened late, read like the dump
-at time zero on this netlist and did not fail. Commit 9e320b2 makes the check
-test each dump's first time stamp; run on the final databases of runs h1 and
-rel2, it passed and its bad case failed on its time stamp, as it should.
+--record` on run rel4's final database, in a second clean clone of commit
+5851d5b that reads rel4's flow results. That run gives `SIGNOFF OPEN`: 27
+pass, slack open. The `signoff run` in rel4's own clone gave `SIGNOFF FAIL`,
+since it compared with run rel2's record. Of the project's own checks on
+rel4's final database, all pass except `make clock-skew` (below).
+`signoff run --release` was not run: the run is not one clean `make
+signoff`, and the release bars admit no open item.
 
-Release 1.0 has not been made. `signoff run signoff/outcrop_sch.toml
---release` on run rel2's database, in a clean clone of commit 2cc068b, gives
-`SIGNOFF FAIL`: 27 checks pass, and slack and electrical fail, since the
-release bars admit no open item.
-
-CI (`.ci/run`, which calls `make ci`) passed in 839 s (14.0 minutes) in a
-clean clone of commit 475dea8 with an empty HOME, beside run rel3's first
-stages and two sign-off runs; the commits after it change documents, the
-sign-off record and the layout picture only.
+CI (`.ci/run`, which calls `make ci`) passed in 1,107 s (18.5 minutes) in a
+clean clone of commit 42e1b36 with an empty HOME, beside run rel4's ECO
+route. The commits after it change documents, the pending list, the sign-off
+record and the layout picture only.
 
 ## Targets
 
-Every figure below comes from run rel2, one `make signoff` from a clean
-checkout of commit 2cc068b on 12 threads (RTL of commit 9a455a2), unless the
-row names another run.
+Every figure below comes from run rel4 at commit cc8c4f8 on 12 threads (RTL
+of commit 9a455a2; Status says how the run went), unless the row names
+another run. Rows on run rel2 (`make signoff` from a clean checkout of commit
+2cc068b) are function checks on the same RTL, which pass again on rel4.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
 | sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, run rel2 | met |
 | bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rel2 | met |
 | reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered; load hits driven alone, in mid-traffic and in the first cycle after reset, where no port can show them (table *Reset tests* in `doc/plan.rst`) | signoff bench, run rel2 | met |
-| four-state reset | no control output unknown | pass | `scripts/reset_sim.sh`, run rel2 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -32.5 ps at SS (513 of 9,157 endpoints, -5.22 ns); hold met at every corner and mode (+7.4 ps at FF); -22.6 ps after the tree, -51.7 ps at global route, -65.4 ps on the routed database before the ECO's swaps. With the repair round, -34.7 ps on 395 endpoints (run x2) | signoff slack, runs rel2 and x2 | open |
-| logic cells | about 50,000 | 49,403 cells without buffers and ties (sign-off size check); 49,207 logic cells at `QUEUE_DEPTH` 25 at freeze | signoff size, run rel2; freeze-c446487 | met |
-| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.09% at the floorplan | `make check-floorplan` and signoff goals, run rel2 | met, frozen |
-| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rel2 | met |
-| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rel2 | met |
-| SLVT share | at most 32% of cells | 18.7% (11,619 of 62,184 cells in the final netlist) | `make check-shares`, run rel2 | met |
-| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) | `make check-shares`, run rel2 | met |
-| idle power | at most 15% of full load | 6.5% of standard-cell power (1.631 against 25.114 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.689 mW. The check of commit 2cc068b did not fail on its own bad case here; that of commit 9e320b2, run on the same database, passes and fails on the bad case (above) | `make idle-power`, run rel2 | met |
-| select-to-port slack per bank | every bank at least 0 | address 481.2 to 619.8 ps, data 645.5 to 706.7 ps; least slack port 1 bank 2, address path, 75.4 um from its IS2 register; every net on the 32 measured paths has parasitics (table in `doc/integration.rst`) | `make bank-slack`, run rel2 | met |
-| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 30.2 ps apart at SS; at SS only the free branch misses (22.3 ps spread); at FF 22 groups miss: 18 macro gates' pins and 4 shelf slot gates' flops 20.1 to 25.6 ps before the free flops. Port skew and clock slew pass at sign-off | `make clock-skew`, run rel2 | open |
-| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built; the abstract passes the pin-order check; every interface meets its budget in the context timing | `make views`, run rel2 | met |
-| static IR drop | 3% per rail at 1.5 mW per macro | 2.72% on VSS, the worse rail, from the feed points under the 14 bump pads | signoff ir, run rel2 | met |
-| routing, antenna, DRC, LVS | clean | detailed route with no marker after 13 rounds; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rel2 | met |
-| signal slew and capacitance | 320 ps, Liberty capacitance | 13 pins over at SS (337.7 ps), 4 at TT, 18 at FF; none over capacitance. With the repair round none at any corner (run x2) | signoff electrical, runs rel2 and x2 | met by run x2; open for a clean `make signoff` |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; slack and electrical open on the pending list | `make signoff` (and `signoff run --record` on the same database), run rel2 | open |
+| four-state reset | no control output unknown | pass | `scripts/reset_sim.sh`, run rel4 | met |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -11.0 ps at SS (54 of 9,157 endpoints, -0.181 ns); hold met at every corner and mode (+13.2 ps at FF, +29.3 at SS); -22.6 ps after the tree, -65.4 ps on the routed database, -20.6 ps after the first swap session, -11.0 ps after the ECO. Run rel2 -32.5 ps; `make eco-skew` on run v1 -8.0 ps on 18 endpoints (run v3) | signoff slack, runs rel4, rel2 and v3 | open |
+| logic cells | about 50,000 | 49,403 cells without buffers and ties (sign-off size check); 49,207 logic cells at `QUEUE_DEPTH` 25 at freeze | signoff size, run rel4; freeze-c446487 | met |
+| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.09% at the floorplan | `make check-floorplan` and signoff goals, run rel4 | met, frozen |
+| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rel4 | met |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rel4 | met |
+| SLVT share | at most 32% of cells | 22.0% (13,785 of 62,637 cells in the final netlist; run rel2 18.7%) | `make check-shares`, run rel4 | met |
+| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) | `make check-shares`, run rel4 | met |
+| idle power | at most 15% of full load | 6.7% of standard-cell power (1.701 against 25.436 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.822 mW. The check fails on its bad case (the late shelf dump), as it should | `make idle-power`, run rel4 | met |
+| select-to-port slack per bank | every bank at least 0 | address 499.4 to 638.8 ps, data 645.5 to 706.7 ps; least slack port 1 bank 2, address path, 75.4 um from its IS2 register; every net on the 32 measured paths has parasitics (the table in `doc/integration.rst` is still run rel2's) | `make bank-slack`, run rel4 | met |
+| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 30.1 ps apart at SS; at SS only the free branch misses (22.5 ps spread); at FF 22 groups miss: 18 macro gates' pins and 4 shelf slot gates' flops 20.1 to 25.5 ps before the free flops. Port skew (19.3 ps) and clock slew (43.3 ps) pass at sign-off | `make clock-skew`, signoff clocks, run rel4 | open |
+| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built; the abstract passes the pin-order check, and fails on its bad copy; the context timing figures in `doc/integration.rst` are run rel2's | `make views`, runs rel4 and rel2 | met |
+| static IR drop | 3% per rail at 1.5 mW per macro | 2.72% on VSS, the worse rail, from the feed points under the 14 bump pads | signoff ir, run rel4 | met |
+| routing, antenna, DRC, LVS | clean | detailed route with no marker after 13 rounds, the ECO route with none; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rel4 | met |
+| signal slew and capacitance | 320 ps, Liberty capacitance | no pin over slew or capacitance at any corner (run rel2, without the repair round: 13 pins over slew at SS) | signoff electrical, run rel4 | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; slack open on the pending list | `signoff run --record` on run rel4's final database | open |
 
 ## Open
 
-- Setup at SS (-32.5 ps on run rel2, -34.7 ps with the repair round). The
-  cause and the two remedies not yet tried are above (Status).
-- The own clock budgets: the free branch spreads 22.3 ps at SS, and at FF 18
+- Setup at SS: -11.0 ps on 54 endpoints (run rel4). Three attempts on its
+  cause since run rel2 (the ECO repair round, the ECO's threshold-voltage
+  rounds, and `make eco-skew`, best -8.0 ps on 18 endpoints with +0.2 ps of
+  hold) have not closed it; the pending row gives each figure and the cause
+  (Status, `runs/r17_vt_rounds.rst`). Not tried: a hold buffer on the scan
+  input of each failing register that has no hold room, so that its clock
+  can come later, and a tree whose branches share more than the clock root.
+- No `make signoff` from a clean checkout of the present flow has run to its
+  end: run rel4 stopped in its repair round (FLW-0966, fixed in commit
+  cc8c4f8) and was finished by hand. Release 1.0 waits for such a run.
+- The own clock budgets: the free branch spreads 22.5 ps at SS, and at FF 18
   macro gates' clock pins and 4 shelf slot gates' flops arrive 20 to 26 ps
   before the free flops. The balancing works on placement estimates at SS.
-- `make idle-power` of commit 9e320b2 has run on the databases of runs h1 and
-  rel2, but not yet inside a `make signoff`.
-- A clean `make signoff` with the repair round on has not run to its end
-  (run rel3 was stopped during global route).
-- 1,270 hold cells in run rel2's tree-stage database.
+- `doc/integration.rst` still gives run rel2's figures (bank table, views'
+  context timing, power); run rel4's are in the table above.
+- The ECO repair round fails with RSZ-0074 when run a second time on a
+  database that an ECO route wrote (run v2); the flow runs it once.
+- 1,270 hold cells in the tree-stage database (runs rel2 and rel4).
 - The buses carry no bit order on their edges (tried: 1.6% more wire and
   13.5 ps less setup before placed repair, so left out).
-- Release 1.0 has not been made.
 - Weaknesses carried over: the broken RTL copies of the reset cases
   (`tests/cases/reset_*_bad.sed`) are applied by hand and no make target runs
   them; load hits during reset cannot be observed at any port; the gate-enable
@@ -124,7 +137,8 @@ row names another run.
 ## Integration
 
 Six copies sit in the application processor, one in each core. The notes in
-`doc/integration.rst` give the figures of run rel2; in short:
+`doc/integration.rst` give the figures of run rel2 (run rel4's are in the
+targets table); in short:
 
 | topic | what chip integration does |
 |---|---|
@@ -194,7 +208,8 @@ outside the checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks, case files against the model, reset simulation, flow through global placement, floorplan check, early sign-off |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, to GDS; `make eco` swaps threshold voltages on the routed database before fill, then runs a round of buffers and sizing with its incremental route (`ECO_REPAIR=0` leaves the round out) (`runs/r10_eco.rst`, `runs/r16_clock_latency.rst`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, to GDS; `make eco` swaps threshold voltages in rounds on the routed database before fill, then runs a round of buffers and sizing with its incremental route and swaps again (`ECO_REPAIR=0` leaves the round out) (`runs/r10_eco.rst`, `runs/r16_clock_latency.rst`, `runs/r17_vt_rounds.rst`) |
+| `make eco-skew` | after `make eco`, one clock buffer before each failing register whose launched paths and hold have room, its ECO route and the swap session; then `make final` (not in `make signoff`) |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode, and the abstract's pin-order check |
 | `make signoff` | rebuilds from an empty work folder to GDS, then runs `signoff`, the reset simulation, the views and the checks below |
 | `make scan-sim`, `make idle-power`, `make bank-slack`, `make clock-skew`, `make check-shares` | the project's own target checks on the final database |
