@@ -1046,17 +1046,26 @@ must follow.
        store with ROB ID 127 must win port 2 against the shelf store with ROB
        ID 0 (select 437, issue 440).
 
-The run fails on each of these copies of the RTL:
+The run fails on each of these copies of the RTL. Six of them are patches in
+``tests/cases/``, which sign-off's faults check plants one at a time and
+which must each turn the bench's reset run from pass to fail:
 
-- flush, or commit, taken while the synchronized reset is asserted, and the
-  copy that ``tests/cases/reset_inputs_bad.sed`` makes;
-- flush, or commit, ignored in r+2 because its input register leaves reset
-  one cycle late;
+- flush, commit and load hits taken while the synchronized reset is asserted
+  (``reset_inputs_bad.patch``);
+- flush, commit and load hits ignored in r+2 because their input register
+  leaves reset one cycle late (``reset_inputs_late_bad.patch``);
 - D0 on ``rst_n`` instead of the synchronized reset
-  (``tests/cases/reset_bus_held_bad.sed``), which takes the held group in
-  r or r+1 while ``disp_ready`` is low;
-- D0 held in reset one cycle longer, which loses the group of r+2;
-- ``disp_ready`` or ``iss_valid`` without its reset gate.
+  (``reset_bus_held_bad.patch``), which takes the held group in r or r+1
+  while ``disp_ready`` is low;
+- D0 held in reset one cycle longer, which loses the group of r+2
+  (``reset_bus_late_bad.patch``);
+- ``disp_ready`` or ``iss_valid`` without its reset gate
+  (``reset_disp_ready_bad.patch``, ``reset_iss_valid_bad.patch``).
+
+Each patch changes flush, commit and load hits together; no copy with flush
+alone or commit alone is kept. The two copies that change D0's
+reset and the one without the ``disp_ready`` gate fail every run of the
+bench, not only the reset run.
 
 Each of them fails by a mismatch at a port. The copy that ignores a flush in
 r+2 stops first on the scoreboard's assertion, and without the assertion it

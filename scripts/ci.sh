@@ -7,8 +7,8 @@ results=build/flow/results/asap7/outcrop_sch/base
 mkdir -p "$out"
 
 # start the function checks beside the flow
-echo "ci: signoff --only lock,design,bench,mutants,coverage started in the background"
-signoff run signoff/outcrop_sch.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function >"$out/function.log" 2>&1 &
+echo "ci: signoff --only lock,design,bench,mutants,coverage,faults started in the background"
+signoff run signoff/outcrop_sch.toml --only lock,design,bench,mutants,coverage,faults -j 4 --out build/signoff/ci-function >"$out/function.log" 2>&1 &
 function_pid=$!
 
 # check the committed cases are the model's

@@ -477,3 +477,29 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "asynchronous reset of the block, released through u_reset_sync; scan_en does not bypass it"
+
+# the reset cases' broken copies (Outcrop-SCH plan, Verification, Reset tests): each must
+# fail the bench's reset run
+[[fault]]
+patch = "tests/cases/reset_inputs_bad.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/cases/reset_inputs_late_bad.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/cases/reset_bus_held_bad.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/cases/reset_bus_late_bad.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/cases/reset_disp_ready_bad.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/cases/reset_iss_valid_bad.patch"
+fails = "bench:run/test=reset"
