@@ -84,7 +84,7 @@ export PLACE_DENSITY = 0.60
 # legalization (flow/select_padding.tcl): all of run b1's last router markers sat
 # among them (runs/r13_route_b1.rst).
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/select_padding.tcl
-export PRE_CTS_TCL = $(FLOW_DIR)/select_padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SELECT_PAD_LEVELS = 4
 export SELECT_PAD_SITES = 3
 export SCAN_CHAINS = 8
@@ -112,6 +112,12 @@ export SCAN_RESTITCH = 1
 # from -33.1 to -18.9 ns, with hold at SS unchanged at -39.4 ps and 40 more balancing
 # buffers (95). One buffer fewer in the chain left the free flops early, and hold fell to -58 ps.
 export CLOCK_SHARED_ROOT = 1
+# The clock gates below the region gates can be moved up to the clock before the tree,
+# each with the AND of both enables (flow/clock_flatten.tcl, flow/pre_cts.tcl). On run
+# rel5's placement this took the free flops' clock from 518 to 368 ps, the tree stage
+# from -22.6 to -15.0 ps and its hold cells from 1,270 to 300 (run w2,
+# runs/r18_release.rst). It stays off until a whole run has taken it to sign-off.
+export CLOCK_GATE_FLATTEN ?= 0
 # The gated branches that the tree leaves early against the free flops get up to this
 # many buffers of this master in front of their gates or branch roots before repair
 # (flow/clock_balance.tcl).

@@ -676,6 +676,33 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - -
+   * - w0
+     - 9a455a2, rel5's placement, tree stage of 1dcb361 stopped before repair, 2 threads
+     - tree stage, balanced, before repair
+     - -59.7
+     - -18,911
+     - -39.4 (SS)
+     - -
+     - -
+     - -
+   * - w1
+     - 9a455a2, rel5's placement, clock gates moved up to the clock (``flow/clock_flatten.tcl``), stopped before repair, 2 threads
+     - tree stage, balanced, before repair
+     - -57.6
+     - -14,304
+     - -36.3 (SS)
+     - -
+     - -
+     - -
+   * - w2
+     - 9a455a2, rel5's placement, clock gates moved up to the clock, flow of 1dcb361, 3 threads
+     - global route (tree stage -15.0 ps, 300 hold cells)
+     - -35.9
+     - -3,480
+     - +15.0 with its margin
+     - 0
+     - -
+     - -
 
 Records:
 
@@ -714,5 +741,8 @@ Records:
 - ``r17_vt_rounds.rst``: the ECO's threshold-voltage rounds (runs v1 and v2), a later clock for
   failing registers with room (run v3), and
   ``make signoff`` of the flow with them (run rel4)
+- ``r18_release.rst``: the reset cases' broken copies as sign-off faults, clock gates
+  moved up to the clock (runs w0, w1 and w2 on run rel5's placement), and ``make
+  signoff`` for release 1.0 (run rel5)
 - ``signoff.csv``: the figures of the last whole sign-off run written by
   ``signoff run signoff/outcrop_sch.toml --record`` (the run is named in the README)

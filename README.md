@@ -111,9 +111,15 @@ another run. Rows on run rel2 (`make signoff` from a clean checkout of commit
   cause since run rel2 (the ECO repair round, the ECO's threshold-voltage
   rounds, and `make eco-skew`, best -8.0 ps on 18 endpoints with +0.2 ps of
   hold) have not closed it; the pending row gives each figure and the cause
-  (Status, `runs/r17_vt_rounds.rst`). Not tried: a hold buffer on the scan
-  input of each failing register that has no hold room, so that its clock
-  can come later, and a tree whose branches share more than the clock root.
+  (Status, `runs/r17_vt_rounds.rst`). A fourth, judged at global route on
+  run rel5's placement (run w2, `runs/r18_release.rst`): the 141 clock gates
+  that sat below a region gate moved up to the clock with the AND of both
+  enables (`flow/clock_flatten.tcl`, `CLOCK_GATE_FLATTEN`, off in the flow).
+  The free flops' clock came 150 ps sooner, and global route read -35.9 ps
+  against -51.7 ps, with 300 hold cells at the tree stage against 1,270. No
+  whole run has taken it through the route, the ECO and sign-off yet. Not
+  tried: a hold buffer on the scan input of each failing register that has no
+  hold room, so that its clock can come later.
 - No `make signoff` from a clean checkout of the present flow has run to its
   end: run rel4 stopped in its repair round (FLW-0966, fixed in commit
   cc8c4f8) and was finished by hand. Release 1.0 waits for such a run.
@@ -127,9 +133,9 @@ another run. Rows on run rel2 (`make signoff` from a clean checkout of commit
 - 1,270 hold cells in the tree-stage database (runs rel2 and rel4).
 - The buses carry no bit order on their edges (tried: 1.6% more wire and
   13.5 ps less setup before placed repair, so left out).
-- Weaknesses carried over: the broken RTL copies of the reset cases
-  (`tests/cases/reset_*_bad.sed`) are applied by hand and no make target runs
-  them; load hits during reset cannot be observed at any port; the gate-enable
+- Weaknesses carried over: load hits during reset cannot be observed at any
+  port (the broken RTL copies of the reset cases are now sign-off faults,
+  `tests/cases/reset_*_bad.patch`, commit 7e071ed); the gate-enable
   check runs on the RTL only; scan pins sit up to 8.5 um outside their
   chains' bands; `scripts/bank_slack.tcl` and `scripts/clock_skew.tcl` repeat
   about 40 lines of extraction and annotation checks.
