@@ -297,6 +297,19 @@ are left as they are. The same stage stitches the scan chains again by the
 tree's leaf clusters before hold repair, since a scan hop between two leaves
 sees their unshared insertion and needs about one hold cell.
 
+The fine gates sit below the region gates, so the deepest branch (macro tree,
+a queue gate copy, its tree, the age gate, its tree) sets the delay that every
+other branch, the free flops' included, is padded to, and launch and capture
+share none of that padding. ``flow/clock_flatten.tcl`` can move each gate that
+takes its clock from another gate's gated clock up to that gate's own clock,
+with the AND of both enables on its enable pin, which gives the same gated
+clock at every rising edge. On run rel5's placement it took the free flops'
+clock from 518 to 368 ps and global route from -51.7 to -35.9 ps (run w2,
+run record *Release run rel5, the reset faults, and clock gates moved up to
+the clock*). The fine gates are then clocked while the block is idle. The
+flow leaves it off (``CLOCK_GATE_FLATTEN``) until a whole run has taken it
+to sign-off.
+
 Reset sets the three region flops, so every region is clocked from the second
 edge of the synchronized reset, which lasts at least two edges, and in the
 first cycle after it. The synchronized reset is ORed into the enable of every

@@ -190,5 +190,16 @@ Run rel5 is ``make signoff NUM_CORES=12`` in a clean clone of commit 1dcb361
 at /work/rel5, started at 21:35 with an empty work folder (the machine had
 been replaced and no earlier build survived).
 
-When this section was first committed, the run had reached its detailed
-route; its figures follow below in a later commit.
+- Synthesis to placement took 40 min. The tree stage ran from 22:15 to 23:58
+  and gave -22.57 ps with 1,270 hold buffers, as runs rel4, rel3 and rc1 did.
+- Global route, with its repair, ran from 23:58 to 01:17: -51.7 ps at SS,
+  -9.40 ns over 736 failing endpoints, hold +15.1 ps with 14 hold cells, no
+  overflow. Setup repair took 3,776 s there.
+- The detailed route started at 01:17. It had 8,618 markers after its first
+  round and 7,804 after its second, at 02:11.
+
+The run was slower than run rel4 (synthesis to the end of the detailed route
+in 2 h 29 min): runs w0, w1 and w2 on 2 to 3 threads and a CI run on 8 ran
+beside it on the 15 cores; how much of the difference that load explains
+was not measured. The rest
+of the run follows in a later commit.

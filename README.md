@@ -30,7 +30,11 @@ round's own extraction check (FLW-0966), and `make signoff` ended with
 was moved to it, and the rest of the `signoff` target was run by hand from
 the repair round on: `make final`, `signoff run`, the reset simulation,
 `make views` and the project's checks. So rel4 is not one `make signoff`
-from a clean checkout. Release 1.0 waits for such a run.
+from a clean checkout. Release 1.0 waits for such a run: run rel5, `make
+signoff NUM_CORES=12` in a clean clone of commit 1dcb361 on an empty work
+folder, started at 21:35 on 2026-12-23 and still running when this README was
+last committed. Its tree stage repeats run rel4's (-22.6 ps, 1,270 hold
+cells); global route read -51.7 ps with no overflow (`runs/r18_release.rst`).
 
 Its sign-off verdict is `SIGNOFF OPEN`: 27 checks pass, among them routing,
 DRC, LVS, electrical (no pin over slew or capacitance at any corner), static
@@ -122,7 +126,8 @@ another run. Rows on run rel2 (`make signoff` from a clean checkout of commit
   hold room, so that its clock can come later.
 - No `make signoff` from a clean checkout of the present flow has run to its
   end: run rel4 stopped in its repair round (FLW-0966, fixed in commit
-  cc8c4f8) and was finished by hand. Release 1.0 waits for such a run.
+  cc8c4f8) and was finished by hand, and run rel5 was still running at the
+  last commit of this README. Release 1.0 waits for such a run.
 - The own clock budgets: the free branch spreads 22.5 ps at SS, and at FF 18
   macro gates' clock pins and 4 shelf slot gates' flops arrive 20 to 26 ps
   before the free flops. The balancing works on placement estimates at SS.
