@@ -195,8 +195,16 @@ been replaced and no earlier build survived).
 - Global route, with its repair, ran from 23:58 to 01:17: -51.7 ps at SS,
   -9.40 ns over 736 failing endpoints, hold +15.1 ps with 14 hold cells, no
   overflow. Setup repair took 3,776 s there.
-- The detailed route started at 01:17. It had 8,618 markers after its first
-  round and 7,804 after its second, at 02:11.
+- The detailed route ran from 01:17 to 02:25: 8,618 markers after its first
+  round, 7,804 after its second, none at the end (12 stubborn-tile rounds).
+- The ECO repeated run rel4's figures: routed -65.4 ps with 27 slew pins;
+  first swap session 3,451 cells to SLVT in 20 rounds, -20.6 ps (02:27 to
+  02:49); repair round 453 cells added and 16 resized, 291 sampled nets keep
+  their extraction, estimate -8.3 ps (to 03:38); ECO route with no marker,
+  -12.9 ps (to 04:04); second swap session 83 cells in 7 rounds, -11.0 ps at
+  SS, hold 29.3 ps at SS and 13.2 ps at FF, no slew or capacitance
+  violation (to 04:12). The GDS was written at 04:18, 6 h 42 min after the
+  start.
 
 The run was slower than run rel4 (synthesis to the end of the detailed route
 in 2 h 29 min): runs w0, w1 and w2 on 2 to 3 threads and a CI run on 8 ran

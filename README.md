@@ -20,21 +20,29 @@ M8, M9 and the power grid are left out.
 
 ## Status
 
-Not signed off. The figures below come from run rel4 at commit cc8c4f8
-(`runs/r17_vt_rounds.rst`). Run rel4 started as `make signoff NUM_CORES=12`
-in a clean clone of commit 675f8ed. The clone was moved to commits 9855511
-and 3084543 during its global and detailed route; those commits change only
-files that the ECO reads first. Its ECO repair round then stopped on the
-round's own extraction check (FLW-0966), and `make signoff` ended with
-`FAILED: final` after 3 h 20 min. Commit cc8c4f8 fixes the check. The clone
-was moved to it, and the rest of the `signoff` target was run by hand from
-the repair round on: `make final`, `signoff run`, the reset simulation,
-`make views` and the project's checks. So rel4 is not one `make signoff`
-from a clean checkout. Release 1.0 waits for such a run: run rel5, `make
-signoff NUM_CORES=12` in a clean clone of commit 1dcb361 on an empty work
-folder, started at 21:35 on 2026-12-23 and still running when this README was
-last committed. Its tree stage repeats run rel4's (-22.6 ps, 1,270 hold
-cells); global route read -51.7 ps with no overflow (`runs/r18_release.rst`).
+Not signed off, and release 1.0 not made. Run rel5 is `make signoff
+NUM_CORES=12` in a clean clone of commit 1dcb361 on an empty work folder,
+started at 21:35 on 2026-12-23 (`runs/r18_release.rst`). It reached its GDS
+at 04:18, 6 h 42 min later (scratch runs and CI shared the cores), and
+repeated run rel4's figures at every stage it logged: -22.6 ps and 1,270
+hold cells after the tree, a detailed route with no marker, routed -65.4 ps,
+3,451 swaps to -20.6 ps, the repair round's estimate -8.3 ps, ECO route
+-12.9 ps, and -11.0 ps after the last swap session.
+
+Its own `signoff run` was killed by the kernel's out-of-memory killer after
+its rtl check, because two further sign-off runs of the same database were
+started beside it: `--record` and `--release`, each in a clean clone of
+commit dc6eaea (flow files as 1dcb361 but for `flow/clock_flatten.tcl` and
+`flow/pre_cts.tcl`, whose switch is off; the configuration adds the reset
+faults) with `build/flow` linked to rel5's. So rel5 is again not one clean
+`make signoff` that passed every step. The `--record` run on its database
+read the same setup figure as rel4 (-0.011 ns at SS, 54 of 9,157 endpoints,
+-0.1808 ns in all), with every other check it had finished by then passing;
+the targets table below still gives run rel4's figures. At the last commit of this README the
+`--release` run had failed its slack check, as it must with setup open, and
+`make signoff` was still in its own checks; their results are not in this
+README. The rest of this section describes run rel4, whose figures rel5
+repeats.
 
 Its sign-off verdict is `SIGNOFF OPEN`: 27 checks pass, among them routing,
 DRC, LVS, electrical (no pin over slew or capacitance at any corner), static
@@ -75,10 +83,10 @@ rel4's final database, all pass except `make clock-skew` (below).
 `signoff run --release` was not run: the run is not one clean `make
 signoff`, and the release bars admit no open item.
 
-CI (`.ci/run`, which calls `make ci`) passed in 1,107 s (18.5 minutes) in a
-clean clone of commit 42e1b36 with an empty HOME, beside run rel4's ECO
-route. The commits after it change documents, the pending list, the sign-off
-record and the layout picture only.
+CI (`.ci/run`, which calls `make ci`) passed in 1,999 s (33 minutes) in a
+clean clone of commit 47cc4ea under /work with an empty HOME, beside run
+rel5's detailed route on 12 threads (1,131 s on 1dcb361 without that load).
+The commits after it change documents and the pending list only.
 
 ## Targets
 
