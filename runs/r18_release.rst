@@ -209,5 +209,27 @@ been replaced and no earlier build survived).
 The run was slower than run rel4 (synthesis to the end of the detailed route
 in 2 h 29 min): runs w0, w1 and w2 on 2 to 3 threads and a CI run on 8 ran
 beside it on the 15 cores; how much of the difference that load explains
-was not measured. The rest
-of the run follows in a later commit.
+was not measured.
+
+After the GDS, ``make signoff`` started its ``signoff run``. At 04:19 two more
+sign-off runs of the same database were started beside it, each in a clean
+clone of commit dc6eaea with ``build/flow`` linked to rel5's work folder:
+``--record`` (``--out build/signoff/record``) and ``--release`` (``--out
+build/signoff/release``), 4 jobs each. ``--release --record`` in one run is
+refused by the command (SIGNOFF ERROR: a release compares with the record,
+which must be written in a run of its own). At about 04:30 the kernel's
+out-of-memory killer ended ``make signoff``'s own sign-off process (6.0 GB
+resident) after its rtl check; ``make signoff`` went on with the reset
+simulation, ``make views`` and the checks, and can only end with ``FAILED:
+signoff``. Three sign-off runs of this design do not fit in 47 GB beside
+each other; the release run needs the machine to itself.
+
+What the ``--record`` run had given when this record was last committed
+(04:58): every check that had ended passed except slack, which is open on
+its pending row, with ``setup/func/SS`` at -0.011 ns from
+``u_queue.broadcast_tag[16]`` to ``u_scoreboard.ready_q[34]``, 54 of 9,157
+endpoints, -0.1808 ns in all, the same figures as run rel4. The
+``--release`` run had failed its slack check on that item, as the release
+bars require with any item open. Neither run had ended, so neither verdict,
+nor a new ``runs/signoff.csv``, is in this commit; ``runs/signoff.csv`` is
+still run rel4's.
