@@ -676,6 +676,15 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - -
+   * - rel5
+     - 9a455a2, ``make signoff`` from a clean clone of 1dcb361 on an empty work folder, 12 threads
+     - GDS (6 h 42 min, with scratch runs and CI beside it); its own ``signoff run`` killed by the out-of-memory killer; ``--record`` and ``--release`` in clones of dc6eaea on its database
+     - -11.0
+     - -181
+     - +13.2 (FF)
+     - 0
+     - 0 after the detailed route and the ECO route
+     - -
    * - w0
      - 9a455a2, rel5's placement, tree stage of 1dcb361 stopped before repair, 2 threads
      - tree stage, balanced, before repair

@@ -134,8 +134,10 @@ another run. Rows on run rel2 (`make signoff` from a clean checkout of commit
   hold room, so that its clock can come later.
 - No `make signoff` from a clean checkout of the present flow has run to its
   end: run rel4 stopped in its repair round (FLW-0966, fixed in commit
-  cc8c4f8) and was finished by hand, and run rel5 was still running at the
-  last commit of this README. Release 1.0 waits for such a run.
+  cc8c4f8) and was finished by hand, and run rel5's own sign-off run was
+  killed for memory beside two more sign-off runs (Status). Release 1.0
+  waits for one `make signoff` with the machine to itself, then `--record`
+  and `--release` one after the other.
 - The own clock budgets: the free branch spreads 22.5 ps at SS, and at FF 18
   macro gates' clock pins and 4 shelf slot gates' flops arrive 20 to 26 ps
   before the free flops. The balancing works on placement estimates at SS.
