@@ -92,10 +92,15 @@ reset controller. ``disp_ready`` and every ``iss_valid`` bit fall as soon as
 ``rst_n`` falls, through one gate after their registers, so that no transfer
 is accepted or issued while the block is in reset. ``disp_ready`` is high from
 cycle r+2 when ``rst_n`` rises in cycle r (*Outcrop-SCH interface*, Reset).
+Because these outputs fall between clock edges, their receivers in rename and
+the execution cluster must be reset with the block, or ``rst_n`` must be
+asserted from a register on ``clk``.
 
 Reset empties the block and returns its configuration to the reset value, so
 reset a copy together with its core's rename and reorder buffer, which must
-agree with it on the configuration and on the micro-ops in flight.
+agree with it on the configuration and on the micro-ops in flight. Reset or
+squash the two load pipes with it too, because the block cannot tell a stale
+load-hit tag from a new one.
 
 The path from ``rst_n`` is bounded to one functional period, 1066.7 ps, in
 both modes, with no hold check. The Liberty models leave out the path from

@@ -270,14 +270,18 @@ Program order
 
 The age of ROB ID x is ``(x - head) mod 128``, where head is the commit head
 register. Micro-op a is older than b when its age is smaller. The core keeps
-at most 128 micro-ops in flight, so ages are unique.
+at most 128 micro-ops in flight, so ages are unique. Rename may send an ID
+again from the cycle in which ``commit_valid`` names a younger micro-op as the
+oldest. IDs may skip between groups.
 
 ``commit_valid`` high in cycle c writes ``commit_rob_id`` into the commit head
 at the end of c. The core must drive ``commit_valid`` in every cycle in which
 the oldest micro-op in flight changes. When nothing is in flight,
-``commit_rob_id`` is the ID that rename allocates next. With a flush the core
-drives ``commit_valid`` in the same cycle, with the ID of the first micro-op
-that rename sends after the flush.
+``commit_rob_id`` is the ID that rename allocates next. After reset the first
+ID is 0, unless ``commit_valid`` writes it into the head in or before the cycle
+of the first transfer. With a flush the core drives ``commit_valid`` in the
+same cycle, with the ID of the first micro-op that rename sends after the
+flush.
 
 Reset
 -----
@@ -295,7 +299,9 @@ If ``rst_n`` rises during cycle r, the synchronized reset is asserted up to the
 edge that closes cycle r+1 and the flops reset at that edge too. Cycle r+2 is
 the first cycle after reset, and ``disp_ready`` is high in it. A group
 transferred in cycle r+2 is accepted. A group on the bus in a cycle in which
-``disp_ready`` is low is not transferred.
+``disp_ready`` is low is not transferred. Load-hit tags, flush and commit in a
+cycle up to r+1 are ignored. The execution cluster sends no load-hit tag from
+cycle r+2 on for a micro-op that was in flight when ``rst_n`` fell.
 
 Dispatch
 --------
@@ -305,8 +311,8 @@ A group is transferred in cycle t when ``disp_ready`` is high and at least one
 
 D0 is a queue of two groups. A transferred group is written at the end of t.
 ``disp_ready`` in cycle t+1 is high when D0 holds at most one group after that
-edge, so a group sent in the cycle in which ``disp_ready`` falls always has
-room. ``disp_ready`` is high after reset.
+edge, so a group sent in the last cycle in which ``disp_ready`` is high always
+has room. ``disp_ready`` is high after reset.
 
 D1 works on the oldest group in D0 (the D1 group), and places its remaining
 slots in slot order up to the first slot that it cannot place. Placed slots
@@ -358,7 +364,8 @@ Six tags are broadcast in each cycle.
   1 to 3 and a valid destination broadcasts its destination on its port in
   cycle n+L.
 - Load-hit tags: ``lhit_valid[i]`` and ``lhit_tag[7*i +: 7]`` in cycle m are
-  broadcast in cycle m+1.
+  broadcast in cycle m+1. The execution cluster sends one load-hit tag for
+  each granted load, naming its destination, and no other tag.
 
 Each port has result-slot reservations. A micro-op with latency L in 1 to 3
 may be granted in cycle n only when no micro-op granted earlier on its port
@@ -470,6 +477,9 @@ The first micro-op kept is one transferred in cycle f+2. Rename must send the
 correct path from f+2 on. The execution cluster sends no load-hit tag in cycle
 f+1 or later for a micro-op that was in flight at the flush.
 
+Flushes may come in consecutive cycles. Each has these effects, so the first
+micro-op kept is transferred two cycles after the last flush.
+
 Where requests meet
 -------------------
 
@@ -502,5 +512,3 @@ Where requests meet
      - its micro-ops are dropped, its packets kept
    * - reset with a group on the bus
      - ``disp_ready`` is already low, so no transfer takes place
-   * - load-hit tag for a register that is already ready
-     - no effect beyond clearing its reserved bit
