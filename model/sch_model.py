@@ -173,6 +173,7 @@ class Scheduler:
         self.flush_register = False
         self.lhit_register = []
         self.queue = []
+        self.head_waiting = None
         self.empty_shelf()
         self.empty_issue()
         self.iss_valid_register = [False] * PORTS
@@ -416,16 +417,54 @@ class Scheduler:
             return True
         return now + uop.latency not in self.result_slots[uop.port]
 
+    def held_latencies(self, uop, now):
+        slots = self.result_slots[uop.port]
+        if uop.latency == 1 and now + 1 in slots:
+            return {2, 3} if now + 2 in slots else {2}
+        if uop.latency == 2 and now + 2 in slots:
+            return {3}
+        return set()
+
+    def head_held_latencies(self, now):
+        heads = self.heads()
+        if not heads or heads[0].rob != self.head_waiting:
+            return set()
+        return self.held_latencies(heads[0], now)
+
+    def queue_held_latencies(self, now):
+        held = [set() for _ in range(PORTS)]
+        heads = self.heads()
+        if not heads:
+            return held
+        for entry in self.queue:
+            if self.age(entry.uop.rob) >= self.age(heads[0].rob):
+                continue
+            if entry.ready1 and entry.ready2:
+                held[entry.uop.port] |= self.held_latencies(entry.uop, now)
+        return held
+
     def queue_candidates(self, now, tags):
         candidates = [None] * PORTS
+        held = [set() for _ in range(PORTS)]
+        heads = self.heads()
+        head_held = self.head_held_latencies(now)
         for entry in self.queue:
             port = entry.uop.port
             if candidates[port] is not None:
                 continue
+            waiting = entry.ready1 and entry.ready2
             if not self.source_ready(entry, tags):
                 continue
             if not self.slot_free(entry.uop, now):
                 self.count("result_slot_blocked")
+                if waiting:
+                    held[port] |= self.held_latencies(entry.uop, now)
+                continue
+            if entry.uop.latency in held[port]:
+                self.count("slot_held_for_older_queue")
+                continue
+            if entry.uop.latency in head_held and entry.uop.port == heads[0].port and self.age(entry.uop.rob) > self.age(heads[0].rob):
+                self.count("slot_held_for_head")
                 continue
             candidates[port] = entry
         return candidates
@@ -498,6 +537,7 @@ class Scheduler:
         grants = [None] * PORTS
         taken_ports = set()
         head_writes = set()
+        queue_held = self.queue_held_latencies(now)
         for k, uop in enumerate(heads):
             position = self.shelf_head + k
             if not self.present(position, now):
@@ -516,6 +556,9 @@ class Scheduler:
             if not self.slot_free(uop, now):
                 self.count("result_slot_blocked")
                 break
+            if uop.latency in queue_held[uop.port]:
+                self.count("slot_held_for_older_queue")
+                break
             if to_queue[uop.port]:
                 self.count("queue_older_than_shelf")
                 break
@@ -531,6 +574,13 @@ class Scheduler:
         for port in range(PORTS):
             if grants[port] is None and candidates[port] is not None:
                 grants[port] = Grant(candidates[port].uop, False)
+
+        self.head_waiting = None
+        if heads and self.present(self.shelf_head, now) and not self.hazard(heads[0]):
+            head = heads[0]
+            granted = grants[head.port] is not None and grants[head.port].uop is head
+            if not granted and all(self.ready[s] or self.matching(tags, s) is not None for s in head.sources()):
+                self.head_waiting = head.rob
 
         self.note_back_to_back(grants, tags)
         return grants
@@ -637,6 +687,7 @@ class Scheduler:
         self.queue = []
         self.empty_shelf()
         self.empty_issue()
+        self.head_waiting = None
         for group in self.d0:
             for slot, item in enumerate(group):
                 if isinstance(item, MicroOp):

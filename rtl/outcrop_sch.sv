@@ -56,6 +56,10 @@ module outcrop_sch #(
   logic [5:0][6:0]  broadcast_tag;
   logic [3:0]       slot1_taken;
   logic [3:0]       slot2_taken;
+  logic [3:0]       head_blocks2;
+  logic [3:0]       head_blocks3;
+  logic [3:0]       queue_blocks2;
+  logic [3:0]       queue_blocks3;
 
   logic [7:0][6:0]  dispatch_source_tag;
   logic [7:0]       dispatch_source_ready;
@@ -247,6 +251,10 @@ module outcrop_sch #(
     .load_hit_tag        (lhit_tag),
     .slot1_taken         (slot1_taken),
     .slot2_taken         (slot2_taken),
+    .head_blocks2        (head_blocks2),
+    .head_blocks3        (head_blocks3),
+    .queue_blocks2       (queue_blocks2),
+    .queue_blocks3       (queue_blocks3),
     .commit_head         (commit_head_q),
     .fill_target         (fill_target),
     .fill_word           (fill_word),
@@ -288,6 +296,10 @@ module outcrop_sch #(
     .load_hit_tag        (lhit_tag),
     .slot1_taken         (slot1_taken),
     .slot2_taken         (slot2_taken),
+    .queue_blocks2       (queue_blocks2),
+    .queue_blocks3       (queue_blocks3),
+    .head_blocks2        (head_blocks2),
+    .head_blocks3        (head_blocks3),
     .fill_target         (fill_target),
     .fill_word           (fill_word),
     .bypass_target       (bypass_target),

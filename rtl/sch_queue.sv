@@ -21,6 +21,10 @@ module sch_queue #(
   input  logic [1:0][6:0]        load_hit_tag,
   input  logic [3:0]             slot1_taken,
   input  logic [3:0]             slot2_taken,
+  input  logic [3:0]             head_blocks2,
+  input  logic [3:0]             head_blocks3,
+  output logic [3:0]             queue_blocks2,
+  output logic [3:0]             queue_blocks3,
 
   // Shelf window writes and heads
   input  logic [6:0]             commit_head,
@@ -70,6 +74,10 @@ module sch_queue #(
   logic [QUEUE_DEPTH-1:0] match1;
   logic [QUEUE_DEPTH-1:0] match2;
   logic [QUEUE_DEPTH-1:0] request;
+  logic [QUEUE_DEPTH-1:0] short_wait;
+  logic [QUEUE_DEPTH-1:0] long_wait;
+  logic [QUEUE_DEPTH-1:0] blocks2 [4];
+  logic [QUEUE_DEPTH-1:0] blocks3 [4];
   logic [QUEUE_DEPTH-1:0] port_request [4];
   logic [QUEUE_DEPTH-1:0] oldest [4];
   logic [QUEUE_DEPTH-1:0] older_than [QUEUE_DEPTH];
@@ -177,6 +185,8 @@ module sch_queue #(
     logic [3:0]  new_hazard;
     logic [3:0]  slot_uses;
     logic        slot_free;
+    logic        waiting;
+    logic        held;
     logic        reachable;
 
     assign port = word_q[PORT_LSB +: 2];
@@ -219,10 +229,19 @@ module sch_queue #(
       end
     end
 
-    // Request when ready and the result slot is free
+    // Wait when ready by the ready bits alone but the result slot is taken
     assign slot_free = ~((latency == 2'd1) & slot1_taken[port]) & ~((latency == 2'd2) & slot2_taken[port]);
+    assign waiting = valid_q[entry] & ready1_q[entry] & ready2_q[entry];
+    assign short_wait[entry] = waiting & (latency == 2'd1) & slot1_taken[port];
+    assign long_wait[entry] = waiting & (latency == 2'd2) & slot2_taken[port];
+
+    // Leave the next slots of an older waiting micro-op of the port alone. The ready
+    // bits and slots are register outputs, so this stays off the wakeup path.
+    assign held = ((latency == 2'd2) & (|(blocks2[port] & older_than[entry]) | (head_blocks2[port] & ~older_than_head[entry]))) | ((latency == 2'd3) & (|(blocks3[port] & older_than[entry]) | (head_blocks3[port] & ~older_than_head[entry])));
+
+    // Request when ready and the result slot is free
     assign latency_code[entry] = {latency == 2'd3, latency == 2'd2, latency == 2'd1};
-    assign request[entry] = valid_q[entry] & (ready1_q[entry] | match1[entry]) & (ready2_q[entry] | match2[entry]) & slot_free;
+    assign request[entry] = valid_q[entry] & (ready1_q[entry] | match1[entry]) & (ready2_q[entry] | match2[entry]) & slot_free & ~held;
 
     for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_port
       assign port_request[issue_port][entry] = request[entry] & (port == 2'(issue_port));
@@ -297,6 +316,20 @@ module sch_queue #(
       assign older_than[column][row] = row_older_q;
       assign older_than[row][column] = ~row_older_q;
     end
+  end
+
+  // Collect the waiting entries that hold slots for latency two and three
+  for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_blocks
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+      logic on_port;
+
+      assign on_port = word[entry][PORT_LSB +: 2] == 2'(issue_port);
+      assign blocks2[issue_port][entry] = on_port & short_wait[entry];
+      assign blocks3[issue_port][entry] = on_port & ((short_wait[entry] & slot2_taken[issue_port]) | long_wait[entry]);
+    end
+
+    assign queue_blocks2[issue_port] = |(blocks2[issue_port] & older_than_head);
+    assign queue_blocks3[issue_port] = |(blocks3[issue_port] & older_than_head);
   end
 
   // Choose the oldest requesting entry per port

@@ -20,6 +20,10 @@ module sch_shelf (
   input  logic [1:0][6:0]     load_hit_tag,
   input  logic [3:0]          slot1_taken,
   input  logic [3:0]          slot2_taken,
+  input  logic [3:0]          queue_blocks2,
+  input  logic [3:0]          queue_blocks3,
+  output logic [3:0]          head_blocks2,
+  output logic [3:0]          head_blocks3,
 
   // Window writes and heads
   output logic [3:0][11:0]    fill_target,
@@ -85,6 +89,8 @@ module sch_shelf (
   logic [3:0][45:0]        read_data;
   logic [3:0]              head_present;
   logic [3:0]              may_issue;
+  logic [3:0]              sources_ok;
+  logic                    head_waiting_q;
   logic [3:0]              head_writes;
   logic [3:0][6:0]         head_dest;
   logic [3:0][1:0]         head_port;
@@ -309,6 +315,7 @@ module sch_shelf (
     logic        source1_ok;
     logic        source2_ok;
     logic        slot_free;
+    logic        held;
 
     // Rotate the one-hot slot of head 0 to this head
     if (head == 0) begin : g_first_select
@@ -355,7 +362,9 @@ module sch_shelf (
     assign source1_ok = ~word[SOURCE1_VALID] | ((head_source_ready[2*head] | match1) & ~taken1);
     assign source2_ok = ~word[SOURCE2_VALID] | ((head_source_ready[2*head+1] | match2) & ~taken2);
     assign slot_free = ~((latency == 2'd1) & slot1_taken[port]) & ~((latency == 2'd2) & slot2_taken[port]);
-    assign may_issue[head] = head_present[head] & source1_ok & source2_ok & ~(word[DEST_VALID] & hazard[head]) & ~port_taken & slot_free;
+    assign held = ((latency == 2'd2) & queue_blocks2[port]) | ((latency == 2'd3) & queue_blocks3[port]);
+    assign sources_ok[head] = source1_ok & source2_ok;
+    assign may_issue[head] = head_present[head] & sources_ok[head] & ~(word[DEST_VALID] & hazard[head]) & ~port_taken & slot_free & ~held;
 
     // Issue in order. The select adds the choice between queue and shelf per port.
     assign head_ready[head] = &may_issue[head:0];
@@ -365,6 +374,27 @@ module sch_shelf (
   end
 
   assign head_rob_id = head_word[0][ROB_LSB +: 7];
+
+  // Note a head 0 that had its sources and no hazard but was not issued. Taken from
+  // the last cycle, its waiting state stays off the wakeup path of the queue's requests.
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      head_waiting_q <= 1'b0;
+    end else begin
+      head_waiting_q <= head_present[0] & sources_ok[0] & ~(head_writes[0] & hazard[0]) & ~head_issue[0];
+    end
+  end
+
+  // Hold the slots that a waiting head 0 needs next from younger queue entries
+  for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_head_blocks
+    logic       on_port;
+    logic [1:0] latency;
+
+    assign on_port = head_waiting_q & (head_port[0] == 2'(issue_port));
+    assign latency = head_word[0][LATENCY_LSB +: 2];
+    assign head_blocks2[issue_port] = on_port & (latency == 2'd1) & slot1_taken[issue_port];
+    assign head_blocks3[issue_port] = on_port & slot2_taken[issue_port] & (((latency == 2'd1) & slot1_taken[issue_port]) | (latency == 2'd2));
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_fill_word
     assign fill_word[bank] = read_data[bank][36:0];
