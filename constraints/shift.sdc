@@ -8,9 +8,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# Hold every scan flop on its scan input and every clock gate open, as in shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_inputs]
@@ -45,6 +42,9 @@ set_output_delay {*}$outside -max 4000 [get_ports {iss_valid[*] iss_uop[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {iss_valid[*] iss_uop[*]}]
 
 # Scan ports
+# scan_en has no case analysis in this mode, so that it is timed to the SE pin of every
+# scan flop and clock gate. Held at 1, it would stop OpenSTA's clock at every clock gate
+# and leave only the free flops timed. The D inputs are then checked too, as in func.
 set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]

@@ -41,13 +41,17 @@ its only synchronizer is the reset's.
 In mode ``shift`` the same pin runs at 100 MHz (10 ns) with ``scan_en`` held
 high. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, 492 or 493
 flops each on run rel2. The chip's test controller drives ``scan_en`` and the
-scan inputs, and in ``func`` it must hold ``scan_en`` low.
+scan inputs, and in ``func`` it must hold ``scan_en`` low. The block's
+constraints hold ``scan_en`` at 0 in ``func``, so its ``func`` budget below is
+not timed, and leave it free in ``shift``, where it is timed from the pin to
+every scan flop and clock gate.
 
 The clock tree, with its region and fine clock gates, lies inside the block.
 The Liberty models give its insertion delay from the ``clk`` pin to the
 registers (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge).
 The budgets below count from the mean arrival at the registers, which the
-context SDCs report:
+context SDCs report. Both modes clock every register through the same tree,
+so the mean is the same in both:
 
 .. list-table::
    :header-rows: 1
@@ -56,19 +60,19 @@ context SDCs report:
    * - corner
      - earliest register, ps
      - latest register, ps
-     - mean, ``func`` (``shift``), ps
+     - mean, ps
    * - slow (SS, 0.63 V, 100 C)
      - 377.6
      - 422.0
-     - 503.2 (504.3)
+     - 503.2
    * - typical (TT, 0.70 V, 25 C)
      - 288.0
      - 325.1
-     - 366.9 (372.9)
+     - 366.9
    * - fast (FF, 0.77 V, 0 C)
      - 235.4
      - 275.4
-     - 292.9 (302.2)
+     - 292.9
 
 Balance the chip's tree so that the registers that launch into and capture
 from the block, in rename, the execution cluster and the core's retirement
@@ -180,10 +184,10 @@ written by ``scripts/views/write_context.tcl`` from ``constraints/``. Each
 holds the clock, the drivers and loads that sign-off assumed
 (``BUFx2_ASAP7_75t_R`` and 5 fF at every port), the budgets and the reset
 bound, without the block's derates. The budgets count from the reference
-register whose clock arrives nearest the mean at every corner. On run rel2
-that is ``u_queue.g_entry[24].word_q[14]$_DFF_P_`` in ``func`` and
-``u_scoreboard.reserved_q[15]$_SDFF_PP0_`` in ``shift``, both within 1 ps of
-the mean. Read the file with the block's netlist and SPEF, at the chip after
+register whose clock arrives nearest the mean at every corner, the same
+register in both modes. On run rel2 that is
+``u_queue.g_entry[24].word_q[14]$_DFF_P_``, within 1 ps of the mean. Read the
+file with the block's netlist and SPEF, at the chip after
 ``current_instance`` for each copy. With the Liberty model, which has no inner
 pins, add the mean arrival to each input delay and subtract it from each output
 delay instead. On run ms, OpenSTA read the ``func`` file with the views'
@@ -191,10 +195,10 @@ netlist and slow SPEF and gave no error and no warning about the SDC. That
 reading was not repeated on run rc1 or on run rel2.
 
 The generator also gives the block's own worst slack against each budget in
-mode ``func``, with its derates and driving cells, from one OpenROAD session
-that loads all three corners. On run rel2 every interface meets setup and
-hold at every corner, and the flush input has the least margin, 13.5 ps of
-setup at the slow corner:
+each mode, with its derates and driving cells, from one OpenROAD session that
+loads all three corners. In mode ``func`` on run rel2 every interface meets
+setup and hold at every corner, and the flush input has the least margin,
+13.5 ps of setup at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +268,10 @@ setup at the slow corner:
      - 509.0
      - 46.4
 
-In mode ``shift`` the clock gates' test enable is held at 1, and OpenSTA then
-passes no clock through the gates. That session therefore clocks only the 343
-registers on the free clock, its mean arrival in the clock table is theirs,
-and it gives no slack.
+Run rel2 gives no such figures for mode ``shift``. Its shift constraints held
+``scan_en`` at 1, which stops OpenSTA's clock at every clock gate, so that
+session clocked only the 343 registers on the free clock. The views of the
+next routed run give the ``shift`` slack.
 
 Hand-off views
 --------------

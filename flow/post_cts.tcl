@@ -5,7 +5,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 # Free scan_en, so that repair also fixes hold on the scan paths that shift mode uses.
-# Sign-off holds it at 0 in func and at 1 in shift, and times its setup in shift.
+# Sign-off holds it at 0 in func and leaves it free in shift, where it is timed from its
+# port to every SE pin against its 5 ns budget.
 unset_case_analysis [get_ports scan_en]
 
 # Stitch the scan chains again, now by the tree's leaf clusters (flow/scan_stitch.tcl).
@@ -17,7 +18,8 @@ if {![info exists ::env(SCAN_RESTITCH)] || $::env(SCAN_RESTITCH)} {
     restitch_scan_chains scan_leaf
 }
 
-# scan_en is static in functional use, so its setup at the functional period is no real path
+# scan_en is static in functional use, so its setup at the functional period is no real
+# path. Its hold here has the same zero budget as in shift.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 

@@ -753,5 +753,7 @@ Records:
 - ``r18_release.rst``: the reset cases' broken copies as sign-off faults, clock gates
   moved up to the clock (runs w0, w1 and w2 on run rel5's placement), and ``make
   signoff`` for release 1.0 (run rel5)
+- ``r19_shift_constraints.rst``: ``scan_en`` left free in mode ``shift``, so that the
+  clock passes the clock gates and ``scan_en`` is timed, checked on a test netlist
 - ``signoff.csv``: the figures of the last whole sign-off run written by
   ``signoff run signoff/outcrop_sch.toml --record`` (the run is named in the README)

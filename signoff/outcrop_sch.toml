@@ -12,7 +12,7 @@ gds = "build/flow/results/asap7/outcrop_sch/base/6_final.gds"
 name = "func"
 sdc = ["constraints/func.sdc"]
 
-# scan shift at 100 MHz, scan enable held high
+# scan shift at 100 MHz, scan enable free and timed from its port
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]

@@ -55,8 +55,6 @@ foreach corner [dict keys $corners] {
 
 # Measure the worst slack against each interface's budget at each corner
 # These are the block's own constraints, with its derates and the ports' driving cell.
-# In shift the clock gates' test enable is held at 1, and OpenSTA then passes no clock
-# through them, so only the registers on the free clock are timed and no slack is given.
 set interfaces {
     "rename in" {disp_valid[*] disp_uop[*]} from
     "rename out" disp_ready to
@@ -68,7 +66,7 @@ set interfaces {
     "scan out" {scan_out[*]} to
 }
 set slacks {}
-foreach {label ports direction} [expr {$mode eq "shift" ? {} : $interfaces}] {
+foreach {label ports direction} $interfaces {
     set line [format "#   %-12s" $label]
     foreach corner [dict keys $corners] {
         foreach side {max min} {
@@ -136,16 +134,10 @@ foreach line $arrivals {
     puts $file $line
 }
 puts $file "#"
-if {[llength $slacks]} {
-    puts $file "# Worst slack against the budgets with the block's derates, setup and hold, ps:"
-    puts $file "#                    slow              typical           fast"
-    foreach line $slacks {
-        puts $file $line
-    }
-} else {
-    puts $file "# The clock gates' test enable is held at 1 in this mode, so the session that wrote"
-    puts $file "# this file clocked only the [dict size $pins] registers on the free clock, and the mean"
-    puts $file "# arrival above is theirs. No slack is given for this mode."
+puts $file "# Worst slack against the budgets with the block's derates, setup and hold, ps:"
+puts $file "#                    slow              typical           fast"
+foreach line $slacks {
+    puts $file $line
 }
 puts $file ""
 puts $file $body

@@ -51,7 +51,8 @@ check. One is open on its pending list:
 
 - setup at SS, -11.0 ps on 54 of 9,157 endpoints (-0.181 ns), with hold met
   at every corner and mode (+13.2 ps at FF). Run rel2 had -32.5 ps on 513
-  endpoints.
+  endpoints. The shift constraints of both runs held `scan_en` at 1, so their
+  `shift` sessions clocked only the free registers and did not time `scan_en`.
 
 What changed since rel2 (commit 9855511) is the ECO's threshold-voltage
 session. It now works in rounds: every LVT cell on the three worst paths of
@@ -101,7 +102,7 @@ another run. Rows on run rel2 (`make signoff` from a clean checkout of commit
 | bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rel2 | met |
 | reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered; load hits driven alone, in mid-traffic and in the first cycle after reset, where no port can show them while the execution cluster keeps the load-hit rule of *Outcrop-SCH interface*, section Reset (table *Reset tests* in `doc/plan.rst`) | signoff bench, run rel2 | met |
 | four-state reset | no control output unknown | pass | `scripts/reset_sim.sh`, run rel4 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -11.0 ps at SS (54 of 9,157 endpoints, -0.181 ns); hold met at every corner and mode (+13.2 ps at FF, +29.3 at SS); -22.6 ps after the tree, -65.4 ps on the routed database, -20.6 ps after the first swap session, -11.0 ps after the ECO. Run rel2 -32.5 ps; `make eco-skew` on run v1 -8.0 ps on 18 endpoints (run v3) | signoff slack, runs rel4, rel2 and v3 | open |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -11.0 ps at SS (54 of 9,157 endpoints, -0.181 ns); hold met at every corner and mode (+13.2 ps at FF, +29.3 at SS), with only the free registers clocked in `shift`; -22.6 ps after the tree, -65.4 ps on the routed database, -20.6 ps after the first swap session, -11.0 ps after the ECO. Run rel2 -32.5 ps; `make eco-skew` on run v1 -8.0 ps on 18 endpoints (run v3) | signoff slack, runs rel4, rel2 and v3 | open |
 | logic cells | about 50,000 | 49,403 cells without buffers and ties (sign-off size check); 49,207 logic cells at `QUEUE_DEPTH` 25 at freeze | signoff size, run rel4; freeze-c446487 | met |
 | outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.09% at the floorplan | `make check-floorplan` and signoff goals, run rel4 | met, frozen |
 | pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rel4 | met |
