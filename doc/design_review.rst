@@ -294,3 +294,28 @@ findings below. Each names the fix and the check or run that covers it.
        estimates the touched nets, before the check (commit cc8c4f8).
      - run rel4 continued from its repair round: all 291 sampled nets keep
        their extraction
+   * - F16
+     - serious
+     - A queue entry requested its port only with its result slot free, and
+       the port granted its oldest requester. Behind 16 multiplies on port 3,
+       a ready branch-and-link found slot k+1 held by the multiply of k-2 in
+       every cycle k, while each younger multiply granted took the slot that
+       it needed in k+2. It was granted 130 cycles after the last older
+       multiply, and commit stopped behind it. A shelf head and a one-cycle
+       ALU micro-op behind two-cycle ones fared the same.
+     - A ready micro-op whose slot is taken waits and holds back younger
+       micro-ops of its port from the slots it needs next (specification,
+       Broadcast tags), formed from registered state only, so the wakeup path
+       is unchanged.
+     - ``+test=latency`` (its last three episodes: 3, 3 and 2 cycles after
+       the last older micro-op, against 130, 130 and 129 before)
+   * - F17
+     - serious
+     - The shift constraints held ``scan_en`` at 1. That constant on the
+       clock gates' ``SE`` pin disables their clock arc in OpenSTA, so shift
+       timed only the free flops, and ``scan_en`` itself was timed in
+       neither mode.
+     - ``scan_en`` is left free in shift and timed against its 5 ns budget
+       to every ``SE`` pin.
+     - a one-gate, one-flop netlist at SS and FF (runs/r19_shift_constraints.rst);
+       sign-off's shift mode on the next layout

@@ -372,6 +372,28 @@ may be granted in cycle n only when no micro-op granted earlier on its port
 broadcasts, or would broadcast were its destination valid, in cycle n+L. Two
 port tags therefore never fall due on one port in one cycle.
 
+A micro-op waits in cycle n when only its result slot keeps it back. A queue
+entry waits when both its ready bits are set at the start of n and its slot
+is taken. Head 0 waits when it was head 0 in cycle n-1 too, was then present
+with its sources ready and no hazard (see Shelf) but not granted, and its slot
+is taken in n. A waiting micro-op holds back younger micro-ops of its port
+from the slots that it needs next:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - waiting micro-op
+     - younger micro-ops of its port not granted in cycle n
+   * - latency 1
+     - latency 2, and latency 3 when slot n+2 is taken as well
+   * - latency 2
+     - latency 3
+
+A micro-op that waits in cycle n with latency 1 is granted by cycle n+2, and
+with latency 2 by cycle n+1, unless an older micro-op of its port is granted
+instead.
+
 Scoreboard
 ----------
 
@@ -409,8 +431,9 @@ which it is granted. Its source ready bits are set at the end of any cycle in
 which the source equals a broadcast tag.
 
 In cycle n an entry requests its port when both sources are ready (ready bit
-set, or equal to one of this cycle's broadcast tags) and its result slot is
-free. The queue candidate of a port is the oldest requesting entry bound to
+set, or equal to one of this cycle's broadcast tags), its result slot is free,
+and no waiting micro-op of its port holds back its latency: an older queue
+entry, or head 0 when the entry is younger than head 0. The queue candidate of a port is the oldest requesting entry bound to
 it. Among queue entries, older means placed earlier, which is program order.
 
 Shelf
@@ -442,6 +465,8 @@ Head k may issue in cycle n when all of these hold:
   as a valid source or as a valid destination;
 - none of heads 0 to k-1 is bound to its port;
 - its result slot is free;
+- no waiting queue entry of its port that is older than head 0 holds back its
+  latency;
 - its port goes to the shelf (below).
 
 Select
@@ -502,6 +527,8 @@ Where requests meet
        above T, and at most 128 positions are live
    * - two tags on one port in one cycle
      - prevented by the result-slot reservation
+   * - a waiting micro-op and a younger one of its port after one result slot
+     - the waiting one, by the holding rule of the broadcast tags section
    * - queue and shelf on one port
      - the older by the rule of the select section
    * - two shelf heads on one port

@@ -86,7 +86,11 @@ written.
 
 Each port keeps result-slot reservations for the next three cycles, so two
 micro-ops of different latencies never broadcast on one port in the same
-cycle.
+cycle. A micro-op that is ready but finds its slot taken waits, and holds
+back younger micro-ops of its port from the slots that it needs next, so it
+is granted within two cycles even beside a stream of multiplies. The hold is
+formed from the ready bits and reservations at the start of the cycle, so it
+adds nothing to the wakeup path of the loop below.
 
 For each port the queue offers its oldest ready entry and the shelf the first
 head bound to the port that may issue. The queue wins when its candidate is
@@ -393,8 +397,15 @@ Modes and corners
      - ``scan_en`` held at 0 by case analysis
    * - ``shift``
      - 10 ns
-     - ``scan_en`` held at 1, every scan flop on its scan input and every clock
-       gate open
+     - ``scan_en`` free, timed from its port with a 5 ns budget
+
+The shift constraints set no case analysis on ``scan_en``. With the gates'
+``SE`` pin at a constant 1, OpenSTA disables the gate's rising clock arc, so
+no flop or macro behind a clock gate would be timed in that mode. Left free,
+``scan_en`` is timed to the ``SE`` pin of every scan flop and clock gate, and
+the clock reaches every register and macro through the gates. The timer then
+checks each scan flop on both its ``D`` and ``SI`` inputs at the 10 ns period,
+which adds no path that ``func`` does not already time at its shorter period.
 
 Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
 and fast corners, with 5% on-chip variation on cells and nets, early and late.
@@ -874,7 +885,11 @@ issue port exactly three cycles later.
      - consumers in D1 during a port tag, a delayed tag and a load-hit tag,
        producer and consumer in one group
    * - ``latency``
-     - mixed latencies on ports 0, 1 and 3
+     - mixed latencies on ports 0, 1 and 3, then a branch-and-link behind a
+       stream of multiplies, queued and as shelf head 0, granted at most three
+       cycles after the last older multiply, and a one-cycle ALU micro-op
+       behind two-cycle ones on port 0, granted at most two cycles after the
+       last older one
    * - ``flush``
      - flushes with every stage occupied, groups on the bus in f and f+1,
        packets at the flush, rename restarting after it
@@ -905,12 +920,11 @@ write no register, so they broadcast nothing. Before the RTL existed, the
 reference model gave 4.000 micro-ops a cycle over 2,680 cycles, and the
 testbench measures the same on the RTL. The requirement is 3.6.
 
-The rate depends on port 3. If branch-and-link micro-ops (latency 1) are
-mixed with three-cycle multiplies there, the result-slot reservation holds a
-one-cycle micro-op for two cycles behind each multiply, and the model gives
-about 3.53. A workload with many branch-and-link micro-ops next to
-multiplies therefore issues below 3.6, and that is a known limit of one
-result tag per port.
+The rate depends on port 3. With branch-and-link micro-ops (latency 1) in
+place of the conditional branches, next to three-cycle multiplies there, a
+link that finds its slot taken by a multiply waits and holds the next
+multiply back for a cycle, and the model gives 3.611 over 2,964 cycles
+(``python3 model/gen_cases.py --linked-rate``).
 
 Hazard matrix and age tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

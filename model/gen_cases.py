@@ -440,6 +440,7 @@ class Bench:
         self.phases = []
         self.history = []
         self.payloads = {}
+        self.grants = []
 
     def count(self, name, amount=1):
         self.tally[name] = self.tally.get(name, 0) + amount
@@ -524,6 +525,10 @@ class Bench:
     def observe(self, outputs, cycle):
         if outputs.transferred:
             self.rename.accepted()
+        for port in range(PORTS):
+            granted = self.rob.by_rob.get(outputs.select[port])
+            if granted is not None:
+                self.grants.append((cycle, port, granted.instruction))
         for port in range(PORTS):
             if not outputs.iss_valid[port]:
                 continue
@@ -701,7 +706,7 @@ class Traffic:
         return Group(slots)
 
 
-def run_sustained(groups=2800, warmup=60):
+def run_sustained(groups=2800, warmup=60, linked=False):
     bench = Bench("sustained", 101)
     rng = bench.rng
     destinations = rotation(8, ARCHITECTURAL)
@@ -721,7 +726,7 @@ def run_sustained(groups=2800, warmup=60):
         else:
             slots.append(store([constant(), constant()]))
         if rng.random() < 0.5:
-            slots.append(branch([constant()]))
+            slots.append(link(next(destinations), [constant()]) if linked else branch([constant()]))
         else:
             slots.append(multiply(next(destinations), [constant()]))
         for instruction in rng.sample(slots, 2):
@@ -1176,8 +1181,65 @@ def run_latency():
                 slots.append(load(destination, sources, predicted))
             traffic.recent.append(destination)
         bench.add(Group(slots))
+    bench.add(Wait(Bench.drained))
+    episodes = add_slot_age_episodes(bench)
     bench.run(finished, 6000)
-    return bench, require(bench, ["result_slot_blocked"])
+    note = require(bench, ["result_slot_blocked", "slot_held_for_older_queue", "slot_held_for_head"])
+    return bench, f"{note}, {check_slot_age(bench, episodes)}"
+
+
+# Sixteen older micro-ops, the late one, then 163 younger ones, as fast as dispatch takes them
+def slot_age_episode(bench, make, late, cycles):
+    older = [make() for _ in range(4 * SLOTS)]
+    younger = [make() for _ in range(SLOTS - 1 + 40 * SLOTS)]
+    items = older + [late] + younger
+    bench.add(Call(lambda bench: cycles.append(bench.cycle)))
+    bench.add(*[Group(items[start:start + SLOTS]) for start in range(0, len(items), SLOTS)])
+    bench.add(Wait(Bench.drained), Call(lambda bench: cycles.append(bench.cycle)))
+    return older
+
+
+def grant_distance(bench, older, late, port):
+    granted = {id(instruction): (cycle, where) for cycle, where, instruction in bench.grants}
+    cycle, where = granted[id(late)]
+    if where != port:
+        raise RuntimeError(f"{bench.name}: the late micro-op was granted on port {where}, not {port}")
+    return cycle - max(granted[id(instruction)][0] for instruction in older)
+
+
+def add_slot_age_episodes(bench):
+    # Link branches on port 3 behind multiplies, from the queue and as shelf head 0
+    episodes = []
+    for predicted in (False, True):
+        late = link(10, predicted=predicted)
+        cycles = []
+        older = slot_age_episode(bench, lambda: multiply(None), late, cycles)
+        episodes.append(("link", "multiply", 3, 3, older, late, cycles))
+
+    # One-cycle ALU micro-op behind two-cycle ones, all on port 0
+    late = alu(11)
+    cycles = []
+    bench.add(Group([Config(mask=0b01)]))
+    older = slot_age_episode(bench, lambda: alu(None, latency=2), late, cycles)
+    bench.add(Group([Config()]), Wait(Bench.drained))
+    episodes.append(("one-cycle ALU micro-op", "two-cycle one", 0, 2, older, late, cycles))
+    return episodes
+
+
+def check_slot_age(bench, episodes):
+    # Compare each late grant with the last older grant on its port
+    figures = []
+    failures = []
+    for number, (name, other, port, limit, older, late, cycles) in enumerate(episodes, 1):
+        distance = grant_distance(bench, older, late, port)
+        figure = f"episode {number}: {name} granted {distance} cycles after the last older {other}"
+        print(f"{bench.name}: {figure}, episode drained in {cycles[1] - cycles[0]} cycles", flush=True)
+        figures.append(f"{distance} after the last older {other} in episode {number}")
+        if distance > limit:
+            failures.append(f"{figure}, more than {limit}")
+    if failures:
+        raise RuntimeError(f"{bench.name}: " + "; ".join(failures))
+    return f"late micro-op granted {', '.join(figures)}"
 
 
 def flush_episode(bench, traffic, delay, blocked, mask):
@@ -1740,7 +1802,13 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: every run)")
     parser.add_argument("--directory", default=CASES, help="where to write the case files")
+    parser.add_argument("--linked-rate", action="store_true", help="print the sustained rate with branch-and-link micro-ops in place of the branches, and write nothing")
     args = parser.parse_args()
+    if args.linked_rate:
+        print("sustained with branch-and-link: running the model", flush=True)
+        bench, note = run_sustained(linked=True)
+        print(f"sustained with branch-and-link: {note}")
+        return
     names = args.runs or list(RUNS)
     os.makedirs(args.directory, exist_ok=True)
     total = 0
