@@ -74,13 +74,12 @@ module sch_queue #(
   logic [QUEUE_DEPTH-1:0] match1;
   logic [QUEUE_DEPTH-1:0] match2;
   logic [QUEUE_DEPTH-1:0] request;
-  logic [QUEUE_DEPTH-1:0] short_wait;
-  logic [QUEUE_DEPTH-1:0] long_wait;
-  logic [QUEUE_DEPTH-1:0] blocks2 [4];
-  logic [QUEUE_DEPTH-1:0] blocks3 [4];
+  logic [QUEUE_DEPTH-1:0] short_ready;
+  logic [QUEUE_DEPTH-1:0] long_ready;
   logic [QUEUE_DEPTH-1:0] port_request [4];
   logic [QUEUE_DEPTH-1:0] oldest [4];
   logic [QUEUE_DEPTH-1:0] older_than [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] older_on_port [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] older_than_head;
   logic [QUEUE_DEPTH-1:0] fill_hazard [4];
   logic [QUEUE_DEPTH-1:0] bypass_hazard [4];
@@ -186,7 +185,10 @@ module sch_queue #(
     logic [3:0]  slot_uses;
     logic        slot_free;
     logic        waiting;
+    logic        short_holds;
+    logic        long_holds;
     logic        held;
+    logic        first;
     logic        reachable;
 
     assign port = word_q[PORT_LSB +: 2];
@@ -229,23 +231,28 @@ module sch_queue #(
       end
     end
 
-    // Wait when ready by the ready bits alone but the result slot is taken
+    // Mark the one-cycle and two-cycle entries ready by their ready bits alone
     assign slot_free = ~((latency == 2'd1) & slot1_taken[port]) & ~((latency == 2'd2) & slot2_taken[port]);
     assign waiting = valid_q[entry] & ready1_q[entry] & ready2_q[entry];
-    assign short_wait[entry] = waiting & (latency == 2'd1) & slot1_taken[port];
-    assign long_wait[entry] = waiting & (latency == 2'd2) & slot2_taken[port];
+    assign short_ready[entry] = waiting & (latency == 2'd1);
+    assign long_ready[entry] = waiting & (latency == 2'd2);
 
     // Leave the next slots of an older waiting micro-op of the port alone. The ready
     // bits and slots are register outputs, so this stays off the wakeup path.
-    assign held = ((latency == 2'd2) & (|(blocks2[port] & older_than[entry]) | (head_blocks2[port] & ~older_than_head[entry]))) | ((latency == 2'd3) & (|(blocks3[port] & older_than[entry]) | (head_blocks3[port] & ~older_than_head[entry])));
+    assign short_holds = slot1_taken[port] & ((latency == 2'd2) | ((latency == 2'd3) & slot2_taken[port]));
+    assign long_holds = (latency == 2'd3) & slot2_taken[port];
+    assign held = |(older_on_port[entry] & ((short_ready & {QUEUE_DEPTH{short_holds}}) | (long_ready & {QUEUE_DEPTH{long_holds}}))) | ((latency == 2'd2) & head_blocks2[port] & ~older_than_head[entry]) | ((latency == 2'd3) & head_blocks3[port] & ~older_than_head[entry]);
 
     // Request when ready and the result slot is free
     assign latency_code[entry] = {latency == 2'd3, latency == 2'd2, latency == 2'd1};
     assign request[entry] = valid_q[entry] & (ready1_q[entry] | match1[entry]) & (ready2_q[entry] | match2[entry]) & slot_free & ~held;
 
+    // Find the oldest request of the port
+    assign first = request[entry] & ~|(request & older_on_port[entry]);
+
     for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_port
       assign port_request[issue_port][entry] = request[entry] & (port == 2'(issue_port));
-      assign oldest[issue_port][entry] = port_request[issue_port][entry] & ~|(port_request[issue_port] & older_than[entry]);
+      assign oldest[issue_port][entry] = first & (port == 2'(issue_port));
     end
 
     assign granted[entry] = |{oldest[3][entry] & queue_grant[3], oldest[2][entry] & queue_grant[2], oldest[1][entry] & queue_grant[1], oldest[0][entry] & queue_grant[0]};
@@ -318,18 +325,27 @@ module sch_queue #(
     end
   end
 
-  // Collect the waiting entries that hold slots for latency two and three
-  for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_blocks
-    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-      logic on_port;
+  // Keep only the older entries bound to the same port, for the select and the slot hold
+  for (genvar row = 0; row < QUEUE_DEPTH; row++) begin : g_port_row
+    for (genvar column = 0; column < QUEUE_DEPTH; column++) begin : g_port_column
+      assign older_on_port[row][column] = older_than[row][column] & (word[row][PORT_LSB +: 2] == word[column][PORT_LSB +: 2]);
+    end
+  end
 
-      assign on_port = word[entry][PORT_LSB +: 2] == 2'(issue_port);
-      assign blocks2[issue_port][entry] = on_port & short_wait[entry];
-      assign blocks3[issue_port][entry] = on_port & ((short_wait[entry] & slot2_taken[issue_port]) | long_wait[entry]);
+  // Report the waiting entries older than head 0 that hold slots for latency two and three
+  for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_blocks
+    logic [QUEUE_DEPTH-1:0] on_port;
+    logic                   short_waiting;
+    logic                   long_waiting;
+
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+      assign on_port[entry] = word[entry][PORT_LSB +: 2] == 2'(issue_port);
     end
 
-    assign queue_blocks2[issue_port] = |(blocks2[issue_port] & older_than_head);
-    assign queue_blocks3[issue_port] = |(blocks3[issue_port] & older_than_head);
+    assign short_waiting = slot1_taken[issue_port] & |(short_ready & on_port & older_than_head);
+    assign long_waiting = slot2_taken[issue_port] & |(long_ready & on_port & older_than_head);
+    assign queue_blocks2[issue_port] = short_waiting;
+    assign queue_blocks3[issue_port] = (slot2_taken[issue_port] & short_waiting) | long_waiting;
   end
 
   // Choose the oldest requesting entry per port
