@@ -431,10 +431,12 @@ which it is granted. Its source ready bits are set at the end of any cycle in
 which the source equals a broadcast tag.
 
 In cycle n an entry requests its port when both sources are ready (ready bit
-set, or equal to one of this cycle's broadcast tags), its result slot is free,
-and no waiting micro-op of its port holds back its latency: an older queue
-entry, or head 0 when the entry is younger than head 0. The queue candidate of a port is the oldest requesting entry bound to
-it. Among queue entries, older means placed earlier, which is program order.
+set, or equal to one of this cycle's broadcast tags) and its result slot is
+free. The oldest requesting entry bound to a port is its queue candidate,
+unless a waiting micro-op of the port holds back its latency: an older queue
+entry, or head 0 when the entry is younger than head 0. The port then has no
+queue candidate in that cycle. Among queue entries, older means placed
+earlier, which is program order.
 
 Shelf
 -----
@@ -474,10 +476,10 @@ Select
 
 Each port issues at most one micro-op per cycle. The port goes to the queue
 when some requesting queue entry bound to it is older than head 0; it then
-issues its queue candidate. Otherwise, if a head bound to the port may issue,
-the port issues that head, and else it issues its queue candidate, if any.
-The chosen micro-op is granted in cycle n. It leaves the queue or the shelf at
-the end of n.
+issues its queue candidate, if it has one. Otherwise, if a head bound to the
+port may issue, the port issues that head, and else it issues its queue
+candidate, if any. The chosen micro-op is granted in cycle n. It leaves the
+queue or the shelf at the end of n.
 
 A micro-op granted in cycle n on port p is driven on ``iss_valid[p]`` and
 ``iss_uop[p]`` in cycle n+3. Select to issue-port register takes exactly three

@@ -444,30 +444,35 @@ class Scheduler:
         return held
 
     def queue_candidates(self, now, tags):
-        candidates = [None] * PORTS
+        requesters = [None] * PORTS
         held = [set() for _ in range(PORTS)]
-        heads = self.heads()
-        head_held = self.head_held_latencies(now)
         for entry in self.queue:
             port = entry.uop.port
-            if candidates[port] is not None:
+            if requesters[port] is not None:
                 continue
-            waiting = entry.ready1 and entry.ready2
             if not self.source_ready(entry, tags):
                 continue
             if not self.slot_free(entry.uop, now):
                 self.count("result_slot_blocked")
-                if waiting:
+                if entry.ready1 and entry.ready2:
                     held[port] |= self.held_latencies(entry.uop, now)
+                continue
+            requesters[port] = entry
+
+        # The oldest requester is no candidate while a waiting micro-op holds its latency
+        candidates = list(requesters)
+        heads = self.heads()
+        head_held = self.head_held_latencies(now)
+        for port, entry in enumerate(requesters):
+            if entry is None:
                 continue
             if entry.uop.latency in held[port]:
                 self.count("slot_held_for_older_queue")
-                continue
-            if entry.uop.latency in head_held and entry.uop.port == heads[0].port and self.age(entry.uop.rob) > self.age(heads[0].rob):
+                candidates[port] = None
+            elif entry.uop.latency in head_held and port == heads[0].port and self.age(entry.uop.rob) > self.age(heads[0].rob):
                 self.count("slot_held_for_head")
-                continue
-            candidates[port] = entry
-        return candidates
+                candidates[port] = None
+        return requesters, candidates
 
     # Shelf
     def heads(self):
@@ -520,16 +525,16 @@ class Scheduler:
 
     # Select
     def select(self, now, tags):
-        candidates = self.queue_candidates(now, tags)
+        requesters, candidates = self.queue_candidates(now, tags)
         heads = self.heads()
         to_queue = [False] * PORTS
         for port in range(PORTS):
-            if candidates[port] is None:
+            if requesters[port] is None:
                 continue
             if not heads:
                 to_queue[port] = True
                 continue
-            queue_rob = candidates[port].uop.rob
+            queue_rob = requesters[port].uop.rob
             to_queue[port] = self.age(queue_rob) < self.age(heads[0].rob)
             if to_queue[port] != (queue_rob < heads[0].rob):
                 self.count("age_decided_across_wrap")
@@ -562,7 +567,7 @@ class Scheduler:
             if to_queue[uop.port]:
                 self.count("queue_older_than_shelf")
                 break
-            if candidates[uop.port] is not None:
+            if requesters[uop.port] is not None:
                 self.count("shelf_older_than_queue")
             if any(not self.ready[s] for s in uop.sources()):
                 self.count(f"shelf_head_{k}_woken_by_tag")

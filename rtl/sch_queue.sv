@@ -74,8 +74,7 @@ module sch_queue #(
   logic [QUEUE_DEPTH-1:0] match1;
   logic [QUEUE_DEPTH-1:0] match2;
   logic [QUEUE_DEPTH-1:0] request;
-  logic [QUEUE_DEPTH-1:0] short_ready;
-  logic [QUEUE_DEPTH-1:0] long_ready;
+  logic [QUEUE_DEPTH-1:0] waiting;
   logic [QUEUE_DEPTH-1:0] port_request [4];
   logic [QUEUE_DEPTH-1:0] oldest [4];
   logic [QUEUE_DEPTH-1:0] older_than [QUEUE_DEPTH];
@@ -184,10 +183,9 @@ module sch_queue #(
     logic [3:0]  new_hazard;
     logic [3:0]  slot_uses;
     logic        slot_free;
-    logic        waiting;
-    logic        short_holds;
-    logic        long_holds;
+    logic        ready;
     logic        held;
+    logic        head_holds;
     logic        first;
     logic        reachable;
 
@@ -231,24 +229,22 @@ module sch_queue #(
       end
     end
 
-    // Mark the one-cycle and two-cycle entries ready by their ready bits alone
+    // Wait when ready by the ready bits alone and the result slot is taken
     assign slot_free = ~((latency == 2'd1) & slot1_taken[port]) & ~((latency == 2'd2) & slot2_taken[port]);
-    assign waiting = valid_q[entry] & ready1_q[entry] & ready2_q[entry];
-    assign short_ready[entry] = waiting & (latency == 2'd1);
-    assign long_ready[entry] = waiting & (latency == 2'd2);
-
-    // Leave the next slots of an older waiting micro-op of the port alone. The ready
-    // bits and slots are register outputs, so this stays off the wakeup path.
-    assign short_holds = slot1_taken[port] & ((latency == 2'd2) | ((latency == 2'd3) & slot2_taken[port]));
-    assign long_holds = (latency == 2'd3) & slot2_taken[port];
-    assign held = |(older_on_port[entry] & ((short_ready & {QUEUE_DEPTH{short_holds}}) | (long_ready & {QUEUE_DEPTH{long_holds}}))) | ((latency == 2'd2) & head_blocks2[port] & ~older_than_head[entry]) | ((latency == 2'd3) & head_blocks3[port] & ~older_than_head[entry]);
+    assign ready = valid_q[entry] & ready1_q[entry] & ready2_q[entry];
+    assign waiting[entry] = ready & ~slot_free;
 
     // Request when ready and the result slot is free
     assign latency_code[entry] = {latency == 2'd3, latency == 2'd2, latency == 2'd1};
-    assign request[entry] = valid_q[entry] & (ready1_q[entry] | match1[entry]) & (ready2_q[entry] | match2[entry]) & slot_free & ~held;
+    assign request[entry] = valid_q[entry] & (ready1_q[entry] | match1[entry]) & (ready2_q[entry] | match2[entry]) & slot_free;
 
-    // Find the oldest request of the port
-    assign first = request[entry] & ~|(request & older_on_port[entry]);
+    // Take the oldest request of the port unless an older waiting entry needs the slot
+    // that it would take. A waiter holds back latency 2, and latency 3 while slot two is
+    // taken. Such a waiter counts as an older request, so one reduction serves both, and
+    // the holds come from registers, off the wakeup path.
+    assign held = (latency == 2'd2) | ((latency == 2'd3) & slot2_taken[port]);
+    assign head_holds = ~older_than_head[entry] & (((latency == 2'd2) & head_blocks2[port]) | ((latency == 2'd3) & head_blocks3[port]));
+    assign first = request[entry] & ~head_holds & ~|(older_on_port[entry] & (request | (waiting & {QUEUE_DEPTH{held}})));
 
     for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_port
       assign port_request[issue_port][entry] = request[entry] & (port == 2'(issue_port));
@@ -327,30 +323,32 @@ module sch_queue #(
 
   // Keep only the older entries bound to the same port, for the select and the slot hold
   for (genvar row = 0; row < QUEUE_DEPTH; row++) begin : g_port_row
-    for (genvar column = 0; column < QUEUE_DEPTH; column++) begin : g_port_column
-      assign older_on_port[row][column] = older_than[row][column] & (word[row][PORT_LSB +: 2] == word[column][PORT_LSB +: 2]);
+    assign older_on_port[row][row] = 1'b0;
+
+    for (genvar column = row + 1; column < QUEUE_DEPTH; column++) begin : g_port_column
+      logic same_port;
+
+      assign same_port = word[row][PORT_LSB +: 2] == word[column][PORT_LSB +: 2];
+      assign older_on_port[row][column] = older_than[row][column] & same_port;
+      assign older_on_port[column][row] = older_than[column][row] & same_port;
     end
   end
 
-  // Report the waiting entries older than head 0 that hold slots for latency two and three
+  // Report the waiting entries older than head 0 that hold latency two and three
   for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_blocks
     logic [QUEUE_DEPTH-1:0] on_port;
-    logic                   short_waiting;
-    logic                   long_waiting;
 
     for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
       assign on_port[entry] = word[entry][PORT_LSB +: 2] == 2'(issue_port);
     end
 
-    assign short_waiting = slot1_taken[issue_port] & |(short_ready & on_port & older_than_head);
-    assign long_waiting = slot2_taken[issue_port] & |(long_ready & on_port & older_than_head);
-    assign queue_blocks2[issue_port] = short_waiting;
-    assign queue_blocks3[issue_port] = (slot2_taken[issue_port] & short_waiting) | long_waiting;
+    assign queue_blocks2[issue_port] = |(waiting & on_port & older_than_head);
+    assign queue_blocks3[issue_port] = queue_blocks2[issue_port] & slot2_taken[issue_port];
   end
 
-  // Choose the oldest requesting entry per port
+  // Choose the oldest requesting entry per port, if it is not held back
   for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_candidate
-    assign candidate_valid[issue_port] = |port_request[issue_port];
+    assign candidate_valid[issue_port] = |oldest[issue_port];
     assign candidate_older[issue_port] = |(port_request[issue_port] & older_than_head);
 
     always_comb begin
