@@ -889,7 +889,8 @@ issue port exactly three cycles later.
        stream of multiplies, queued and as shelf head 0, granted at most three
        cycles after the last older multiply, and a one-cycle ALU micro-op
        behind two-cycle ones on port 0, granted at most two cycles after the
-       last older one
+       last older one; then a one-cycle queue micro-op in each queue entry in
+       turn, on ports 0, 1 and 3, holding back three-cycle shelf heads
    * - ``flush``
      - flushes with every stage occupied, groups on the bus in f and f+1,
        packets at the flush, rename restarting after it
@@ -906,7 +907,7 @@ issue port exactly three cycles later.
    * - ``wrap``
      - ROB ID wrap with 128 micro-ops in flight, every payload row rewritten,
        young queue entries past the wrap against the shelf head, and queue
-       entries one ROB ID older or younger than the shelf head
+       entries one ROB ID older or younger than the shelf head, on every port
    * - ``random``
      - constrained-random traffic with dependencies, packets and flushes
 

@@ -1183,15 +1183,16 @@ def run_latency():
         bench.add(Group(slots))
     bench.add(Wait(Bench.drained))
     episodes = add_slot_age_episodes(bench)
-    bench.run(finished, 6000)
+    sweep = add_slot_hold_sweep(bench)
+    bench.run(finished, 12000)
     note = require(bench, ["result_slot_blocked", "slot_held_for_older_queue", "slot_held_for_head"])
-    return bench, f"{note}, {check_slot_age(bench, episodes)}"
+    return bench, f"{note}, {check_slot_age(bench, episodes)}, {check_slot_age(bench, sweep, len(episodes))}"
 
 
 # Sixteen older micro-ops, the late one, then 163 younger ones, as fast as dispatch takes them
-def slot_age_episode(bench, make, late, cycles):
-    older = [make() for _ in range(4 * SLOTS)]
-    younger = [make() for _ in range(SLOTS - 1 + 40 * SLOTS)]
+def slot_age_episode(bench, make, late, cycles, older_count=4 * SLOTS, younger_count=SLOTS - 1 + 40 * SLOTS):
+    older = [make() for _ in range(older_count)]
+    younger = [make() for _ in range(younger_count)]
     items = older + [late] + younger
     bench.add(Call(lambda bench: cycles.append(bench.cycle)))
     bench.add(*[Group(items[start:start + SLOTS]) for start in range(0, len(items), SLOTS)])
@@ -1226,20 +1227,42 @@ def add_slot_age_episodes(bench):
     return episodes
 
 
-def check_slot_age(bench, episodes):
+# A one-cycle queue micro-op waiting in each queue entry in turn, older than three-cycle
+# ones on the shelf, on the branch port and on each ALU port. ALU micro-ops that wait for a
+# late load fill the entries below it, so it takes the next one.
+def add_slot_hold_sweep(bench):
+    episodes = []
+    ports = [(3, 0b11, lambda: multiply(None, predicted=True), lambda: link(10), "link", "shelf multiply")]
+    for port, mask in ((0, 0b01), (1, 0b10)):
+        ports.append((port, mask, lambda: alu(None, predicted=True, latency=3), lambda: alu(11), "one-cycle ALU micro-op", "shelf three-cycle one"))
+    for port, mask, make, make_late, name, other in ports:
+        bench.add(Wait(Bench.drained), Group([Config(mask=mask)]))
+        for padding in range(QUEUE_DEPTH):
+            bench.add(Wait(Bench.drained))
+            bench.add(Group([load(20, [1], hit_delay=40)]), Wait(settled()))
+            bench.add(*packed([alu(None, [20]) for _ in range(padding)], bench.rng))
+            late = make_late()
+            cycles = []
+            older = slot_age_episode(bench, make, late, cycles, 6, 8)
+            episodes.append((f"{name} in entry {padding}", other, port, 3, older, late, cycles))
+    bench.add(Wait(Bench.drained), Group([Config()]))
+    return episodes
+
+
+def check_slot_age(bench, episodes, first=0):
     # Compare each late grant with the last older grant on its port
     figures = []
     failures = []
-    for number, (name, other, port, limit, older, late, cycles) in enumerate(episodes, 1):
+    for number, (name, other, port, limit, older, late, cycles) in enumerate(episodes, first + 1):
         distance = grant_distance(bench, older, late, port)
         figure = f"episode {number}: {name} granted {distance} cycles after the last older {other}"
         print(f"{bench.name}: {figure}, episode drained in {cycles[1] - cycles[0]} cycles", flush=True)
-        figures.append(f"{distance} after the last older {other} in episode {number}")
+        figures.append(distance)
         if distance > limit:
             failures.append(f"{figure}, more than {limit}")
     if failures:
         raise RuntimeError(f"{bench.name}: " + "; ".join(failures))
-    return f"late micro-op granted {', '.join(figures)}"
+    return f"late micro-op granted {min(figures)} to {max(figures)} cycles after the last older one in episodes {first + 1} to {first + len(episodes)}"
 
 
 def flush_episode(bench, traffic, delay, blocked, mask):
@@ -1697,7 +1720,11 @@ def wrap_age_episode(bench, padding, young, aligned):
     bench.add(*packed([store([20, rng.randrange(8)]) for _ in range(young)], rng), Wait(Bench.drained))
 
 
-def age_contest_episode(bench, padding):
+def alu_reader(sources, predicted=False):
+    return alu(None, sources, predicted)
+
+
+def age_contest_episode(bench, padding, contender=store):
     rng = bench.rng
     count = QUEUE_DEPTH - padding
     registers = [20 + index for index in range(count)]
@@ -1711,7 +1738,7 @@ def age_contest_episode(bench, padding):
     # A queue store next to a shelf store in program order, older or younger, both woken by the same hit
     items = []
     for index, register in enumerate(registers):
-        pair = [store([register, rng.randrange(8)]), store([register, rng.randrange(8)], predicted=True)]
+        pair = [contender([register, rng.randrange(8)]), contender([register, rng.randrange(8)], predicted=True)]
         items += pair if index % 2 == 0 else pair[::-1]
     bench.add(*packed(items, rng), Wait(Bench.drained))
 
@@ -1735,6 +1762,12 @@ def run_wrap():
     # Queue entries one ROB ID older or younger than the shelf head, in every entry
     for padding in (0, 1, 0):
         age_contest_episode(bench, padding)
+
+    # The same contests on each ALU port and on the branch port
+    for mask, contender in ((0b01, alu_reader), (0b10, alu_reader), (0b11, branch)):
+        bench.add(Group([Config(mask=mask)]))
+        age_contest_episode(bench, 0, contender)
+    bench.add(Group([Config()]))
 
     for _ in range(100):
         bench.add(traffic.group(dependent=0.5, predicted=0.5))
