@@ -94,12 +94,31 @@ test netlist, whose inputs count from the clock port at 0 ps while the flop's
 clock comes about 40 ps later. In the block they count from the mean register
 arrival. They show that a check exists, not its margin.
 
+On the block, before sign-off
+-----------------------------
+
+OpenSTA read ``constraints/shift.sdc`` on the global-route database of run
+rel6 (commit 1d03de4) with the clock propagated and global-route parasitics
+(``estimate_parasitics -global_routing``), in one OpenROAD session with both
+corners::
+
+    shift: worst setup 1036.1 ps, worst hold SS 26.5 ps, hold FF 12.6 ps
+    u_dispatch.skid_q[222]$_DFF_P_/SE   setup at SS, from scan_en   3062.3 (MET)
+    u_queue.g_age_row[3].g_age_column[20].row_older_q$_SDFFE_PP1P_/SE
+                                        hold at FF, from scan_en      28.6 (MET)
+    231.33  network latency u_queue.g_age_row[6].g_age_column[17].row_older_q$_SDFFE_PP1P_/CLK
+    515.93  network latency u_shelf.g_bank[2].u_ram.u_macro/rclk
+
+So ``scan_en`` is timed to the flops' ``SE`` pins, and the clock reaches gated
+flops (the age matrix's) and the macros. These are estimates on a database
+before the detailed route, not sign-off figures.
+
 Not run
 -------
 
-No routed database was at hand, so the new shift constraints have not been
-timed on the block. The next sign-off is the first to check the gated flops,
-the macros and ``scan_en`` in ``shift``. The flow's hold repair after the tree
+No routed database was at hand when the constraints changed. The next
+sign-off is the first to check the gated flops, the macros and ``scan_en`` in
+``shift`` on extracted parasitics. The flow's hold repair after the tree
 already times ``scan_en`` with the same 0 ps earliest arrival
 (``flow/post_cts.tcl``). The views' ``shift`` context now carries slack
 figures as ``func`` does, and has not been written yet.
