@@ -712,6 +712,33 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - -
      - -
+   * - base6
+     - daeacb6 (before the result-slot holds), ``make place``, 3 threads
+     - placement, ideal clocks
+     - +0.1
+     - 0
+     - -
+     - -
+     - -
+     - 8,620 (synthesis, 57,108 cells)
+   * - rel6
+     - 1d03de4, ``make signoff`` from a clean clone on an empty work folder, 12 threads
+     - GDS (3 h 11 min), ``signoff run`` and ``--record``: ``SIGNOFF OPEN``; tree stage -39.5 ps, 331 hold buffers; global route -102.5 ps before repair
+     - -105.7
+     - -28,210
+     - +8.8 (FF)
+     - 0
+     - 0 after the detailed route and the ECO route; routing, drc and lvs pass
+     - 8,269 (cells)
+   * - rel7
+     - af66d1b (each entry's age against head 0 registered), 3 and 6 threads
+     - floorplan check failed (49.12% utilization), continued to the tree stage: -26.9 ps
+     - -26.9
+     - -
+     - met with its margin
+     - -
+     - -
+     - 8,820 (synthesis, 58,787 cells)
 
 Records:
 
@@ -755,5 +782,7 @@ Records:
   signoff`` for release 1.0 (run rel5)
 - ``r19_shift_constraints.rst``: ``scan_en`` left free in mode ``shift``, so that the
   clock passes the clock gates and ``scan_en`` is timed, checked on a test netlist
+- ``r20_slot_hold.rst``: the select's result-slot holds, their area and timing, and run
+  rel6
 - ``signoff.csv``: the figures of the last whole sign-off run written by
   ``signoff run signoff/outcrop_sch.toml --record`` (the run is named in the README)

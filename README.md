@@ -8,164 +8,127 @@ ports fed from sixteen payload macros. It is one flat ASAP7 block,
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final database of run rel4 (`make signoff` from a clean
-clone, continued after a fix in its ECO; `runs/r17_vt_rounds.rst`), drawn by
-`make layout-picture` from its final DEF: the die and core outlines, the
-twenty macros outlined and labelled (payload port and bank along the south
-edge, shelf tag banks at the north-east), and every standard cell coloured by
-its unit, by the unit in its instance name or else by the unit of the nets and
+The picture is the final database of run rel6 (`make signoff` from a clean
+clone of commit 1d03de4; `runs/r20_slot_hold.rst`), drawn by `make
+layout-picture` from its final DEF: the die and core outlines, the twenty
+macros outlined and labelled (payload port and bank along the south edge,
+shelf tag banks at the north-east), and every standard cell coloured by its
+unit, by the unit in its instance name or else by the unit of the nets and
 cells that it connects to, since synthesis flattens the design and most logic
 cells have generated names. Signal routing on M2 to M7 shows faintly below;
 M8, M9 and the power grid are left out.
 
 ## Status
 
-Not signed off, and release 1.0 not made. Run rel5 is `make signoff
-NUM_CORES=12` in a clean clone of commit 1dcb361 on an empty work folder,
-started at 21:35 on 2026-12-23 (`runs/r18_release.rst`). It reached its GDS
-at 04:18, 6 h 42 min later (scratch runs and CI shared the cores), and
-repeated run rel4's figures at every stage it logged: -22.6 ps and 1,270
-hold cells after the tree, a detailed route with no marker, routed -65.4 ps,
-3,451 swaps to -20.6 ps, the repair round's estimate -8.3 ps, ECO route
--12.9 ps, and -11.0 ps after the last swap session.
+Not signed off, and release 1.0 not made. The RTL of this commit is that of
+commit 1d03de4. Its select keeps the result slots that a waiting micro-op
+needs next from younger micro-ops of its port, and the shift constraints leave
+`scan_en` free, so that `shift` clocks every register and macro through the
+clock gates and times `scan_en` to every `SE` pin.
 
-Its own `signoff run` was killed by the kernel's out-of-memory killer after
-its rtl check, because two further sign-off runs of the same database were
-started beside it: `--record` and `--release`, each in a clean clone of
-commit dc6eaea (flow files as 1dcb361 but for `flow/clock_flatten.tcl` and
-`flow/pre_cts.tcl`, whose switch is off; the configuration adds the reset
-faults) with `build/flow` linked to rel5's. So rel5 is again not one clean
-`make signoff` that passed every step. The `--record` run on its database
-read the same setup figure as rel4 (-0.011 ns at SS, 54 of 9,157 endpoints,
--0.1808 ns in all), with every other check it had finished by then passing;
-the targets table below still gives run rel4's figures. At the last commit of this README the
-`--release` run had failed its slack check, as it must with setup open, and
-`make signoff` was still in its own checks; their results are not in this
-README. The rest of this section describes run rel4, whose figures rel5
-repeats.
+Run rel6 is `make signoff NUM_CORES=12` in a clean clone of 1d03de4 on an
+empty work folder, moved before its sign-off step to commit 4ddffc1, which
+changes no file that the flow reads (`runs/r20_slot_hold.rst`). It reached
+its GDS in 3 h 11 min, beside scratch runs. Its sign-off run gave `SIGNOFF
+FAIL` only because the record it compared with was run rel4's; `signoff run
+--record` on the same database, in a second clean clone of 4ddffc1, gave
+`SIGNOFF OPEN` with 28 checks passing, among them equivalence, gate-level
+simulation, routing, DRC, LVS, electrical, static IR drop, clocks and power.
+`runs/signoff.csv` is that record. One item is open on the pending list:
 
-Its sign-off verdict is `SIGNOFF OPEN`: 27 checks pass, among them routing,
-DRC, LVS, electrical (no pin over slew or capacitance at any corner), static
-IR drop, clocks (port skew and clock-pin slew), power and every function
-check. One is open on its pending list:
+- setup at SS, -105.7 ps on 477 of 9,162 endpoints (-28.21 ns), with hold
+  met at every corner in both modes (+8.8 ps at FF). Sign-off times 23,059
+  endpoints in all, against 18,952 on run rel4, since `shift` now clocks
+  every register; the worst setup there is +1,038 ps.
 
-- setup at SS, -11.0 ps on 54 of 9,157 endpoints (-0.181 ns), with hold met
-  at every corner and mode (+13.2 ps at FF). Run rel2 had -32.5 ps on 513
-  endpoints. The shift constraints of both runs held `scan_en` at 1, so their
-  `shift` sessions clocked only the free registers and did not time `scan_en`.
+The new result-slot holds are the cause. The head word's ROB ID, a 12-to-1
+mux on the shelf's head select, is compared with every queue entry, and that
+compare now feeds the holds in front of the select and the shelf heads' issue
+condition. Run rel6 read -39.5 ps after the tree and -102.5 ps at global route
+(run rel5: -22.6 and -51.7 ps), and the ECO left -105.7 ps. Registering the
+compare (commit af66d1b, run rel7) took it off that path: global route read
+-38.9 ps after repair on 627 endpoints, against -51.7 ps on run rel5. But it
+synthesized to 58,787 cells, which filled the frozen outline to 49.12%, over
+the floorplan check's 48 +- 1, so it was taken back, and the timing
+regression is open.
 
-What changed since rel2 (commit 9855511) is the ECO's threshold-voltage
-session. It now works in rounds: every LVT cell on the three worst paths of
-each failing endpoint at SS, launching and capturing flops included, takes
-its SLVT twin. A swap that leaves hold under 5 ps at either corner is taken
-back. The session runs before the repair round and again on the ECO route.
-`repair_timing`'s own swap sequence, used until then, had left most LVT
-cells on the failing paths and swaps no flop. On run rel4 the first session
-took the routed -65.4 ps to -20.6 ps with 3,451 swaps. The repair round
-estimated -8.3 ps. The ECO route read -12.9 ps, and the second session
-left -11.0 ps. SLVT is 22.0% of cells (limit 32%).
-
-What is left: the paths are SLVT from end to end. Their registers sit on the
-wakeup-select loop (the queue's broadcast tags) or have no hold room at
-their scan inputs. The 5% derate on the 340 ps of clock path that launch and
-capture do not share still costs 32 ps a path (`runs/r16_clock_latency.rst`).
-A third attempt, a clock buffer of its own for each failing register whose
-launched paths and hold have room (`make eco-skew`, not in the default flow),
-took run v1's -9.6 ps on 43 endpoints (the new swap session on run x2's
-route) to -8.0 ps on 18 endpoints. Hold fell to +0.2 ps at FF. The pending
-row lists the three attempts with their figures.
-
-The sign-off record in `runs/signoff.csv` comes from `signoff run
---record` on run rel4's final database, in a second clean clone of commit
-5851d5b that reads rel4's flow results. That run gives `SIGNOFF OPEN`: 27
-pass, slack open. The `signoff run` in rel4's own clone gave `SIGNOFF FAIL`,
-since it compared with run rel2's record. Of the project's own checks on
-rel4's final database, all pass except `make clock-skew` (below).
-`signoff run --release` was not run: the run is not one clean `make
-signoff`, and the release bars admit no open item.
-
-CI (`.ci/run`, which calls `make ci`) passed in 1,999 s (33 minutes) in a
-clean clone of commit 47cc4ea under /work with an empty HOME, beside run
-rel5's detailed route on 12 threads (1,131 s on 1dcb361 without that load).
-The commits after it change documents and the pending list only.
+CI (`.ci/run`, which calls `make ci`) passed in 1,642 s (27 minutes) in a
+clean clone of commit c4bddca under /work with an empty HOME, beside run
+rel6's global route. The RTL, model and cases of this commit are those of
+c4bddca; the later commits change documents, run records, the pending list
+and the sign-off record.
 
 ## Targets
 
-Every figure below comes from run rel4 at commit cc8c4f8 on 12 threads (RTL
-of commit 9a455a2; Status says how the run went), unless the row names
-another run. Rows on run rel2 (`make signoff` from a clean checkout of commit
-2cc068b) are function checks on the same RTL, which pass again on rel4.
+Every figure below comes from run rel6 at commit 1d03de4 on 12 threads
+(Status says how the run went), unless the row names another run.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| sustained issue rate | at least 3.6 | 4.000 (model 4.000) | signoff bench `+test=sustained`, run rel2 | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rel2 | met |
-| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered; load hits driven alone, in mid-traffic and in the first cycle after reset, where no port can show them while the execution cluster keeps the load-hit rule of *Outcrop-SCH interface*, section Reset (table *Reset tests* in `doc/plan.rst`) | signoff bench, run rel2 | met |
-| four-state reset | no control output unknown | pass | `scripts/reset_sim.sh`, run rel4 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -11.0 ps at SS (54 of 9,157 endpoints, -0.181 ns); hold met at every corner and mode (+13.2 ps at FF, +29.3 at SS), with only the free registers clocked in `shift`; -22.6 ps after the tree, -65.4 ps on the routed database, -20.6 ps after the first swap session, -11.0 ps after the ECO. Run rel2 -32.5 ps; `make eco-skew` on run v1 -8.0 ps on 18 endpoints (run v3) | signoff slack, runs rel4, rel2 and v3 | open |
-| logic cells | about 50,000 | 49,403 cells without buffers and ties (sign-off size check); 49,207 logic cells at `QUEUE_DEPTH` 25 at freeze | signoff size, run rel4; freeze-c446487 | met |
-| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.09% at the floorplan | `make check-floorplan` and signoff goals, run rel4 | met, frozen |
-| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rel4 | met |
-| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rel4 | met |
-| SLVT share | at most 32% of cells | 22.0% (13,785 of 62,637 cells in the final netlist; run rel2 18.7%) | `make check-shares`, run rel4 | met |
-| clock-gated flops | at least 90% | 91.3% (3,598 of 3,941) | `make check-shares`, run rel4 | met |
-| idle power | at most 15% of full load | 6.7% of standard-cell power (1.701 against 25.436 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.822 mW. The check fails on its bad case (the late shelf dump), as it should | `make idle-power`, run rel4 | met |
-| select-to-port slack per bank | every bank at least 0 | address 499.4 to 638.8 ps, data 645.5 to 706.7 ps; least slack port 1 bank 2, address path, 75.4 um from its IS2 register; every net on the 32 measured paths has parasitics (the table in `doc/integration.rst` is still run rel2's) | `make bank-slack`, run rel4 | met |
-| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 30.1 ps apart at SS; at SS only the free branch misses (22.5 ps spread); at FF 22 groups miss: 18 macro gates' pins and 4 shelf slot gates' flops 20.1 to 25.5 ps before the free flops. Port skew (19.3 ps) and clock slew (43.3 ps) pass at sign-off | `make clock-skew`, signoff clocks, run rel4 | open |
-| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built; the abstract passes the pin-order check, and fails on its bad copy; the context timing figures in `doc/integration.rst` are run rel2's | `make views`, runs rel4 and rel2 | met |
-| static IR drop | 3% per rail at 1.5 mW per macro | 2.72% on VSS, the worse rail, from the feed points under the 14 bump pads | signoff ir, run rel4 | met |
-| routing, antenna, DRC, LVS | clean | detailed route with no marker after 13 rounds, the ECO route with none; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rel4 | met |
-| signal slew and capacitance | 320 ps, Liberty capacitance | no pin over slew or capacitance at any corner (run rel2, without the repair round: 13 pins over slew at SS) | signoff electrical, run rel4 | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; slack open on the pending list | `signoff run --record` on run rel4's final database | open |
+| sustained issue rate | at least 3.6 | 4.000 (model 4.000); with branch-and-link micro-ops beside the multiplies the model gives 3.611 (`python3 model/gen_cases.py --linked-rate`) | signoff bench `+test=sustained`, run rel6 | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rel6 | met |
+| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered; load hits driven alone, in mid-traffic and in the first cycle after reset, where no port can show them while the execution cluster keeps the load-hit rule of *Outcrop-SCH interface*, section Reset (table *Reset tests* in `doc/plan.rst`) | signoff bench and faults, run rel6 | met |
+| four-state reset | no control output unknown | pass | `scripts/reset_sim.sh`, run rel6 | met |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -105.7 ps at SS (477 of 9,162 endpoints, -28.21 ns); hold met at every corner in both modes (+8.8 ps at FF, +15.1 at SS), with every register clocked in `shift`; -39.5 ps after the tree, -102.5 ps at global route before repair, -81.0 ps after the first swap session, -105.7 ps after the ECO. Run rel4, before the result-slot holds: -11.0 ps on 54 endpoints | signoff slack, runs rel6 and rel4 | open |
+| logic cells | about 50,000 | 49,759 cells without buffers and ties (sign-off size check); 57,705 cells after synthesis | signoff size, run rel6 | met |
+| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.61% at the floorplan | `make check-floorplan` and signoff goals, run rel6 | met, frozen |
+| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rel6 | met |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rel6 | met |
+| SLVT share | at most 32% of cells | 24.2% (15,686 of 64,690 cells in the final netlist) | `make check-shares`, run rel6 | met |
+| clock-gated flops | at least 90% | 91.3% (3,598 of 3,942) | `make check-shares`, run rel6 | met |
+| idle power | at most 15% of full load | 6.8% of standard-cell power (1.754 against 25.975 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 7.001 mW. The check fails on its bad case (the late shelf dump), as it should | `make idle-power`, run rel6 | met |
+| select-to-port slack per bank | every bank at least 0 | address 536.5 to 652.3 ps, data 652.6 to 703.8 ps; least slack port 0 bank 1, address path, 81.3 um from its IS2 register; every net on the 32 measured paths has parasitics (the table in `doc/integration.rst` is still run rel2's) | `make bank-slack`, run rel6 | met |
+| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 31.7 ps apart at SS and 29.8 ps at FF; 8 groups miss at SS and 23 at FF, the free branch itself (36.8 ps spread at SS) and single macro gates' pins, at SS from 21 ps early to 24 ps late, at FF up to 26 ps early. Port skew (27.7 ps) and clock slew (41.3 ps) pass at sign-off | `make clock-skew`, signoff clocks, run rel6 | open |
+| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built; the abstract passes the pin-order check, and fails on its bad copy; in `shift` every interface meets setup and hold at every corner, least 22.2 ps of hold on the scan outputs at FF; the `func` figures in `doc/integration.rst` are run rel2's | `make views`, runs rel6 and rel2 | met |
+| static IR drop | 3% per rail at 1.5 mW per macro | 2.72% on VSS, the worse rail, from the feed points under the 14 bump pads | signoff ir, run rel6 | met |
+| routing, antenna, DRC, LVS | clean | detailed route and ECO route with no marker; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rel6 | met |
+| signal slew and capacitance | 320 ps, Liberty capacitance | no pin over slew or capacitance at any corner | signoff electrical, run rel6 | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass; slack open on the pending list | `signoff run --record` on run rel6's final database | open |
 
 ## Open
 
-- Setup at SS: -11.0 ps on 54 endpoints (run rel4). Three attempts on its
-  cause since run rel2 (the ECO repair round, the ECO's threshold-voltage
-  rounds, and `make eco-skew`, best -8.0 ps on 18 endpoints with +0.2 ps of
-  hold) have not closed it; the pending row gives each figure and the cause
-  (Status, `runs/r17_vt_rounds.rst`). A fourth, judged at global route on
-  run rel5's placement (run w2, `runs/r18_release.rst`): the 141 clock gates
-  that sat below a region gate moved up to the clock with the AND of both
-  enables (`flow/clock_flatten.tcl`, `CLOCK_GATE_FLATTEN`, off in the flow).
-  The free flops' clock came 150 ps sooner, and global route read -35.9 ps
-  against -51.7 ps, with 300 hold cells at the tree stage against 1,270. No
-  whole run has taken it through the route, the ECO and sign-off yet. Not
-  tried: a hold buffer on the scan input of each failing register that has no
-  hold room, so that its clock can come later.
-- No `make signoff` from a clean checkout of the present flow has run to its
-  end: run rel4 stopped in its repair round (FLW-0966, fixed in commit
-  cc8c4f8) and was finished by hand, and run rel5's own sign-off run was
-  killed for memory beside two more sign-off runs (Status). Release 1.0
-  waits for one `make signoff` with the machine to itself, then `--record`
-  and `--release` one after the other.
-- The own clock budgets: the free branch spreads 22.5 ps at SS, and at FF 18
-  macro gates' clock pins and 4 shelf slot gates' flops arrive 20 to 26 ps
-  before the free flops. The balancing works on placement estimates at SS.
-- `doc/integration.rst` still gives run rel2's figures (bank table, views'
-  context timing, power); run rel4's are in the table above.
+- Setup at SS: -105.7 ps on 477 endpoints (run rel6), against -11.0 ps on 54
+  before the result-slot holds (run rel4). The holds read the head word's
+  ROB compare with every queue entry in front of the select and the shelf
+  heads' issue condition (Status, `runs/r20_slot_hold.rst`). Registering
+  that compare gave -38.9 ps at global route but overfilled the frozen
+  outline (run rel7, 49.12%); the next step is that form at an area within
+  the check. The earlier
+  attempts on the setup miss and their figures are in the pending row:
+  the ECO repair round, the ECO's threshold-voltage rounds, `make eco-skew`
+  (best -8.0 ps on 18 endpoints, run v3, flow of commit 42e1b36, outside
+  `make signoff` and CI), and clock gates moved up to the clock
+  (`flow/clock_flatten.tcl`, `CLOCK_GATE_FLATTEN`, off in the flow; judged
+  at global route only, run w2).
+- Release 1.0 is not made: the release bars admit no open item.
+- The own clock budgets (above).
+- `doc/integration.rst` still gives run rel2's `func` figures (bank table,
+  views' context timing, clock means, power); run rel6's are in the table
+  above.
 - The ECO repair round fails with RSZ-0074 when run a second time on a
   database that an ECO route wrote (run v2); the flow runs it once.
-- 1,270 hold cells in the tree-stage database (runs rel2 and rel4).
 - The buses carry no bit order on their edges (tried: 1.6% more wire and
   13.5 ps less setup before placed repair, so left out).
+- Reset test 6 drives load-hit tags in the first cycle after reset with no
+  granted load, which the interface now forbids (section Broadcast tags);
+  the tags show at no port either way.
 - Weaknesses carried over: load hits during reset cannot be observed at any
-  port (the broken RTL copies of the reset cases are now sign-off faults,
-  `tests/cases/reset_*_bad.patch`, commit 7e071ed); the gate-enable
-  check runs on the RTL only; scan pins sit up to 8.5 um outside their
-  chains' bands; `scripts/bank_slack.tcl` and `scripts/clock_skew.tcl` repeat
-  about 40 lines of extraction and annotation checks.
+  port (the broken RTL copies of the reset cases are sign-off faults,
+  `tests/cases/reset_*_bad.patch`); the gate-enable check runs on the RTL
+  only; scan pins sit up to 8.5 um outside their chains' bands;
+  `scripts/bank_slack.tcl` and `scripts/clock_skew.tcl` repeat about 40
+  lines of extraction and annotation checks.
 
 ## Integration
 
 Six copies sit in the application processor, one in each core. The notes in
-`doc/integration.rst` give the figures of run rel2 (run rel4's are in the
+`doc/integration.rst` give the figures of run rel2 (run rel6's are in the
 targets table); in short:
 
 | topic | what chip integration does |
 |---|---|
 | clocking | one clock, `clk`, on the east edge, rising edge only; 937.5 MHz in `func`, ratio-synchronous to the LPDDR5X-7500 command clock, so feed all six copies from that clock's source; 100 MHz in `shift` with `scan_en` high; balance the chip's tree to the block's mean register arrival (section Clocking) |
-| reset | `rst_n` per copy, active low, asynchronous assert, released through the block's own two-flop synchronizer; reset each copy with its core's rename and reorder buffer (section Reset) |
+| reset | `rst_n` per copy, active low, asynchronous assert, released through the block's own two-flop synchronizer; reset each copy with its core's rename, reorder buffer and load pipes (section Reset) |
 | budgets | 430 ps on the rename bus and issue ports, 530 ps on load hits, flush and commit, 4 and 5 ns in `shift`, counted from the mean register arrival; the context SDC of each mode carries them (section Interface budgets) |
 | abstract and pin order | a `CLASS BLOCK` LEF of 180.684 x 114.48 um; rename north, issue ports and load hits south, flush and commit west, clock, reset and scan east, with each interface's span, layer and pitch in a table (section Pin order) |
 | power feed | VDD and VSS only through the block's M9 straps, 1.96 um wide, 6 um apart for each rail; bumps 50 um apart for each rail, eight VDD and six VSS on each copy (sections Power and Supply) |
@@ -192,12 +155,19 @@ test, and the outline does not move. Run `freeze-c446487` in
 `runs/runs.rst` placed this RTL at +0.3 ps worst slack with ideal clocks,
 every floorplan and scan check passing.
 
-One change has been made since, commit `9a455a2`: the macro write gates open
-on the micro-ops that the group holds for their bank, and the macros' write
-enable pins keep the exact write, because the exact enables missed the write
-gates by up to 143 ps after the first tree (`runs/r05_first_full_pass.rst`).
-It has 57,087 cells after synthesis, and the flow keeps the frozen outline
-(`FROZEN_CORE_WIDTH` and `FROZEN_CORE_HEIGHT`), which it fills to 48.09%.
+Two changes have been made since. The first, commit `9a455a2`: the macro
+write gates open on the micro-ops that the group holds for their bank, and
+the macros' write enable pins keep the exact write, because the exact
+enables missed the write gates by up to 143 ps after the first tree
+(`runs/r05_first_full_pass.rst`). It has 57,087 cells after synthesis, and
+the flow keeps the frozen outline (`FROZEN_CORE_WIDTH` and
+`FROZEN_CORE_HEIGHT`), which it fills to 48.09%.
+
+The second, commits eb48562 to 1d03de4, mends the select: a ready micro-op
+whose result slot is taken holds back younger micro-ops of its port from the
+slots that it needs next, where before a stream of multiplies could pass a
+ready branch-and-link for about 130 cycles (*Outcrop-SCH design review*, row
+F16). It has 57,705 cells after synthesis and fills the outline to 48.61%.
 
 ## Layout of the repository
 
@@ -231,7 +201,7 @@ outside the checkout.
 |---|---|
 | `make ci` | the test command: function checks, case files against the model, reset simulation, flow through global placement, floorplan check, early sign-off |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, to GDS; `make eco` swaps threshold voltages in rounds on the routed database before fill, then runs a round of buffers and sizing with its incremental route and swaps again (`ECO_REPAIR=0` leaves the round out) (`runs/r10_eco.rst`, `runs/r16_clock_latency.rst`, `runs/r17_vt_rounds.rst`) |
-| `make eco-skew` | after `make eco`, one clock buffer before each failing register whose launched paths and hold have room, its ECO route and the swap session; then `make final` (not in `make signoff`) |
+| `make eco-skew` | after `make eco`, one clock buffer before each failing register whose launched paths and hold have room, its ECO route and the swap session; then `make final` (not in `make signoff` or CI; last run on run v1's route with the flow of commit 42e1b36, run v3) |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode, and the abstract's pin-order check |
 | `make signoff` | rebuilds from an empty work folder to GDS, then runs `signoff`, the reset simulation, the views and the checks below |
 | `make scan-sim`, `make idle-power`, `make bank-slack`, `make clock-skew`, `make check-shares` | the project's own target checks on the final database |
