@@ -52,11 +52,10 @@ synthesized to 58,787 cells, which filled the frozen outline to 49.12%, over
 the floorplan check's 48 +- 1, so it was taken back, and the timing
 regression is open.
 
-CI (`.ci/run`, which calls `make ci`) passed in 1,642 s (27 minutes) in a
-clean clone of commit c4bddca under /work with an empty HOME, beside run
-rel6's global route. The RTL, model and cases of this commit are those of
-c4bddca; the later commits change documents, run records, the pending list
-and the sign-off record.
+CI (`.ci/run`, which calls `make ci`) passed in 1,454 s (24 minutes) in a
+clean clone of commit e8d4113 under /work with an empty HOME, with the machine
+otherwise idle (1,642 s on c4bddca beside run rel6's global route). The
+commit after e8d4113 changes this paragraph only.
 
 ## Targets
 
