@@ -307,8 +307,9 @@ findings below. Each names the fix and the check or run that covers it.
        micro-ops of its port from the slots it needs next (specification,
        Broadcast tags), formed from registered state only, so the wakeup path
        is unchanged.
-     - ``+test=latency`` (its last three episodes: 3, 3 and 2 cycles after
-       the last older micro-op, against 130, 130 and 129 before)
+     - ``+test=latency`` (its three result-slot episodes: 3, 3 and 2 cycles
+       after the last older micro-op, against 130, 130 and 129 before; its
+       sweep of a queue waiter in every entry behind shelf heads: 4)
    * - F17
      - serious
      - The shift constraints held ``scan_en`` at 1. That constant on the

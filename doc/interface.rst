@@ -390,9 +390,9 @@ from the slots that it needs next:
    * - latency 2
      - latency 3
 
-A micro-op that waits in cycle n with latency 1 is granted by cycle n+2, and
-with latency 2 by cycle n+1, unless an older micro-op of its port is granted
-instead.
+From the first cycle in which its hold is in force, a waiting micro-op with
+latency 1 is granted within two cycles, and one with latency 2 within one,
+unless an older micro-op of its port is granted instead.
 
 Scoreboard
 ----------
@@ -467,8 +467,8 @@ Head k may issue in cycle n when all of these hold:
   as a valid source or as a valid destination;
 - none of heads 0 to k-1 is bound to its port;
 - its result slot is free;
-- no waiting queue entry of its port that is older than head 0 holds back its
-  latency;
+- no waiting queue entry of its port that is older than the micro-op that
+  was head 0 in cycle n-1 holds back its latency;
 - its port goes to the shelf (below).
 
 Select

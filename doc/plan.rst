@@ -88,9 +88,10 @@ Each port keeps result-slot reservations for the next three cycles, so two
 micro-ops of different latencies never broadcast on one port in the same
 cycle. A micro-op that is ready but finds its slot taken waits, and holds
 back younger micro-ops of its port from the slots that it needs next, so it
-is granted within two cycles even beside a stream of multiplies. The hold is
-formed from the ready bits and reservations at the start of the cycle, so it
-adds nothing to the wakeup path of the loop below.
+is granted within a few cycles even beside a stream of multiplies. The hold
+is formed from registers (the ready bits, the reservations, and each queue
+entry's age against the last cycle's head 0), so it adds nothing to the
+wakeup path of the loop below.
 
 For each port the queue offers its oldest ready entry and the shelf the first
 head bound to the port that may issue. The queue wins when its candidate is
@@ -924,7 +925,7 @@ testbench measures the same on the RTL. The requirement is 3.6.
 The rate depends on port 3. With branch-and-link micro-ops (latency 1) in
 place of the conditional branches, next to three-cycle multiplies there, a
 link that finds its slot taken by a multiply waits and holds the next
-multiply back for a cycle, and the model gives 3.611 over 2,964 cycles
+multiply back for a cycle, and the model gives 3.605 over 2,970 cycles
 (``python3 model/gen_cases.py --linked-rate``).
 
 Hazard matrix and age tests

@@ -1229,7 +1229,8 @@ def add_slot_age_episodes(bench):
 
 # A one-cycle queue micro-op waiting in each queue entry in turn, older than three-cycle
 # ones on the shelf, on the branch port and on each ALU port. ALU micro-ops that wait for a
-# late load fill the entries below it, so it takes the next one.
+# late load fill the entries below it, so it takes the next one. Its hold on the shelf
+# starts once it is older than the last cycle's head 0, so one shelf micro-op passes.
 def add_slot_hold_sweep(bench):
     episodes = []
     ports = [(3, 0b11, lambda: multiply(None, predicted=True), lambda: link(10), "link", "shelf multiply")]
@@ -1244,7 +1245,7 @@ def add_slot_hold_sweep(bench):
             late = make_late()
             cycles = []
             older = slot_age_episode(bench, make, late, cycles, 6, 8)
-            episodes.append((f"{name} in entry {padding}", other, port, 3, older, late, cycles))
+            episodes.append((f"{name} in entry {padding}", other, port, 4, older, late, cycles))
     bench.add(Wait(Bench.drained), Group([Config()]))
     return episodes
 

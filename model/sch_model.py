@@ -174,6 +174,7 @@ class Scheduler:
         self.lhit_register = []
         self.queue = []
         self.head_waiting = None
+        self.previous_head = None
         self.empty_shelf()
         self.empty_issue()
         self.iss_valid_register = [False] * PORTS
@@ -433,11 +434,10 @@ class Scheduler:
 
     def queue_held_latencies(self, now):
         held = [set() for _ in range(PORTS)]
-        heads = self.heads()
-        if not heads:
+        if self.previous_head is None:
             return held
         for entry in self.queue:
-            if self.age(entry.uop.rob) >= self.age(heads[0].rob):
+            if self.age(entry.uop.rob) >= self.age(self.previous_head):
                 continue
             if entry.ready1 and entry.ready2:
                 held[entry.uop.port] |= self.held_latencies(entry.uop, now)
@@ -580,6 +580,7 @@ class Scheduler:
             if grants[port] is None and candidates[port] is not None:
                 grants[port] = Grant(candidates[port].uop, False)
 
+        self.previous_head = heads[0].rob if heads else None
         self.head_waiting = None
         if heads and self.present(self.shelf_head, now) and not self.hazard(heads[0]):
             head = heads[0]
@@ -693,6 +694,7 @@ class Scheduler:
         self.empty_shelf()
         self.empty_issue()
         self.head_waiting = None
+        self.previous_head = None
         for group in self.d0:
             for slot, item in enumerate(group):
                 if isinstance(item, MicroOp):

@@ -264,6 +264,7 @@ module outcrop_sch #(
     .shelf_rank_select   (shelf_rank_select),
     .head_select         (head_select),
     .head_rob_id         (head_rob_id),
+    .head_valid          (shelf_busy),
     .hazard              (hazard),
     .candidate_valid     (candidate_valid),
     .candidate_older     (candidate_older),
