@@ -81,7 +81,7 @@ module sch_queue #(
   logic [QUEUE_DEPTH-1:0] older_than [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] older_on_port [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] older_than_head;
-  logic [QUEUE_DEPTH-1:0] older_than_head_q;
+  logic [QUEUE_DEPTH-1:0] behind_head_q;
   logic [QUEUE_DEPTH-1:0] fill_hazard [4];
   logic [QUEUE_DEPTH-1:0] bypass_hazard [4];
   logic [WINDOW-1:0]      slot_hazard;
@@ -245,7 +245,7 @@ module sch_queue #(
     // taken. Such a waiter counts as an older request, so one reduction serves both, and
     // the holds come from registers, off the wakeup path.
     assign held = (latency == 2'd2) | ((latency == 2'd3) & slot2_taken[port]);
-    assign head_holds = ~older_than_head_q[entry] & (((latency == 2'd2) & head_blocks2[port]) | ((latency == 2'd3) & head_blocks3[port]));
+    assign head_holds = behind_head_q[entry] & (((latency == 2'd2) & head_blocks2[port]) | ((latency == 2'd3) & head_blocks3[port]));
     assign first = request[entry] & ~head_holds & ~|(older_on_port[entry] & (request | (waiting & {QUEUE_DEPTH{held}})));
 
     for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_port
@@ -260,15 +260,12 @@ module sch_queue #(
     assign new_hazard = write_hazard[rank[entry][1:0]];
     assign older_than_head[entry] = older(rob_id, head_rob_id, commit_head);
 
-    // Keep the age against head 0 for the slot holds, which read it a cycle later. The
-    // head word's mux and compare would otherwise sit in front of the select. An entry
-    // placed in this cycle is younger than this cycle's head 0.
+    // Keep whether the entry is behind head 0 (younger, or the shelf empty) for the slot
+    // holds, which read it a cycle later. The head word's mux and compare would otherwise
+    // sit in front of the select. An entry placed in this cycle is younger than this
+    // cycle's head 0.
     always_ff @(posedge clk) begin
-      if (allocate[entry]) begin
-        older_than_head_q[entry] <= 1'b0;
-      end else begin
-        older_than_head_q[entry] <= older_than_head[entry] & head_valid;
-      end
+      behind_head_q[entry] <= allocate[entry] | ~head_valid | ~older_than_head[entry];
     end
 
     for (genvar slot = 0; slot < 4; slot++) begin : g_slot_uses
@@ -355,7 +352,7 @@ module sch_queue #(
       assign on_port[entry] = word[entry][PORT_LSB +: 2] == 2'(issue_port);
     end
 
-    assign queue_blocks2[issue_port] = |(waiting & on_port & older_than_head_q);
+    assign queue_blocks2[issue_port] = |(waiting & on_port & ~behind_head_q);
     assign queue_blocks3[issue_port] = queue_blocks2[issue_port] & slot2_taken[issue_port];
   end
 
