@@ -365,7 +365,8 @@ Six tags are broadcast in each cycle.
   cycle n+L.
 - Load-hit tags: ``lhit_valid[i]`` and ``lhit_tag[7*i +: 7]`` in cycle m are
   broadcast in cycle m+1. The execution cluster sends one load-hit tag for
-  each granted load, naming its destination, and no other tag.
+  each granted load, naming its destination, and no other tag. A load in
+  flight at a flush or reset sends none after it (sections Flush and Reset).
 
 Each port has result-slot reservations. A micro-op with latency L in 1 to 3
 may be granted in cycle n only when no micro-op granted earlier on its port

@@ -1053,10 +1053,9 @@ must follow.
      - Reset 5 drives both pipes with tags 5 and 6 in 339 to 342. Reset
        sets every register ready, so a hit taken during reset shows at no
        port. The run checks only that no port changes.
-     - Reset 6 drives both pipes with tags 5 and 6 in 406, broadcast in
-       407. Every register is ready then, and a placement in 407 that writes
-       5 or 6 would set and clear one bit in one cycle, which the
-       specification rules out. No port can show whether the hit was taken.
+     - None. A load-hit tag in r+2 would have to belong to a load granted
+       after ``rst_n`` fell, and no micro-op is granted before r+2, so the
+       interface allows no access here and the run drives none.
    * - flush
      - Resets 6 and 7, no flush.
      - Reset 5 drives ``flush_valid`` in 339 to 342. The group transferred

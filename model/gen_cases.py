@@ -1358,7 +1358,7 @@ def run_reset():
                 bench.overrides.setdefault(busy_cycle, []).append(reset_noise)
         if kind == "quiet":
             bench.rob_after_reset = RESTART_ROB
-            bench.overrides.setdefault(first, []).append(commit_and_hit)
+            bench.overrides.setdefault(first, []).append(commit_first)
         if kind == "flush":
             bench.overrides.setdefault(first, []).append(flush_now)
         if on_bus:
@@ -1410,12 +1410,11 @@ def run_reset():
                     ahead.append(item)
         raise RuntimeError(f"reset: the contest was sent before the reset of cycle {cycle}")
 
-    # In the first cycle after a quiet reset, commit the ID that rename restarts from, with two load hits
-    def commit_and_hit(bench, inputs, cycle):
+    # Commit the ID that rename restarts from in the first cycle after a quiet reset. No
+    # load-hit tag is legal there, since no load can have been granted after the fall.
+    def commit_first(bench, inputs, cycle):
         inputs.commit_valid = 1
         inputs.commit_rob_id = bench.rob.oldest()
-        inputs.lhit_valid = 0b11
-        inputs.lhit_tag = [5, 6]
         bench.rob_after_reset = 0
 
     # Flush in the first cycle after a reset, dropping the group transferred in that cycle
@@ -1499,8 +1498,8 @@ def run_reset():
                 raise RuntimeError(f"reset: the reset of cycle {fall} did not fall in mid-traffic on every port")
         if kind == "quiet":
             inputs = bench.history[first][0]
-            if inputs.commit_valid != 1 or inputs.commit_rob_id != RESTART_ROB or inputs.lhit_valid != 0b11:
-                raise RuntimeError(f"reset: no commit and load hits in the first cycle after reset, cycle {first}")
+            if inputs.commit_valid != 1 or inputs.commit_rob_id != RESTART_ROB or inputs.lhit_valid != 0:
+                raise RuntimeError(f"reset: no commit alone in the first cycle after reset, cycle {first}")
         if kind == "flush" and not bench.history[first][0].flush_valid:
             raise RuntimeError(f"reset: no flush in the first cycle after reset, cycle {first}")
     note = require(bench, ["queue_older_than_shelf", "age_decided_across_wrap", "flush"])
