@@ -7,25 +7,24 @@ to place, clock, reset, constrain and supply them. The ports and their cycle
 rules are in *Outcrop-SCH interface*, and the floorplan and clocking in
 *Outcrop-SCH plan*.
 
-Every figure here comes from run rel2, one ``make signoff`` from a clean
-checkout of commit 2cc068b (run record *Clock latency and the derate, the
-ECO's patch wires, and run g1*, section *Run rel2: make signoff from a clean
-checkout of commit 2cc068b*), unless the text names another run. That database
-is not signed off. Setup misses by 32.5 ps at the slow corner (513 of 9,157
-endpoints, -5.22 ns in all), and 13 pins exceed the 320 ps slew limit there
-(337.7 ps at the worst), so the timing models below carry negative setup slack
-at that corner. The slew limit is also exceeded on 4 pins at the typical
-corner and on 18 at the fast corner. The ECO's repair round, which the flow
-runs from commit 2d862e9, mended every one of them on run h1's route (run x2,
-same record, section *The repair round with each cell's threshold voltage
-kept*). Sign-off meets hold at every corner
-(+7.4 ps at FF), and its routing, DRC, LVS, IR drop and clock checks pass. The
-project's own clock-skew check fails on one group at SS and 22 at FF. At SS
-the clock arrivals of the free registers spread over 22.3 ps, against a budget
-of 20 ps. At FF the macro clock pins behind 18 read and write gates and the
-flops behind 4 shelf slot gates arrive 20.1 to 25.6 ps before the free
-registers, against a budget of 20 ps. The views will be built again from the
-next routed run.
+The interface slack, the scan chains and the bank table come from run rel8,
+one ``make signoff`` from a clean checkout of commit 14d5053 (run record
+*Registered head-0 age in the slot holds, and run rel8*). The other figures
+come from run rel2, one ``make signoff`` from a clean checkout of commit
+2cc068b (run record *Clock latency and the derate, the ECO's patch wires, and
+run g1*, section *Run rel2: make signoff from a clean checkout of commit
+2cc068b*), unless the text names another run, and have not been measured
+again since. Neither database is signed off. On run rel8 setup misses by
+57.5 ps at the slow corner (294 of 9,204 endpoints, -5.35 ns in all), so the
+timing models built from it carry negative setup slack at that corner. Hold
+is met at every corner in both modes (+10.7 ps at FF), and sign-off's
+routing, DRC, LVS, electrical, IR drop and clock checks pass. The project's
+own clock-skew check fails on 8 groups at SS and 31 at FF. At SS the clock
+arrivals of the free registers spread over 32.2 ps, against a budget of
+20 ps, and the macro clock pins behind seven write gates arrive up to
+31.9 ps early. At FF the macro clock pins behind the read and write gates,
+and the flops behind one port gate and the shelf slot gates, arrive up to 35.6 ps before the free registers, against a
+budget of 20 ps.
 
 Clocking
 --------
@@ -39,8 +38,8 @@ stays synchronous. The block contains no divider and no generated clock, and
 its only synchronizer is the reset's.
 
 In mode ``shift`` the same pin runs at 100 MHz (10 ns) with ``scan_en``
-high. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, 492 or 493
-flops each on run rel2. The chip's test controller drives ``scan_en`` and the
+high. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, 495 or 496
+flops each on run rel8. The chip's test controller drives ``scan_en`` and the
 scan inputs, and in ``func`` it must hold ``scan_en`` low. The block's
 constraints hold ``scan_en`` at 0 in ``func``, so its ``func`` budget below is
 not timed, and leave it free in ``shift``, where it is timed from the pin to
@@ -196,9 +195,9 @@ reading was not repeated on run rc1 or on run rel2.
 
 The generator also gives the block's own worst slack against each budget in
 each mode, with its derates and driving cells, from one OpenROAD session that
-loads all three corners. In mode ``func`` on run rel6 every interface meets
+loads all three corners. In mode ``func`` on run rel8 every interface meets
 setup and hold at every corner, and the rename inputs have the least margin,
-26.5 ps of setup at the slow corner:
+6.1 ps of setup at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -212,64 +211,64 @@ setup and hold at every corner, and the rename inputs have the least margin,
      - fast setup, ps
      - fast hold, ps
    * - rename in
-     - 26.5
-     - 75.0
-     - 188.1
-     - 42.9
-     - 273.9
-     - 24.4
+     - 6.1
+     - 54.6
+     - 181.2
+     - 27.3
+     - 273.0
+     - 10.5
    * - rename out
-     - 309.7
-     - 139.8
-     - 392.2
-     - 98.1
-     - 437.0
-     - 75.1
+     - 276.7
+     - 129.9
+     - 356.8
+     - 92.7
+     - 397.5
+     - 72.7
    * - issue ports
-     - 259.5
-     - 64.8
-     - 350.9
-     - 42.6
-     - 403.5
-     - 28.6
+     - 213.7
+     - 74.8
+     - 315.2
+     - 48.7
+     - 370.3
+     - 33.0
    * - load hits
-     - 88.3
-     - 64.7
-     - 229.2
-     - 40.1
-     - 307.1
-     - 24.0
+     - 148.5
+     - 72.4
+     - 261.6
+     - 44.6
+     - 322.4
+     - 26.3
    * - flush
-     - 34.9
-     - 168.7
-     - 186.1
-     - 103.8
-     - 264.8
-     - 63.7
+     - 158.6
+     - 55.2
+     - 258.4
+     - 31.0
+     - 313.4
+     - 16.2
    * - commit
-     - 125.1
-     - 100.8
-     - 226.8
-     - 67.9
-     - 282.8
-     - 48.3
+     - 36.3
+     - 162.6
+     - 169.4
+     - 107.3
+     - 243.4
+     - 70.1
    * - scan in
-     - 209.5
-     - 62.8
-     - 307.1
-     - 42.8
-     - 355.5
-     - 29.9
+     - 220.3
+     - 40.2
+     - 308.0
+     - 23.6
+     - 354.7
+     - 13.4
    * - scan out
-     - 471.0
-     - 53.8
-     - 502.7
-     - 34.0
-     - 520.4
-     - 22.2
+     - 424.9
+     - 73.4
+     - 478.8
+     - 47.7
+     - 511.2
+     - 32.7
 
-In mode ``shift`` on run rel6 every interface meets setup and hold at every
-corner. The least margin is 22.2 ps of hold on the scan outputs at the fast
+In mode ``shift`` on run rel8 every interface meets setup and hold at every
+corner. The least margin is 10.5 ps of hold on the rename inputs at the fast
 corner:
 
 .. list-table::
@@ -284,61 +283,61 @@ corner:
      - fast setup, ps
      - fast hold, ps
    * - rename in
-     - 5389.8
-     - 75.0
-     - 5551.4
-     - 42.9
-     - 5637.2
-     - 24.4
+     - 5369.4
+     - 54.6
+     - 5544.5
+     - 27.3
+     - 5636.3
+     - 10.5
    * - rename out
-     - 5673.0
-     - 139.8
-     - 5755.5
-     - 98.1
-     - 5800.3
-     - 75.1
+     - 5640.0
+     - 129.9
+     - 5720.1
+     - 92.7
+     - 5760.8
+     - 72.7
    * - issue ports
-     - 5622.8
-     - 64.8
-     - 5714.2
-     - 42.6
-     - 5766.8
-     - 28.6
+     - 5577.0
+     - 74.8
+     - 5678.5
+     - 48.7
+     - 5733.6
+     - 33.0
    * - load hits
-     - 4551.5
-     - 64.7
-     - 4692.5
-     - 40.1
-     - 4770.4
-     - 24.0
+     - 4611.8
+     - 72.4
+     - 4724.9
+     - 44.6
+     - 4785.7
+     - 26.3
    * - flush
-     - 4498.2
-     - 168.7
-     - 4649.4
-     - 103.8
-     - 4728.1
-     - 63.7
+     - 4621.9
+     - 55.2
+     - 4721.7
+     - 31.0
+     - 4776.7
+     - 16.2
    * - commit
-     - 4588.4
-     - 100.8
-     - 4690.1
-     - 67.9
-     - 4746.1
-     - 48.3
+     - 4499.6
+     - 162.6
+     - 4632.7
+     - 107.3
+     - 4706.7
+     - 70.1
    * - scan in
-     - 3108.0
-     - 62.8
-     - 3617.6
-     - 41.4
-     - 3901.7
-     - 29.9
+     - 3160.8
+     - 40.2
+     - 3657.9
+     - 23.6
+     - 3934.7
+     - 13.4
    * - scan out
-     - 5834.3
-     - 53.8
-     - 5866.0
-     - 34.0
-     - 5883.7
-     - 22.2
+     - 5788.2
+     - 73.4
+     - 5842.1
+     - 47.7
+     - 5874.5
+     - 32.7
 
 Hand-off views
 --------------
@@ -665,13 +664,13 @@ that bank's IS2 register unplaced, and ``tests/cases/bank_slack_tight.sed``
 cuts the period to 400 ps.
 
 The table and the paragraph under it are generated by
-``scripts/bank_table.py`` from the ``bank_slack.csv`` of run rel6, the routed
-database of commit 1d03de4. Macro x and y give the lower-left corner of each
+``scripts/bank_table.py`` from the ``bank_slack.csv`` of run rel8, the routed
+database of commit 14d5053. Macro x and y give the lower-left corner of each
 macro. To rebuild them from another routed run, run ``make bank-slack
 WORK=FLOW_DIRECTORY BANK_OUT=DIRECTORY`` and then ``scripts/bank_table.py
 DIRECTORY/bank_slack.csv RUN doc/integration.rst``.
 
-.. Generated by scripts/bank_table.py from the bank_slack.csv of run rel6.
+.. Generated by scripts/bank_table.py from the bank_slack.csv of run rel8.
 
 .. list-table::
    :header-rows: 1
@@ -687,112 +686,112 @@ DIRECTORY/bank_slack.csv RUN doc/integration.rst``.
      - 0
      - 36.16
      - 2.16
-     - 543.1
-     - 673.7
+     - 535.4
+     - 655.3
    * - 0
      - 1
      - 36.16
      - 18.96
-     - 536.5
-     - 688.1
+     - 526.4
+     - 678.2
    * - 0
      - 2
      - 57.24
      - 2.16
-     - 550.5
-     - 656.3
+     - 543.9
+     - 637.3
    * - 0
      - 3
      - 57.24
      - 18.96
-     - 621.5
-     - 670.6
+     - 631.9
+     - 654.5
    * - 1
      - 0
      - 63.32
      - 2.16
-     - 598.6
-     - 668.0
+     - 630.5
+     - 665.3
    * - 1
      - 1
      - 63.32
      - 18.96
-     - 592.1
-     - 684.4
+     - 505.0
+     - 678.6
    * - 1
      - 2
      - 84.40
      - 2.16
-     - 600.6
-     - 652.6
+     - 519.1
+     - 646.0
    * - 1
      - 3
      - 84.40
      - 18.96
-     - 639.6
-     - 666.6
+     - 644.7
+     - 663.5
    * - 2
      - 0
      - 90.48
      - 2.16
-     - 634.8
-     - 689.0
+     - 567.8
+     - 651.9
    * - 2
      - 1
      - 90.48
      - 18.96
-     - 617.4
-     - 703.8
+     - 587.0
+     - 663.4
    * - 2
      - 2
      - 111.56
      - 2.16
-     - 645.6
-     - 652.8
+     - 579.2
+     - 670.3
    * - 2
      - 3
      - 111.56
      - 18.96
-     - 646.7
-     - 687.8
+     - 634.4
+     - 692.2
    * - 3
      - 0
      - 117.64
      - 2.16
-     - 618.6
-     - 661.4
+     - 605.1
+     - 674.5
    * - 3
      - 1
      - 117.64
      - 18.96
-     - 610.4
-     - 682.1
+     - 656.7
+     - 690.4
    * - 3
      - 2
      - 138.72
      - 2.16
-     - 603.0
-     - 653.3
+     - 604.9
+     - 650.8
    * - 3
      - 3
      - 138.72
      - 18.96
-     - 652.3
-     - 664.2
+     - 669.8
+     - 667.8
 
-Every bank meets both paths. Bank 1 of port 0
-(``u_payload.g_port[0].g_bank[1].u_ram.u_macro``) has the least slack, 536.5
+Every bank meets both paths. Bank 1 of port 1
+(``u_payload.g_port[1].g_bank[1].u_ram.u_macro``) has the least slack, 505.0
 ps on its address path. Its worst address path starts at the IS2 register
-``u_select.is2_valid[0]`` and ends at ``ENA`` of
-``u_payload.g_port[0].g_bank[1].u_ram.u_read_gate.u_cell``, 81.3 um away. Its
-worst data path leaves the macro at ``rdata_out[38]`` and ends at the
-issue-port register ``u_payload.g_port[0].uop_q[38]``, 27.7 um away. The
+``u_select.g_port[1].tags_q[0]`` and ends at ``ENA`` of
+``u_payload.g_port[1].g_bank[1].u_ram.u_read_gate.u_cell``, 84.2 um away. Its
+worst data path leaves the macro at ``rdata_out[43]`` and ends at the
+issue-port register ``u_payload.g_port[1].uop_q[43]``, 24.7 um away. The
 distances are Manhattan distances between the placed pins.
 
 .. End of generated text.
 
-On run rel6 every net on the 32 measured paths and on their capture clocks has
-extracted parasitics. The 371 drivers that OpenSTA lists without parasitics on
+On run rel8 every net on the 32 measured paths and on their capture clocks has
+extracted parasitics. The 336 drivers that OpenSTA lists without parasitics on
 that database drive no load. On run rel2 there were 348: 312 dummy loads that
 the tree builder adds (``clkload*``), whose outputs have no net, and 36 read
 data outputs 37 to 45 of the four shelf tag banks, which the shelf leaves

@@ -739,6 +739,24 @@ RTL that was being edited and was not committed as it stood.
      - -
      - -
      - 8,820 (synthesis, 58,787 cells)
+   * - v1 to v6
+     - af66d1b's function in six forms (v1 is 14d5053), ``make synth`` 12 threads, v1 and v2 also ``make floorplan``
+     - synthesis; floorplan check figure 48.82% (v1) and 48.88% (v2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,758 to 8,897 (synthesis)
+   * - rel8
+     - 14d5053 (each entry's age against head 0 registered, inverted), ``make signoff`` from a clean clone on an empty work folder, 12 threads
+     - GDS (3 h 30 min), ``signoff run`` and ``--record``: ``SIGNOFF OPEN``; placed -10.4 ps, tree stage -36.6 ps, global route -62.0 ps after repair, routed -86.0 ps, ECO -39.7 then -57.5 ps
+     - -57.5
+     - -5,345
+     - +10.7 (FF)
+     - 0
+     - 0 after the detailed route and the ECO route; routing, drc and lvs pass
+     - 8,253 (cells)
 
 Records:
 
@@ -784,5 +802,6 @@ Records:
   clock passes the clock gates and ``scan_en`` is timed, checked on a test netlist
 - ``r20_slot_hold.rst``: the select's result-slot holds, their area and timing, and run
   rel6
+- ``r21_head_age_register.rst``: the head-0 age registered in six forms against the floorplan check, and run rel8 to sign-off
 - ``signoff.csv``: the figures of the last whole sign-off run written by
   ``signoff run signoff/outcrop_sch.toml --record`` (the run is named in the README)

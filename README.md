@@ -8,8 +8,8 @@ ports fed from sixteen payload macros. It is one flat ASAP7 block,
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final database of run rel6 (`make signoff` from a clean
-clone of commit 1d03de4; `runs/r20_slot_hold.rst`), drawn by `make
+The picture is the final database of run rel8 (`make signoff` from a clean
+clone of commit 14d5053; `runs/r21_head_age_register.rst`), drawn by `make
 layout-picture` from its final DEF: the die and core outlines, the twenty
 macros outlined and labelled (payload port and bank along the south edge,
 shelf tag banks at the north-east), and every standard cell coloured by its
@@ -21,96 +21,90 @@ M8, M9 and the power grid are left out.
 ## Status
 
 Not signed off, and release 1.0 not made. The RTL of this commit is that of
-commit 1d03de4. Its select keeps the result slots that a waiting micro-op
-needs next from younger micro-ops of its port, and the shift constraints leave
+commit 14d5053. Its select keeps the result slots that a waiting micro-op
+needs next from younger micro-ops of its port, with each queue entry's age
+against shelf head 0 taken from a register, and the shift constraints leave
 `scan_en` free, so that `shift` clocks every register and macro through the
 clock gates and times `scan_en` to every `SE` pin.
 
-Run rel6 is `make signoff NUM_CORES=12` in a clean clone of 1d03de4 on an
-empty work folder, moved before its sign-off step to commit 4ddffc1, which
-changes no file that the flow reads (`runs/r20_slot_hold.rst`). It reached
-its GDS in 3 h 11 min, beside scratch runs. Its sign-off run gave `SIGNOFF
-FAIL` only because the record it compared with was run rel4's; `signoff run
---record` on the same database, in a second clean clone of 4ddffc1, gave
-`SIGNOFF OPEN` with 28 checks passing, among them equivalence, gate-level
-simulation, routing, DRC, LVS, electrical, static IR drop, clocks and power.
-`runs/signoff.csv` is that record. One item is open on the pending list:
+Run rel8 is `make signoff NUM_CORES=12` in a clean clone of 14d5053 on an
+empty work folder. It reached its GDS in 3 h 30 min, beside CI and scratch
+runs. Its own sign-off run gave `SIGNOFF FAIL` only because the record it
+compared with was run rel6's; `signoff run --record` on the same database, in
+a clean clone of commit 1f2a9da (the same RTL and flow, with reset test 6
+changed), gave `SIGNOFF OPEN` with 28 checks passing, among them equivalence,
+gate-level simulation, routing, DRC, LVS, electrical, static IR drop, clocks
+and power. `runs/signoff.csv` is that record. One item is open on the pending
+list:
 
-- setup at SS, -105.7 ps on 477 of 9,162 endpoints (-28.21 ns), with hold
-  met at every corner in both modes (+8.8 ps at FF). Sign-off times 23,059
-  endpoints in all, against 18,952 on run rel4, since `shift` now clocks
-  every register; the worst setup there is +1,038 ps.
+- setup at SS, -57.5 ps on 294 of 9,204 endpoints (-5.35 ns), with hold met
+  at every corner in both modes (+10.7 ps at FF). Sign-off times 23,160
+  endpoints in both modes; the worst setup in `shift` is +1,034.6 ps.
 
-The new result-slot holds are the cause. The head word's ROB ID, a 12-to-1
-mux on the shelf's head select, is compared with every queue entry, and that
-compare now feeds the holds in front of the select and the shelf heads' issue
-condition. Run rel6 read -39.5 ps after the tree and -102.5 ps at global route
-(run rel5: -22.6 and -51.7 ps), and the ECO left -105.7 ps. Registering the
-compare (commit af66d1b, run rel7) took it off that path: global route read
--38.9 ps after repair on 627 endpoints, against -51.7 ps on run rel5. But it
-synthesized to 58,787 cells, which filled the frozen outline to 49.12%, over
-the floorplan check's 48 +- 1, so it was taken back, and the timing
-regression is open.
+The worst path now runs from the queue's copy of the broadcast valid bits
+through the wakeup and the select to a port's tag register. Run rel6, with the
+same holds on a combinational compare of the head word's ROB ID, missed by
+105.7 ps on 477 endpoints; run rel4, before the holds, by 11.0 ps on 54.
 
-CI (`.ci/run`, which calls `make ci`) passed in 1,454 s (24 minutes) in a
-clean clone of commit e8d4113 under /work with an empty HOME, with the machine
-otherwise idle (1,642 s on c4bddca beside run rel6's global route). The
-commit after e8d4113 changes this paragraph only.
+CI (`.ci/run`, which calls `make ci`) passed in 1,670 s (28 minutes) in a
+clean clone of commit 1f2a9da under /work with an empty HOME, beside run
+rel8. Later commits change documents, run records and `runs/signoff.csv`
+only.
 
 ## Targets
 
-Every figure below comes from run rel6 at commit 1d03de4 on 12 threads
+Every figure below comes from run rel8 at commit 14d5053 on 12 threads
 (Status says how the run went), unless the row names another run.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| sustained issue rate | at least 3.6 | 4.000 (model 4.000); with branch-and-link micro-ops beside the multiplies the model gives 3.611 (`python3 model/gen_cases.py --linked-rate`) | signoff bench `+test=sustained`, run rel6 | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rel6 | met |
-| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered; load hits driven alone, in mid-traffic and in the first cycle after reset, where no port can show them while the execution cluster keeps the load-hit rule of *Outcrop-SCH interface*, section Reset (table *Reset tests* in `doc/plan.rst`) | signoff bench and faults, run rel6 | met |
-| four-state reset | no control output unknown | pass | `scripts/reset_sim.sh`, run rel6 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -105.7 ps at SS (477 of 9,162 endpoints, -28.21 ns); hold met at every corner in both modes (+8.8 ps at FF, +15.1 at SS), with every register clocked in `shift`; -39.5 ps after the tree, -102.5 ps at global route before repair, -81.0 ps after the first swap session, -105.7 ps after the ECO. Run rel4, before the result-slot holds: -11.0 ps on 54 endpoints | signoff slack, runs rel6 and rel4 | open |
-| logic cells | about 50,000 | 49,759 cells without buffers and ties (sign-off size check); 57,705 cells after synthesis | signoff size, run rel6 | met |
-| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.61% at the floorplan | `make check-floorplan` and signoff goals, run rel6 | met, frozen |
-| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rel6 | met |
-| scan | eight chains within 10%, shift through every chain | 8 chains of 492 or 493 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rel6 | met |
-| SLVT share | at most 32% of cells | 24.2% (15,686 of 64,690 cells in the final netlist) | `make check-shares`, run rel6 | met |
-| clock-gated flops | at least 90% | 91.3% (3,598 of 3,942) | `make check-shares`, run rel6 | met |
-| idle power | at most 15% of full load | 6.8% of standard-cell power (1.754 against 25.975 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 7.001 mW. The check fails on its bad case (the late shelf dump), as it should | `make idle-power`, run rel6 | met |
-| select-to-port slack per bank | every bank at least 0 | address 536.5 to 652.3 ps, data 652.6 to 703.8 ps; least slack port 0 bank 1, address path, 81.3 um from its IS2 register; every net on the 32 measured paths has parasitics (the table in `doc/integration.rst` is still run rel2's) | `make bank-slack`, run rel6 | met |
-| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 31.7 ps apart at SS and 29.8 ps at FF; 8 groups miss at SS and 23 at FF, the free branch itself (36.8 ps spread at SS) and single macro gates' pins, at SS from 21 ps early to 24 ps late, at FF up to 26 ps early. Port skew (27.7 ps) and clock slew (41.3 ps) pass at sign-off | `make clock-skew`, signoff clocks, run rel6 | open |
-| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built; the abstract passes the pin-order check, and fails on its bad copy; in `shift` every interface meets setup and hold at every corner, least 22.2 ps of hold on the scan outputs at FF; the `func` figures in `doc/integration.rst` are run rel2's | `make views`, runs rel6 and rel2 | met |
-| static IR drop | 3% per rail at 1.5 mW per macro | 2.72% on VSS, the worse rail, from the feed points under the 14 bump pads | signoff ir, run rel6 | met |
-| routing, antenna, DRC, LVS | clean | detailed route and ECO route with no marker; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rel6 | met |
-| signal slew and capacitance | 320 ps, Liberty capacitance | no pin over slew or capacitance at any corner | signoff electrical, run rel6 | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass; slack open on the pending list | `signoff run --record` on run rel6's final database | open |
+| sustained issue rate | at least 3.6 | 4.000 (model 4.000); with branch-and-link micro-ops beside the multiplies the model gives 3.605 (`python3 model/gen_cases.py --linked-rate`) | signoff bench `+test=sustained`, run rel8 | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rel8 | met |
+| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered alone, in mid-traffic and in the first cycle after reset; load hits alone and in mid-traffic. The interface allows no load-hit tag in the first cycle after reset, since no load can have been granted after the fall, so none is driven there (table *Reset tests* in `doc/plan.rst`) | signoff bench and faults, run rel8 | met where the interface allows an access |
+| four-state reset | no control output unknown | pass | `scripts/reset_sim.sh`, run rel8 | met |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -57.5 ps at SS (294 of 9,204 endpoints, -5.35 ns); hold met at every corner in both modes (+10.7 ps at FF, +22.0 at SS), with every register clocked in `shift`; -10.4 ps placed, -36.6 ps after the tree, -62.0 ps at global route after repair, -86.0 ps routed, -39.7 ps after the first swap session, -57.5 ps after the ECO. Run rel6, with the head-0 age unregistered: -105.7 ps; run rel4, before the result-slot holds: -11.0 ps on 54 endpoints | signoff slack, runs rel8, rel6 and rel4 | open |
+| logic cells | about 50,000 | 50,325 cells without buffers and ties (sign-off size check); 58,218 cells after synthesis | signoff size, run rel8 | met |
+| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.82% at the floorplan | `make check-floorplan` and signoff goals, run rel8 | met, frozen |
+| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rel8 | met |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 495 or 496 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rel8 | met |
+| SLVT share | at most 32% of cells | 23.7% (15,327 of 64,751 cells in the final netlist) | `make check-shares`, run rel8 | met |
+| clock-gated flops | at least 90% | 91.3% (3,623 of 3,967) | `make check-shares`, run rel8 | met |
+| idle power | at most 15% of full load | 6.7% of standard-cell power (1.741 against 25.905 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.804 mW. The check fails on its bad case (the late shelf dump), as it should | `make idle-power`, run rel8 | met |
+| select-to-port slack per bank | every bank at least 0 | address 505.0 to 669.8 ps, data 637.3 to 692.2 ps; least slack port 1 bank 1, address path, 84.2 um from its IS2 register; every net on the 32 measured paths has parasitics (table in `doc/integration.rst`) | `make bank-slack`, run rel8 | met |
+| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 35.8 ps apart at SS and 24.4 ps at FF; 8 groups miss at SS and 31 at FF: the free branch itself (32.2 ps spread at SS, 22.8 at FF), seven macro write gates' pins at SS up to 31.9 ps early, and at FF macro read and write gates, one port gate and shelf slot gates up to 35.6 ps early. Port skew (23.9 ps) and clock slew (39.7 ps) pass at sign-off | `make clock-skew`, signoff clocks, run rel8 | open |
+| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built; the abstract passes the pin-order check, and fails on its bad copy; every interface meets setup and hold at every corner in both modes, least 6.1 ps of setup on the rename inputs at SS in `func` and 10.5 ps of hold on them at FF; clock means, power and the views' sessions in `doc/integration.rst` are still run rel2's | `make views`, runs rel8 and rel2 | met |
+| static IR drop | 3% per rail at 1.5 mW per macro | 2.72% on VSS, the worse rail, from the feed points under the 14 bump pads | signoff ir, run rel8 | met |
+| routing, antenna, DRC, LVS | clean | detailed route and ECO route with no marker; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rel8 | met |
+| signal slew and capacitance | 320 ps, Liberty capacitance | no pin over slew or capacitance at any corner | signoff electrical, run rel8 | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass; slack open on the pending list | `signoff run --record` on run rel8's final database | open |
 
 ## Open
 
-- Setup at SS: -105.7 ps on 477 endpoints (run rel6), against -11.0 ps on 54
-  before the result-slot holds (run rel4). The holds read the head word's
-  ROB compare with every queue entry in front of the select and the shelf
-  heads' issue condition (Status, `runs/r20_slot_hold.rst`). Registering
-  that compare gave -38.9 ps at global route but overfilled the frozen
-  outline (run rel7, 49.12%); the next step is that form at an area within
-  the check. The earlier
-  attempts on the setup miss and their figures are in the pending row:
-  the ECO repair round, the ECO's threshold-voltage rounds, `make eco-skew`
-  (best -8.0 ps on 18 endpoints, run v3, flow of commit 42e1b36, outside
-  `make signoff` and CI), and clock gates moved up to the clock
-  (`flow/clock_flatten.tcl`, `CLOCK_GATE_FLATTEN`, off in the flow; judged
-  at global route only, run w2).
+- Setup at SS: -57.5 ps on 294 endpoints (run rel8), against -105.7 ps on
+  477 with the head-0 age unregistered (run rel6) and -11.0 ps on 54 before
+  the result-slot holds (run rel4). The worst paths are now the wakeup-select
+  loop's own, from the queue's broadcast-valid copy to the ports' tag
+  registers (`runs/r21_head_age_register.rst`). On run rel8 the ECO's 521
+  hold buffers, for a routed hold of -7.3 ps at FF under the 15 ps margin,
+  took setup from -39.7 to -57.4 ps; hold repair before the route could not
+  mend one scan hop into `u_shelf.broadcast_tag[1]`, and why was not found.
+  The earlier attempts on the setup miss and their figures are in the
+  pending row: the ECO repair round, the ECO's threshold-voltage rounds,
+  `make eco-skew` (best -8.0 ps on 18 endpoints, run v3, flow of commit
+  42e1b36, outside `make signoff` and CI), and clock gates moved up to the
+  clock (`flow/clock_flatten.tcl`, `CLOCK_GATE_FLATTEN`, off in the flow;
+  judged at global route only, run w2).
 - Release 1.0 is not made: the release bars admit no open item.
 - The own clock budgets (above).
-- `doc/integration.rst` still gives run rel2's `func` figures (bank table,
-  views' context timing, clock means, power); run rel6's are in the table
-  above.
+- `doc/integration.rst` still gives run rel2's clock means, power, pin
+  positions and views' sessions; its interface slack, scan chains and bank
+  table are run rel8's.
+- The `func` budget of the rename inputs keeps 6.1 ps of setup at SS on run
+  rel8 (26.5 ps on run rel6).
 - The ECO repair round fails with RSZ-0074 when run a second time on a
   database that an ECO route wrote (run v2); the flow runs it once.
 - The buses carry no bit order on their edges (tried: 1.6% more wire and
   13.5 ps less setup before placed repair, so left out).
-- Reset test 6 drives load-hit tags in the first cycle after reset with no
-  granted load, which the interface now forbids (section Broadcast tags);
-  the tags show at no port either way.
 - Weaknesses carried over: load hits during reset cannot be observed at any
   port (the broken RTL copies of the reset cases are sign-off faults,
   `tests/cases/reset_*_bad.patch`); the gate-enable check runs on the RTL
@@ -121,8 +115,8 @@ Every figure below comes from run rel6 at commit 1d03de4 on 12 threads
 ## Integration
 
 Six copies sit in the application processor, one in each core. The notes in
-`doc/integration.rst` give the figures of run rel2 (run rel6's are in the
-targets table); in short:
+`doc/integration.rst` give the figures of runs rel8 and rel2, each named
+there; in short:
 
 | topic | what chip integration does |
 |---|---|
@@ -154,7 +148,7 @@ test, and the outline does not move. Run `freeze-c446487` in
 `runs/runs.rst` placed this RTL at +0.3 ps worst slack with ideal clocks,
 every floorplan and scan check passing.
 
-Two changes have been made since. The first, commit `9a455a2`: the macro
+Three changes have been made since. The first, commit `9a455a2`: the macro
 write gates open on the micro-ops that the group holds for their bank, and
 the macros' write enable pins keep the exact write, because the exact
 enables missed the write gates by up to 143 ps after the first tree
@@ -167,6 +161,9 @@ whose result slot is taken holds back younger micro-ops of its port from the
 slots that it needs next, where before a stream of multiplies could pass a
 ready branch-and-link for about 130 cycles (*Outcrop-SCH design review*, row
 F16). It has 57,705 cells after synthesis and fills the outline to 48.61%.
+The third, commit 14d5053, takes each queue entry's age against shelf head 0 from a
+register, off the path into the select. It has 58,218 cells after synthesis
+and fills the outline to 48.82%.
 
 ## Layout of the repository
 
