@@ -46,10 +46,10 @@ through the wakeup and the select to a port's tag register. Run rel6, with the
 same holds on a combinational compare of the head word's ROB ID, missed by
 105.7 ps on 477 endpoints; run rel4, before the holds, by 11.0 ps on 54.
 
-CI (`.ci/run`, which calls `make ci`) passed in 1,670 s (28 minutes) in a
-clean clone of commit 1f2a9da under /work with an empty HOME, beside run
-rel8. Later commits change documents, run records and `runs/signoff.csv`
-only.
+CI (`.ci/run`, which calls `make ci`) passed in 1,776 s (30 minutes) in a
+clean clone of commit 05f2075 under /work with an empty HOME, with the machine
+otherwise idle, and in 1,670 s on commit 1f2a9da beside run rel8. The commit
+after 05f2075 changes this paragraph only.
 
 ## Targets
 
