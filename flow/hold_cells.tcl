@@ -26,3 +26,46 @@ proc ::free_hold_cells {} {
 proc ::bar_hold_cells {} {
     set_dont_use [::hold_cell_list]
 }
+
+# Mend the scan hops that hold repair leaves under zero. On run rel8's tree, repair_timing
+# -hold spent 700 rounds on one hop, u_select.stage2_tag_q[1] QN to the SI pin of
+# u_shelf.broadcast_tag[1] at -13.1 ps: each round added a buffer that the path never
+# took, and the rounds ended with the hop unmended and 533 other endpoints still under
+# the 15 ps margin, which the post-route ECO then mended with 521 buffers on the routed
+# loop. A delay cell put in front of that SI pin by hand, on the same database, gave the
+# hop +27.0 ps at FF. Each SI pin under zero after hold repair gets one such cell, at its
+# flop's place for the legalization after it, and the caller repairs hold again.
+proc ::mend_stalled_scan_hops {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+    if {$master eq "NULL"} {
+        utl::error FLW 972 "No master HB4xp67_ASAP7_75t_L for the scan hop delay cells."
+    }
+    set mended 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        set pin [$path_end pin]
+        if {[get_property $pin lib_pin_name] ne "SI"} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 973 "Scan hop mend: no instance for $name."
+        }
+        set iterm [$inst findITerm SI]
+        set net [$iterm getNet]
+        set cell [odb::dbInst_create $block $master "scan_hop_delay_$mended"]
+        set hop_net [odb::dbNet_create $block "scan_hop_delay_net_$mended"]
+        $iterm disconnect
+        $iterm connect $hop_net
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $hop_net
+        set location [$inst getLocation]
+        $cell setLocation [lindex $location 0] [lindex $location 1]
+        $cell setPlacementStatus PLACED
+        utl::info FLW 974 [format "Scan hop to %s at %.1f ps of hold gets a delay cell." $name [expr {[$path_end slack] * 1e12}]]
+        incr mended
+    }
+    utl::info FLW 975 "$mended scan hops under zero hold got a delay cell."
+    return $mended
+}

@@ -186,6 +186,14 @@ free_hold_cells
 if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
     puts "Hold repair stopped: $message"
 }
+# A scan hop that hold repair could not mend gets a delay cell, and hold is repaired
+# again for the endpoints left under the margin behind it (flow/hold_cells.tcl).
+if {[mend_stalled_scan_hops] > 0} {
+    estimate_parasitics -placement
+    if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+        puts "Hold repair stopped: $message"
+    }
+}
 bar_hold_cells
 detailed_placement
 estimate_parasitics -placement

@@ -188,6 +188,8 @@ module sch_queue #(
     logic        ready;
     logic        held;
     logic        head_holds;
+    logic        kept;
+    logic        free_to_go;
     logic        first;
     logic        reachable;
 
@@ -242,11 +244,13 @@ module sch_queue #(
 
     // Take the oldest request of the port unless an older waiting entry needs the slot
     // that it would take. A waiter holds back latency 2, and latency 3 while slot two is
-    // taken. Such a waiter counts as an older request, so one reduction serves both, and
-    // the holds come from registers, off the wakeup path.
+    // taken. The holds come from registers alone and join the entry's own terms that do
+    // not depend on this cycle's tags, so the wakeup path meets no gate of theirs.
     assign held = (latency == 2'd2) | ((latency == 2'd3) & slot2_taken[port]);
     assign head_holds = behind_head_q[entry] & (((latency == 2'd2) & head_blocks2[port]) | ((latency == 2'd3) & head_blocks3[port]));
-    assign first = request[entry] & ~head_holds & ~|(older_on_port[entry] & (request | (waiting & {QUEUE_DEPTH{held}})));
+    assign kept = head_holds | (held & |(older_on_port[entry] & waiting));
+    assign free_to_go = valid_q[entry] & slot_free & ~kept;
+    assign first = free_to_go & (ready1_q[entry] | match1[entry]) & (ready2_q[entry] | match2[entry]) & ~|(older_on_port[entry] & request);
 
     for (genvar issue_port = 0; issue_port < 4; issue_port++) begin : g_port
       assign port_request[issue_port][entry] = request[entry] & (port == 2'(issue_port));

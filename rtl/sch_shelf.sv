@@ -90,6 +90,9 @@ module sch_shelf (
   logic [3:0]              head_present;
   logic [3:0]              may_issue;
   logic [3:0]              sources_ok;
+  logic [3:0]              slot1_blocked;
+  logic [3:0]              slot2_blocked;
+  logic [3:0]              slot3_blocked;
   logic                    head_waiting_q;
   logic [3:0]              head_writes;
   logic [3:0][6:0]         head_dest;
@@ -300,6 +303,13 @@ module sch_shelf (
     assign issued_slot[slot] = |(head_issue & selected);
   end
 
+  // Tell, per port, which latencies the result slots bar: latency 1 by slot one, latency 2
+  // by slot two or a waiting older queue entry, latency 3 by such an entry while slot two
+  // is taken
+  assign slot1_blocked = slot1_taken;
+  assign slot2_blocked = slot2_taken | queue_blocks2;
+  assign slot3_blocked = queue_blocks3;
+
   // Check the issue conditions of each head
   for (genvar head = 0; head < 4; head++) begin : g_head
     logic [36:0] word;
@@ -314,8 +324,7 @@ module sch_shelf (
     logic        port_taken;
     logic        source1_ok;
     logic        source2_ok;
-    logic        slot_free;
-    logic        held;
+    logic        slot_open;
 
     // Rotate the one-hot slot of head 0 to this head
     if (head == 0) begin : g_first_select
@@ -361,10 +370,11 @@ module sch_shelf (
 
     assign source1_ok = ~word[SOURCE1_VALID] | ((head_source_ready[2*head] | match1) & ~taken1);
     assign source2_ok = ~word[SOURCE2_VALID] | ((head_source_ready[2*head+1] | match2) & ~taken2);
-    assign slot_free = ~((latency == 2'd1) & slot1_taken[port]) & ~((latency == 2'd2) & slot2_taken[port]);
-    assign held = ((latency == 2'd2) & queue_blocks2[port]) | ((latency == 2'd3) & queue_blocks3[port]);
+    // Wait while the result slot is taken or an older queue entry holds it. Both come
+    // from registers and are looked up by port and latency together, as one term.
+    assign slot_open = ~((latency == 2'd1) & slot1_blocked[port]) & ~((latency == 2'd2) & slot2_blocked[port]) & ~((latency == 2'd3) & slot3_blocked[port]);
     assign sources_ok[head] = source1_ok & source2_ok;
-    assign may_issue[head] = head_present[head] & sources_ok[head] & ~(word[DEST_VALID] & hazard[head]) & ~port_taken & slot_free & ~held;
+    assign may_issue[head] = head_present[head] & sources_ok[head] & ~(word[DEST_VALID] & hazard[head]) & ~port_taken & slot_open;
 
     // Issue in order. The select adds the choice between queue and shelf per port.
     assign head_ready[head] = &may_issue[head:0];
