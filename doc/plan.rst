@@ -89,9 +89,11 @@ micro-ops of different latencies never broadcast on one port in the same
 cycle. A micro-op that is ready but finds its slot taken waits, and holds
 back younger micro-ops of its port from the slots that it needs next, so it
 is granted within a few cycles even beside a stream of multiplies. The hold
-is formed from registers (the ready bits, the reservations, and each queue
-entry's age against the last cycle's head 0), so it adds nothing to the
-wakeup path of the loop below.
+is formed from registers (the ready bits, the reservations, the shelf's head
+0, and each queue entry's age against the last cycle's head 0). In the queue
+it joins each entry's valid bit and result-slot terms, and in the shelf the
+result-slot lookup by port and latency, so the tag compares, the requests and
+the grant of the loop below meet no gate of it.
 
 For each port the queue offers its oldest ready entry and the shelf the first
 head bound to the port that may issue. The queue wins when its candidate is
