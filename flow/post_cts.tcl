@@ -186,9 +186,13 @@ free_hold_cells
 if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
     puts "Hold repair stopped: $message"
 }
-# A scan hop that hold repair could not mend gets a delay cell, and hold is repaired
-# again for the endpoints left under the margin behind it (flow/hold_cells.tcl).
-if {[mend_stalled_scan_hops] > 0} {
+# The scan hops that hold repair left under the margin get a delay cell each, and hold
+# is repaired again for the endpoints left behind them, up to three times
+# (flow/hold_cells.tcl).
+for {set round 0} {$round < 3} {incr round} {
+    if {[mend_stalled_scan_hops $::env(HOLD_SLACK_MARGIN)] == 0} {
+        break
+    }
     estimate_parasitics -placement
     if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
         puts "Hold repair stopped: $message"
