@@ -43,17 +43,21 @@ route: cts
 # touched and routes them globally (flow/eco_repair.tcl, into 5_2_eco_grt.odb). The third
 # routes them in detail into 5_2_route.odb (flow/eco_route.tcl, also make eco-route), and
 # a fourth swaps threshold voltages once more on that route's own parasitics (flow/eco.tcl).
-# The second and third sessions run unless ECO_REPAIR=0. Sizing keeps each cell's threshold
-# voltage: on run rc1's route it did not, and setup came out 54 ps worse (run x1). With it,
-# on run h1's route, every slew pin was mended at each corner and setup read -34.7 ps
-# against -30.2 ps with the swaps alone (run x2, runs/r16_clock_latency.rst).
+# The second and third sessions run only with ECO_REPAIR=1. Sizing keeps each cell's
+# threshold voltage: on run rc1's route it did not, and setup came out 54 ps worse (run x1).
+# With it, on run h1's route, every slew pin was mended at each corner and setup read
+# -34.7 ps against -30.2 ps with the swaps alone (run x2, runs/r16_clock_latency.rst). On
+# run rel9's route the swaps alone left setup at -42.4 ps, hold at +8.7 ps at FF and no
+# slew or capacitance violation; the repair round added 347 hold buffers for the 15 ps
+# margin and 30 for setup, and after its route and swaps setup read -54.3 ps
+# (runs/r22_slot_hold_terms.rst). The round is therefore off by default.
 # ECO_DETAILED_ROUTE=0 stops before the third, and 5_2_route.odb then holds the swaps alone.
 # The flow's fill stage runs again after the ECO; the stamps keep a second make from
 # repeating a session on the same route.
 ECO_STAMP = $(RESULTS)/5_2_route_eco.done
 ECO_REPAIR_STAMP = $(RESULTS)/5_2_eco_repair.done
 ECO_ROUTE_STAMP = $(RESULTS)/5_2_eco_route.done
-ECO_REPAIR ?= 1
+ECO_REPAIR ?= 0
 ECO_DETAILED_ROUTE ?= 1
 eco: route
 	if [ ! -f $(ECO_STAMP) ] || [ $(RESULTS)/5_1_grt.odb -nt $(ECO_STAMP) ]; then \

@@ -196,7 +196,7 @@ outside the checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks, case files against the model, reset simulation, flow through global placement, floorplan check, early sign-off |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, to GDS; `make eco` swaps threshold voltages in rounds on the routed database before fill, then runs a round of buffers and sizing with its incremental route and swaps again (`ECO_REPAIR=0` leaves the round out) (`runs/r10_eco.rst`, `runs/r16_clock_latency.rst`, `runs/r17_vt_rounds.rst`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, to GDS; `make eco` swaps threshold voltages in rounds on the routed database before fill, and with `ECO_REPAIR=1` runs a round of buffers and sizing with its incremental route and swaps again (off by default since run rel9, `runs/r22_slot_hold_terms.rst`) (`runs/r10_eco.rst`, `runs/r16_clock_latency.rst`, `runs/r17_vt_rounds.rst`) |
 | `make eco-skew` | after `make eco`, one clock buffer before each failing register whose launched paths and hold have room, its ECO route and the swap session; then `make final` (not in `make signoff` or CI; last run on run v1's route with the flow of commit 42e1b36, run v3) |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode, and the abstract's pin-order check |
 | `make signoff` | rebuilds from an empty work folder to GDS, then runs `signoff`, the reset simulation, the views and the checks below |
