@@ -757,6 +757,24 @@ RTL that was being edited and was not committed as it stood.
      - 0
      - 0 after the detailed route and the ECO route; routing, drc and lvs pass
      - 8,253 (cells)
+   * - rel9
+     - e3fa87a (the slot holds on each micro-op's own slot terms), ``make signoff`` on 12 threads in a clean clone; tree stage stopped and run again from the placement at 4d800fa (scan-hop mend), ECO repair round taken out at 65e2fc7 and the swap session's database finished
+     - GDS, ``signoff run --record`` (clean clone of 65e2fc7), views and own checks; ``SIGNOFF OPEN``; placed -0.1 ps, tree stage -32.3 ps, global route -94.2 then -54.9 ps after repair, routed -71.3 ps, ECO swaps -42.4 ps (the repair round's -59.5 and -54.3 ps not kept)
+     - -42.4
+     - -3,543
+     - +8.7 (FF)
+     - 0
+     - 0 after the detailed route (36.5 min); routing, drc and lvs pass
+     - 8,226 (cells)
+   * - v7
+     - e3fa87a with the reservations taken out of the waiting reduction (proven equal), scratch clone, 4 threads
+     - tree stage: -21.9 ps after setup repair (167 endpoints, -0.61 ns), against rel9's -32.3 ps (442, -4.05 ns); floorplan check 48.88%; placed +1.0 ps
+     - -21.9
+     - -607
+     - -
+     - -
+     - -
+     - 8,771 (synthesis, 58,117 cells)
 
 Records:
 
@@ -803,5 +821,6 @@ Records:
 - ``r20_slot_hold.rst``: the select's result-slot holds, their area and timing, and run
   rel6
 - ``r21_head_age_register.rst``: the head-0 age registered in six forms against the floorplan check, and run rel8 to sign-off
+- ``r22_slot_hold_terms.rst``: the slot holds joined to each micro-op's own slot terms, the hold repair that stalls on a scan hop, the ECO repair round left out, run rel9 to sign-off, and the form of run v7
 - ``signoff.csv``: the figures of the last whole sign-off run written by
   ``signoff run signoff/outcrop_sch.toml --record`` (the run is named in the README)

@@ -8,9 +8,9 @@ ports fed from sixteen payload macros. It is one flat ASAP7 block,
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final database of run rel8 (`make signoff` from a clean
-clone of commit 14d5053; `runs/r21_head_age_register.rst`), drawn by `make
-layout-picture` from its final DEF: the die and core outlines, the twenty
+The picture is the final database of run rel9 (`make signoff` of commit
+65e2fc7; `runs/r22_slot_hold_terms.rst`), drawn by `make layout-picture`
+from its final DEF: the die and core outlines, the twenty
 macros outlined and labelled (payload port and bank along the south edge,
 shelf tag banks at the north-east), and every standard cell coloured by its
 unit, by the unit in its instance name or else by the unit of the nets and
@@ -21,88 +21,100 @@ M8, M9 and the power grid are left out.
 ## Status
 
 Not signed off, and release 1.0 not made. The RTL of this commit is that of
-commit 14d5053. Its select keeps the result slots that a waiting micro-op
-needs next from younger micro-ops of its port, with each queue entry's age
-against shelf head 0 taken from a register, and the shift constraints leave
+commit e3fa87a. Its select keeps the result slots that a waiting micro-op
+needs next from younger micro-ops of its port; the hold is formed from
+registers and joins each micro-op's own result-slot terms, so the tag
+compares and the requests meet no gate of it. The shift constraints leave
 `scan_en` free, so that `shift` clocks every register and macro through the
 clock gates and times `scan_en` to every `SE` pin.
 
-Run rel8 is `make signoff NUM_CORES=12` in a clean clone of 14d5053 on an
-empty work folder. It reached its GDS in 3 h 30 min, beside CI and scratch
-runs. Its own sign-off run gave `SIGNOFF FAIL` only because the record it
-compared with was run rel6's; `signoff run --record` on the same database, in
-a clean clone of commit 1f2a9da (the same RTL and flow, with reset test 6
-changed), gave `SIGNOFF OPEN` with 28 checks passing, among them equivalence,
-gate-level simulation, routing, DRC, LVS, electrical, static IR drop, clocks
-and power. `runs/signoff.csv` is that record. One item is open on the pending
-list:
+Run rel9 is `make signoff NUM_CORES=12` of commit 65e2fc7. It ran in a clean
+clone of e3fa87a, whose tree stage was stopped and run again from the same
+placement at 4d800fa, and its ECO repair round was left out after its route
+by 65e2fc7, which finished the swap session's database
+(`runs/r22_slot_hold_terms.rst` says how). `signoff run --record` on its final
+database, in a clean clone of 65e2fc7, gave `SIGNOFF OPEN` with 28 checks
+passing, among them equivalence, gate-level simulation, routing, DRC, LVS,
+electrical, static IR drop, clocks and power. `runs/signoff.csv` is that
+record. One item is open on the pending list:
 
-- setup at SS, -57.5 ps on 294 of 9,204 endpoints (-5.35 ns), with hold met
-  at every corner in both modes (+10.7 ps at FF). Sign-off times 23,160
-  endpoints in both modes; the worst setup in `shift` is +1,034.6 ps.
+- setup at SS, -42.4 ps on 270 of 9,207 endpoints (-3.54 ns), with hold met
+  at every corner in both modes (+8.7 ps at FF). Sign-off times 23,169
+  endpoints in both modes; the worst setup in `shift` is +1,034.8 ps.
 
-The worst path now runs from the queue's copy of the broadcast valid bits
-through the wakeup and the select to a port's tag register. Run rel6, with the
-same holds on a combinational compare of the head word's ROB ID, missed by
-105.7 ps on 477 endpoints; run rel4, before the holds, by 11.0 ps on 54.
+This is better than run rel8's -57.5 ps on 294 endpoints and worse than the
+-11.0 ps on 54 that run rel4 read before the result-slot holds. The worst
+path runs from a result-slot reservation through the queue's waiting terms
+and their reduction over the older entries of a port, the candidate mux and
+the grant, to the queue's broadcast-tag copy.
 
-CI (`.ci/run`, which calls `make ci`) passed in 1,776 s (30 minutes) in a
-clean clone of commit 05f2075 under /work with an empty HOME, with the machine
-otherwise idle, and in 1,670 s on commit 1f2a9da beside run rel8. The commit
-after 05f2075 changes this paragraph only.
+CI (`.ci/run`, which calls `make ci`) passed in 1,571 s (26 minutes) in a
+clean clone of commit 49c0bf2 (the RTL of e3fa87a) under /work with an empty
+HOME, beside run rel9. The commits after it change the tree-stage hold
+repair, the ECO's default, the documents and the sign-off record.
 
 ## Targets
 
-Every figure below comes from run rel8 at commit 14d5053 on 12 threads
+Every figure below comes from run rel9 at commit 65e2fc7 on 12 threads
 (Status says how the run went), unless the row names another run.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| sustained issue rate | at least 3.6 | 4.000 (model 4.000); with branch-and-link micro-ops beside the multiplies the model gives 3.605 (`python3 model/gen_cases.py --linked-rate`) | signoff bench `+test=sustained`, run rel8 | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rel8 | met |
-| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered alone, in mid-traffic and in the first cycle after reset; load hits alone and in mid-traffic. The interface allows no load-hit tag in the first cycle after reset, since no load can have been granted after the fall, so none is driven there (table *Reset tests* in `doc/plan.rst`) | signoff bench and faults, run rel8 | met where the interface allows an access |
-| four-state reset | no control output unknown | pass | `scripts/reset_sim.sh`, run rel8 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -57.5 ps at SS (294 of 9,204 endpoints, -5.35 ns); hold met at every corner in both modes (+10.7 ps at FF, +22.0 at SS), with every register clocked in `shift`; -10.4 ps placed, -36.6 ps after the tree, -62.0 ps at global route after repair, -86.0 ps routed, -39.7 ps after the first swap session, -57.5 ps after the ECO. Run rel6, with the head-0 age unregistered: -105.7 ps; run rel4, before the result-slot holds: -11.0 ps on 54 endpoints | signoff slack, runs rel8, rel6 and rel4 | open |
-| logic cells | about 50,000 | 50,325 cells without buffers and ties (sign-off size check); 58,218 cells after synthesis | signoff size, run rel8 | met |
-| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.82% at the floorplan | `make check-floorplan` and signoff goals, run rel8 | met, frozen |
-| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rel8 | met |
-| scan | eight chains within 10%, shift through every chain | 8 chains of 495 or 496 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rel8 | met |
-| SLVT share | at most 32% of cells | 23.7% (15,327 of 64,751 cells in the final netlist) | `make check-shares`, run rel8 | met |
-| clock-gated flops | at least 90% | 91.3% (3,623 of 3,967) | `make check-shares`, run rel8 | met |
-| idle power | at most 15% of full load | 6.7% of standard-cell power (1.741 against 25.905 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.804 mW. The check fails on its bad case (the late shelf dump), as it should | `make idle-power`, run rel8 | met |
-| select-to-port slack per bank | every bank at least 0 | address 505.0 to 669.8 ps, data 637.3 to 692.2 ps; least slack port 1 bank 1, address path, 84.2 um from its IS2 register; every net on the 32 measured paths has parasitics (table in `doc/integration.rst`) | `make bank-slack`, run rel8 | met |
-| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups 35.8 ps apart at SS and 24.4 ps at FF; 8 groups miss at SS and 31 at FF: the free branch itself (32.2 ps spread at SS, 22.8 at FF), seven macro write gates' pins at SS up to 31.9 ps early, and at FF macro read and write gates, one port gate and shelf slot gates up to 35.6 ps early. Port skew (23.9 ps) and clock slew (39.7 ps) pass at sign-off | `make clock-skew`, signoff clocks, run rel8 | open |
-| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built; the abstract passes the pin-order check, and fails on its bad copy; every interface meets setup and hold at every corner in both modes, least 6.1 ps of setup on the rename inputs at SS in `func` and 10.5 ps of hold on them at FF; clock means, power and the views' sessions in `doc/integration.rst` are still run rel2's | `make views`, runs rel8 and rel2 | met |
-| static IR drop | 3% per rail at 1.5 mW per macro | 2.72% on VSS, the worse rail, from the feed points under the 14 bump pads | signoff ir, run rel8 | met |
-| routing, antenna, DRC, LVS | clean | detailed route and ECO route with no marker; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rel8 | met |
-| signal slew and capacitance | 320 ps, Liberty capacitance | no pin over slew or capacitance at any corner | signoff electrical, run rel8 | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass; slack open on the pending list | `signoff run --record` on run rel8's final database | open |
+| sustained issue rate | at least 3.6 | 4.000 (model 4.000); with branch-and-link micro-ops beside the multiplies the model gives 3.605 (`python3 model/gen_cases.py --linked-rate`) | signoff bench `+test=sustained`, run rel9 | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rel9 | met |
+| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered alone, in mid-traffic and in the first cycle after reset; load hits alone and in mid-traffic. The interface allows no load-hit tag in the first cycle after reset, since no load can have been granted after the fall, so none is driven there (table *Reset tests* in `doc/plan.rst`) | signoff bench and faults, run rel9 | met where the interface allows an access |
+| four-state reset | no control output unknown | pass | `scripts/reset_sim.sh`, run rel9 | met |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -42.4 ps at SS (270 of 9,207 endpoints, -3.54 ns); hold met at every corner in both modes (+8.7 ps at FF, +23.0 at SS), with every register clocked in `shift`; -0.1 ps placed, -32.3 ps after the tree, -54.9 ps at global route after repair, -71.3 ps routed, -42.4 ps after the swap session. Run rel8: -57.5 ps; run rel4, before the result-slot holds: -11.0 ps on 54 endpoints | signoff slack, runs rel9, rel8 and rel4 | open |
+| logic cells | about 50,000 | 50,018 cells without buffers and ties (sign-off size check); 57,605 cells after synthesis | signoff size, run rel9 | met |
+| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.48% at the floorplan | `make check-floorplan` and signoff goals, run rel9 | met, frozen |
+| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rel9 | met |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 495 or 496 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rel9 | met |
+| SLVT share | at most 32% of cells | 22.8% (14,740 of 64,576 cells in the final netlist) | `make check-shares`, run rel9 | met |
+| clock-gated flops | at least 90% | 91.3% (3,623 of 3,967) | `make check-shares`, run rel9 | met |
+| idle power | at most 15% of full load | 6.9% of standard-cell power (1.794 against 25.994 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 7.022 mW. The check fails on its bad case (the late shelf dump), as it should | `make idle-power`, run rel9 | met |
+| select-to-port slack per bank | every bank at least 0 | address 505.6 to 667.8 ps, data 634.9 to 686.2 ps; least slack port 0 bank 0, address path, 94.8 um from its IS2 register; every net on the 32 measured paths has parasitics (table in `doc/integration.rst`) | `make bank-slack`, run rel9 | met |
+| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | not measured on run rel9: `make clock-skew` stops on the split shelf gate `u_shelf_gate_p1`, whose piece of the tree drives twelve lower clock gates and no flop, since the script asks each gate for a branch of its own. On run rel8: loop groups 35.8 ps apart at SS and 24.4 ps at FF; 8 groups missed at SS and 31 at FF, up to 35.6 ps early. Port skew (25.4 ps) and clock slew (54.9 ps) pass at sign-off on run rel9 | `make clock-skew`, signoff clocks, runs rel9 and rel8 | open |
+| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built; the abstract passes the pin-order check, and fails on its bad copy; in `func` the rename inputs miss their budget by 4.9 ps of setup at SS (+6.1 ps on run rel8), and every other interface meets setup and hold at every corner in both modes; the interface tables, clock means, power and the views' sessions in `doc/integration.rst` are still runs rel8's and rel2's | `make views`, runs rel9, rel8 and rel2 | open |
+| static IR drop | 3% per rail at 1.5 mW per macro | 2.72% on VSS, the worse rail, from the feed points under the 14 bump pads | signoff ir, run rel9 | met |
+| routing, antenna, DRC, LVS | clean | detailed route with no marker; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rel9 | met |
+| signal slew and capacitance | 320 ps, Liberty capacitance | no pin over slew or capacitance at any corner | signoff electrical, run rel9 | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass; slack open on the pending list | `signoff run --record` on run rel9's final database | open |
 
 ## Open
 
-- Setup at SS: -57.5 ps on 294 endpoints (run rel8), against -105.7 ps on
-  477 with the head-0 age unregistered (run rel6) and -11.0 ps on 54 before
-  the result-slot holds (run rel4). The worst paths are now the wakeup-select
-  loop's own, from the queue's broadcast-valid copy to the ports' tag
-  registers (`runs/r21_head_age_register.rst`). On run rel8 the ECO's 521
-  hold buffers, for a routed hold of -7.3 ps at FF under the 15 ps margin,
-  took setup from -39.7 to -57.4 ps; hold repair before the route could not
-  mend one scan hop into `u_shelf.broadcast_tag[1]`, and why was not found.
-  The earlier attempts on the setup miss and their figures are in the
-  pending row: the ECO repair round, the ECO's threshold-voltage rounds,
-  `make eco-skew` (best -8.0 ps on 18 endpoints, run v3, flow of commit
-  42e1b36, outside `make signoff` and CI), and clock gates moved up to the
-  clock (`flow/clock_flatten.tcl`, `CLOCK_GATE_FLATTEN`, off in the flow;
-  judged at global route only, run w2).
+- Setup at SS: -42.4 ps on 270 endpoints (run rel9), against -57.5 ps on 294
+  on run rel8 and -11.0 ps on 54 before the result-slot holds (run rel4), so
+  the regression of issue 29 is smaller but not mended. The worst paths start
+  at a result-slot reservation and pass the queue's waiting terms and their
+  reduction over the older entries of a port before the candidate mux and the
+  grant (`runs/r22_slot_hold_terms.rst`). A form that takes the reservations
+  out of that reduction is proven equal and read -21.9 ps after the tree
+  stage against -32.3 ps (run v7, 4 threads, not taken further). The derate
+  on the unshared clock paths costs 33.3 ps a failing path. The earlier
+  attempts and their figures are in the pending row: the ECO repair round
+  (now off by default: on run rel9 it took setup from -42.4 to -59.5 ps), the
+  ECO's threshold-voltage rounds, `make eco-skew` (best -8.0 ps on 18
+  endpoints, run v3, flow of commit 42e1b36, outside `make signoff` and CI),
+  and clock gates moved up to the clock (`flow/clock_flatten.tcl`,
+  `CLOCK_GATE_FLATTEN`, off in the flow; judged at global route only, run w2).
+- Hold repair after the tree can stall on a scan hop (run rel8: 700 rounds at
+  -13.1 ps on one `SI` pin, why not known); such hops now get a delay cell
+  after the repair (`flow/hold_cells.tcl`), but only after the tree: the same
+  mend at global route stopped on `EST-0104` in a trial session, so it is not
+  in the flow there.
 - Release 1.0 is not made: the release bars admit no open item.
-- The own clock budgets (above).
+- The own clock budgets: not measured on run rel9, since `make clock-skew`
+  asks every clock gate for a branch of its own and the split shelf gate
+  `u_shelf_gate_p1` drives only lower gates; on run rel8 8 groups missed at
+  SS and 31 at FF.
 - `doc/integration.rst` still gives run rel2's clock means, power, pin
-  positions and views' sessions; its interface slack, scan chains and bank
-  table are run rel8's.
-- The `func` budget of the rename inputs keeps 6.1 ps of setup at SS on run
-  rel8 (26.5 ps on run rel6).
+  positions and views' sessions, and run rel8's interface slack tables; its
+  scan chains and bank table are run rel9's.
+- The `func` budget of the rename inputs misses by 4.9 ps of setup at SS on
+  run rel9 (+6.1 ps on run rel8, +26.5 ps on run rel6).
 - The ECO repair round fails with RSZ-0074 when run a second time on a
-  database that an ECO route wrote (run v2); the flow runs it once.
+  database that an ECO route wrote (run v2); it is off by default, and runs
+  once with `ECO_REPAIR=1`.
 - The buses carry no bit order on their edges (tried: 1.6% more wire and
   13.5 ps less setup before placed repair, so left out).
 - Weaknesses carried over: load hits during reset cannot be observed at any
@@ -115,7 +127,7 @@ Every figure below comes from run rel8 at commit 14d5053 on 12 threads
 ## Integration
 
 Six copies sit in the application processor, one in each core. The notes in
-`doc/integration.rst` give the figures of runs rel8 and rel2, each named
+`doc/integration.rst` give the figures of runs rel9, rel8 and rel2, each named
 there; in short:
 
 | topic | what chip integration does |
@@ -148,7 +160,7 @@ test, and the outline does not move. Run `freeze-c446487` in
 `runs/runs.rst` placed this RTL at +0.3 ps worst slack with ideal clocks,
 every floorplan and scan check passing.
 
-Three changes have been made since. The first, commit `9a455a2`: the macro
+Four changes have been made since. The first, commit `9a455a2`: the macro
 write gates open on the micro-ops that the group holds for their bank, and
 the macros' write enable pins keep the exact write, because the exact
 enables missed the write gates by up to 143 ps after the first tree
@@ -163,7 +175,9 @@ ready branch-and-link for about 130 cycles (*Outcrop-SCH design review*, row
 F16). It has 57,705 cells after synthesis and fills the outline to 48.61%.
 The third, commit 14d5053, takes each queue entry's age against shelf head 0 from a
 register, off the path into the select. It has 58,218 cells after synthesis
-and fills the outline to 48.82%.
+and fills the outline to 48.82%. Commit e3fa87a joins the holds to each
+micro-op's own result-slot terms, proven equal to 14d5053's queue and shelf;
+it has 57,605 cells after synthesis and fills the outline to 48.48%.
 
 ## Layout of the repository
 
