@@ -306,8 +306,8 @@ findings below. Each names the fix and the check or run that covers it.
      - A ready micro-op whose slot is taken waits and holds back younger
        micro-ops of its port from the slots it needs next (specification,
        Broadcast tags), formed from registered state only and joined to each
-       micro-op's own result-slot terms, so the tag compares, the requests and
-       the grant meet no gate of it.
+       micro-op's own result-slot terms, so the tag compares and the requests
+       meet no gate of it.
      - ``+test=latency`` (its three result-slot episodes: 3, 3 and 2 cycles
        after the last older micro-op, against 130, 130 and 129 before; its
        sweep of a queue waiter in every entry behind shelf heads: 4)

@@ -92,8 +92,10 @@ is granted within a few cycles even beside a stream of multiplies. The hold
 is formed from registers (the ready bits, the reservations, the shelf's head
 0, and each queue entry's age against the last cycle's head 0). In the queue
 it joins each entry's valid bit and result-slot terms, and in the shelf the
-result-slot lookup by port and latency, so the tag compares, the requests and
-the grant of the loop below meet no gate of it.
+result-slot lookup by port and latency, so the tag compares and the requests
+of the loop below meet no gate of it. The hold's own term is not shallow: in
+the queue it reduces the waiting older entries of a port, which depend on
+the reservations, and it joins each candidate before the grant.
 
 For each port the queue offers its oldest ready entry and the shelf the first
 head bound to the port that may issue. The queue wins when its candidate is

@@ -194,9 +194,12 @@ yosys proves it equal to e3fa87a's queue (``equiv_simple`` and
 ``equiv_induct`` with a behavioural clock gate: 7,118 equal signals, none
 unproven). In a scratch clone (run v7, 4 threads): synthesis 8,771.0 um2,
 floorplan check 48.88%, placement +1.0 ps. Its tree stage read -21.9 ps after setup repair on 167
-endpoints (-0.61 ns), against rel9's -32.3 ps on 442 (-4.05 ns). Run v7 ran
-on 4 threads, so its figures are not those of a 12-thread run; it was not
-taken past the tree stage in this record.
+endpoints (-0.61 ns), against rel9's -32.3 ps on 442 (-4.05 ns). At global
+route before repair it read -94.1 ps on 1,042 endpoints (-18.56 ns), against
+rel9's -94.2 ps on 1,338 (-25.81 ns), the worst now into
+``u_select.stage2_valid_q[0]``. Run v7 ran on 4 threads, so its figures are
+not those of a 12-thread run; its repair at global route had not ended when
+this record was written.
 
 Sign-off
 --------

@@ -768,7 +768,7 @@ RTL that was being edited and was not committed as it stood.
      - 8,226 (cells)
    * - v7
      - e3fa87a with the reservations taken out of the waiting reduction (proven equal), scratch clone, 4 threads
-     - tree stage: -21.9 ps after setup repair (167 endpoints, -0.61 ns), against rel9's -32.3 ps (442, -4.05 ns); floorplan check 48.88%; placed +1.0 ps
+     - global route before repair: -94.1 ps (1,042 endpoints, -18.56 ns) against rel9's -94.2 ps (1,338, -25.81 ns); tree stage -21.9 ps after setup repair (167 endpoints, -0.61 ns) against -32.3 ps (442, -4.05 ns); floorplan check 48.88%; placed +1.0 ps
      - -21.9
      - -607
      - -

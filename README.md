@@ -48,10 +48,11 @@ path runs from a result-slot reservation through the queue's waiting terms
 and their reduction over the older entries of a port, the candidate mux and
 the grant, to the queue's broadcast-tag copy.
 
-CI (`.ci/run`, which calls `make ci`) passed in 1,571 s (26 minutes) in a
-clean clone of commit 49c0bf2 (the RTL of e3fa87a) under /work with an empty
-HOME, beside run rel9. The commits after it change the tree-stage hold
-repair, the ECO's default, the documents and the sign-off record.
+CI (`.ci/run`, which calls `make ci`) passed in 1,775 s (30 minutes) in a
+clean clone of commit 7b5aeb8 under /work with an empty HOME, beside the
+scratch run v7, and in 1,571 s on commit 49c0bf2 beside run rel9. The commit
+after 7b5aeb8 changes documents only: the plan's and review row F16's
+sentences on the hold, run v7's global-route figure, and this paragraph.
 
 ## Targets
 
@@ -89,7 +90,8 @@ Every figure below comes from run rel9 at commit 65e2fc7 on 12 threads
   reduction over the older entries of a port before the candidate mux and the
   grant (`runs/r22_slot_hold_terms.rst`). A form that takes the reservations
   out of that reduction is proven equal and read -21.9 ps after the tree
-  stage against -32.3 ps (run v7, 4 threads, not taken further). The derate
+  stage against -32.3 ps, and -94.1 ps (-18.56 ns) at global route before
+  repair against -94.2 ps (-25.81 ns) (run v7, 4 threads, no whole run). The derate
   on the unshared clock paths costs 33.3 ps a failing path. The earlier
   attempts and their figures are in the pending row: the ECO repair round
   (now off by default: on run rel9 it took setup from -42.4 to -59.5 ps), the
