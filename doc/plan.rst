@@ -94,8 +94,9 @@ is formed from registers (the ready bits, the reservations, the shelf's head
 it joins each entry's valid bit and result-slot terms, and in the shelf the
 result-slot lookup by port and latency, so the tag compares and the requests
 of the loop below meet no gate of it. The hold's own term is not shallow: in
-the queue it reduces the waiting older entries of a port, which depend on
-the reservations, and it joins each candidate before the grant.
+the queue it reduces the older ready entries of a port by latency, the
+reservations join that reduction last, and the result joins each candidate
+before the grant.
 
 For each port the queue offers its oldest ready entry and the shelf the first
 head bound to the port that may issue. The queue wins when its candidate is

@@ -76,6 +76,8 @@ module sch_queue #(
   logic [QUEUE_DEPTH-1:0] match2;
   logic [QUEUE_DEPTH-1:0] request;
   logic [QUEUE_DEPTH-1:0] waiting;
+  logic [QUEUE_DEPTH-1:0] ready_latency1;
+  logic [QUEUE_DEPTH-1:0] ready_latency2;
   logic [QUEUE_DEPTH-1:0] port_request [4];
   logic [QUEUE_DEPTH-1:0] oldest [4];
   logic [QUEUE_DEPTH-1:0] older_than [QUEUE_DEPTH];
@@ -237,6 +239,8 @@ module sch_queue #(
     assign slot_free = ~((latency == 2'd1) & slot1_taken[port]) & ~((latency == 2'd2) & slot2_taken[port]);
     assign ready = valid_q[entry] & ready1_q[entry] & ready2_q[entry];
     assign waiting[entry] = ready & ~slot_free;
+    assign ready_latency1[entry] = ready & (latency == 2'd1);
+    assign ready_latency2[entry] = ready & (latency == 2'd2);
 
     // Request when ready and the result slot is free
     assign latency_code[entry] = {latency == 2'd3, latency == 2'd2, latency == 2'd1};
@@ -244,11 +248,13 @@ module sch_queue #(
 
     // Take the oldest request of the port unless an older waiting entry needs the slot
     // that it would take. A waiter holds back latency 2, and latency 3 while slot two is
-    // taken. The holds come from registers alone and join the entry's own terms that do
-    // not depend on this cycle's tags, so the wakeup path meets no gate of theirs.
+    // taken. The reduction reads the older entries' ready bits by latency, and the port's
+    // reservations join it last. The holds come from registers alone and join the entry's
+    // own terms that do not depend on this cycle's tags, so the wakeup path meets no gate
+    // of theirs.
     assign held = (latency == 2'd2) | ((latency == 2'd3) & slot2_taken[port]);
     assign head_holds = behind_head_q[entry] & (((latency == 2'd2) & head_blocks2[port]) | ((latency == 2'd3) & head_blocks3[port]));
-    assign kept = head_holds | (held & |(older_on_port[entry] & waiting));
+    assign kept = head_holds | (held & ((slot1_taken[port] & |(older_on_port[entry] & ready_latency1)) | (slot2_taken[port] & |(older_on_port[entry] & ready_latency2))));
     assign free_to_go = valid_q[entry] & slot_free & ~kept;
     assign first = free_to_go & (ready1_q[entry] | match1[entry]) & (ready2_q[entry] | match2[entry]) & ~|(older_on_port[entry] & request);
 
