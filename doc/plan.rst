@@ -370,8 +370,13 @@ Arrivals are taken midway between the early and the late arrival, because the
 loop budget counts the 5% derate apart. The same budgets hold at the fast
 corner, where the tree is faster and the slow corner binds. ``make clock-skew``
 measures them on the routed database with extracted parasitics, one session a
-corner, and fails on a miss, on an empty group and on a clock net without
-parasitics. The clock-pin slew limit (60 ps at typical) is judged by the
+corner, and fails on a miss, on an empty group, on a clock gate with no clock
+pin below it and on a clock net without parasitics. A clock gate that drives
+only lower clock gates, such as the upper piece of a split gate, has no
+branch of its own: it is listed, and its delay is judged in its lower gates'
+branches. ``tests/cases/clock_skew_idle_gate.tcl`` adds a clock gate with no
+pin connected to a copy of the database and runs the check on it, which must
+fail on that gate; on run rel9's final database it did. The clock-pin slew limit (60 ps at typical) is judged by the
 sign-off command.
 
 Reset

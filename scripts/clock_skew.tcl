@@ -65,6 +65,7 @@ if {[llength $flops] == 0 || [llength $macros] == 0} {
 # loop budget counts the 5% derate on the clock path apart.
 set arrival [dict create]
 set branch [dict create]
+set upper [dict create]
 set bare [dict create]
 foreach pin [concat $flops $macros] {
     set name [get_full_name $pin]
@@ -82,16 +83,23 @@ foreach pin [concat $flops $macros] {
         lappend times [expr {1e12 * ([$path arrival] - [$start arrival])}]
     }
     dict set arrival $name [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    # The path's pins run from the clock pin back to the clock port, so the first gate
+    # output on it is the nearest gate, and the ones after it drive lower gates
     set gate free
     foreach step [$path pins] {
         set step_name [get_full_name $step]
         if {[dict exists $unannotated $step_name]} {
             dict incr bare $step_name
         }
-        if {$gate eq "free" && ![$step is_top_level_port]
+        if {![$step is_top_level_port]
             && [string match ICG* [get_property [$step instance] ref_name]]
             && [get_property $step direction] eq "output"} {
-            set gate [regsub {\.u_cell$} [get_full_name [$step instance]] {}]
+            set step_gate [regsub {\.u_cell$} [get_full_name [$step instance]] {}]
+            if {$gate eq "free"} {
+                set gate $step_gate
+            } else {
+                dict set upper $step_gate 1
+            }
         }
     }
     dict lappend branch $gate $name
@@ -106,22 +114,32 @@ if {[dict size $bare] > 0} {
 }
 puts "clock_skew: every net on the clock paths of [dict size $arrival] clock pins has parasitics"
 
-# Check that every clock gate has a branch
+# Check that every clock gate has a branch of its own or drives lower gates that have
+# one. A gate of gates (a split gate's upper piece) has no branch to judge: its lower
+# gates' branches carry its delay.
 set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         lappend gates [regsub {\.u_cell$} [string map {\\ {}} [$inst getName]] {}]
     }
 }
-foreach gate [concat $gates {u_queue_gate u_shelf_gate u_issue_gate}] {
-    if {![dict exists $branch $gate]} {
-        give_up "no clock pin below the gate $gate"
+set gates_of_gates {}
+set gates_with_branch 0
+foreach gate [lsort -unique [concat $gates {u_queue_gate u_shelf_gate u_issue_gate}]] {
+    if {[dict exists $branch $gate]} {
+        incr gates_with_branch
+        continue
     }
+    if {[dict exists $upper $gate]} {
+        lappend gates_of_gates $gate
+        continue
+    }
+    give_up "no clock pin below the gate $gate"
 }
 if {![dict exists $branch free]} {
     give_up "no flop is clocked without a clock gate"
 }
-puts "clock_skew: [llength $gates] clock gates, each with its own branch"
+puts "clock_skew: [llength $gates] clock gates: $gates_with_branch with a branch of their own, [llength $gates_of_gates] driving only lower gates ([join [lsort $gates_of_gates] {, }])"
 
 # Sort the flops into the loop's groups and the port registers
 set groups [dict create]
