@@ -767,14 +767,23 @@ RTL that was being edited and was not committed as it stood.
      - 0 after the detailed route (36.5 min); routing, drc and lvs pass
      - 8,226 (cells)
    * - v7
-     - e3fa87a with the reservations taken out of the waiting reduction (proven equal), scratch clone, 4 threads
-     - global route before repair: -94.1 ps (1,042 endpoints, -18.56 ns) against rel9's -94.2 ps (1,338, -25.81 ns); tree stage -21.9 ps after setup repair (167 endpoints, -0.61 ns) against -32.3 ps (442, -4.05 ns); floorplan check 48.88%; placed +1.0 ps
+     - e3fa87a with the reservations ANDed after the hold's reduction (proven equal; committed as 7f86136), scratch clone, 4 threads
+     - tree stage, the first part of run rel10: placed +1.0 ps, tree stage -21.9 ps after setup repair (167 endpoints, -0.61 ns) against rel9's -32.3 ps (442, -4.05 ns); floorplan check 48.88%
      - -21.9
      - -607
-     - -
+     - +15.0 (tree stage)
      - -
      - -
      - 8,771 (synthesis, 58,117 cells)
+   * - rel10
+     - 7f86136 on run v7's tree database, 12 threads from global route in a worktree of 7f86136 (2410a85 for ``make clock-skew``)
+     - GDS, ``signoff run --record`` (clean clone of c0262db), views and own checks; ``SIGNOFF OPEN``; global route -94.1 then -47.9 ps after repair (681 endpoints, -7.95 ns), routed -57.7 ps, ECO swaps -28.4 ps (2,918 cells to SLVT)
+     - -28.4
+     - -688
+     - +8.3 (FF)
+     - 0
+     - 0 after the detailed route (38.5 min); routing, drc and lvs pass
+     - 8,248 (cells)
 
 Records:
 
@@ -822,5 +831,7 @@ Records:
   rel6
 - ``r21_head_age_register.rst``: the head-0 age registered in six forms against the floorplan check, and run rel8 to sign-off
 - ``r22_slot_hold_terms.rst``: the slot holds joined to each micro-op's own slot terms, the hold repair that stalls on a scan hop, the ECO repair round left out, run rel9 to sign-off, and the form of run v7
+- ``r23_reservations_last.rst``: the reservations ANDed after the hold's reduction (runs v7 and
+  rel10 to sign-off), where the miss is now, and split clock gates in ``make clock-skew``
 - ``signoff.csv``: the figures of the last whole sign-off run written by
   ``signoff run signoff/outcrop_sch.toml --record`` (the run is named in the README)

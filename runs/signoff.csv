@@ -6,16 +6,16 @@ outcrop_sch,bench_shelf_issue_rate,3.933
 outcrop_sch,bench_sustained_end_ns,2925.6
 outcrop_sch,bench_sustained_issue_rate,4
 outcrop_sch,bench_sustained_start_ns,69.8
-outcrop_sch,cell_area_um2,8226.14
+outcrop_sch,cell_area_um2,8247.8
 outcrop_sch,core_area_um2,19428.3
 outcrop_sch,die_area_um2,20684.7
 outcrop_sch,excepted_endpoints,8
 outcrop_sch,exceptions,5
-outcrop_sch,hold_slack_ns,0.008733
+outcrop_sch,hold_slack_ns,0.008303
 outcrop_sch,max_delays_ns,1.0667
 outcrop_sch,period_ns,1.0667
-outcrop_sch,power_mw,83.9481
-outcrop_sch,setup_slack_ns,-0.042376
-outcrop_sch,synth_cells,57605
-outcrop_sch,timed_endpoints,23169
-outcrop_sch,wire_length_um,672587
+outcrop_sch,power_mw,83.1153
+outcrop_sch,setup_slack_ns,-0.02837
+outcrop_sch,synth_cells,58097
+outcrop_sch,timed_endpoints,23163
+outcrop_sch,wire_length_um,652064

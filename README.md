@@ -8,8 +8,8 @@ ports fed from sixteen payload macros. It is one flat ASAP7 block,
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final database of run rel9 (`make signoff` of commit
-65e2fc7; `runs/r22_slot_hold_terms.rst`), drawn by `make layout-picture`
+The picture is the final database of run rel10 (the flow of commit 7f86136;
+`runs/r23_reservations_last.rst`), drawn by `make layout-picture`
 from its final DEF: the die and core outlines, the twenty
 macros outlined and labelled (payload port and bank along the south edge,
 shelf tag banks at the north-east), and every standard cell coloured by its
@@ -21,99 +21,114 @@ M8, M9 and the power grid are left out.
 ## Status
 
 Not signed off, and release 1.0 not made. The RTL of this commit is that of
-commit e3fa87a. Its select keeps the result slots that a waiting micro-op
+commit 7f86136. Its select keeps the result slots that a waiting micro-op
 needs next from younger micro-ops of its port; the hold is formed from
 registers and joins each micro-op's own result-slot terms, so the tag
-compares and the requests meet no gate of it. The shift constraints leave
-`scan_en` free, so that `shift` clocks every register and macro through the
-clock gates and times `scan_en` to every `SE` pin.
+compares and the requests meet no gate of it, and in the queue the port's
+reservations join the hold's reduction over the older ready entries last.
+The shift constraints leave `scan_en` free, so that `shift` clocks every
+register and macro through the clock gates and times `scan_en` to every `SE`
+pin.
 
-Run rel9 is `make signoff NUM_CORES=12` of commit 65e2fc7. It ran in a clean
-clone of e3fa87a, whose tree stage was stopped and run again from the same
-placement at 4d800fa, and its ECO repair round was left out after its route
-by 65e2fc7, which finished the swap session's database
-(`runs/r22_slot_hold_terms.rst` says how). `signoff run --record` on its final
-database, in a clean clone of 65e2fc7, gave `SIGNOFF OPEN` with 28 checks
-passing, among them equivalence, gate-level simulation, routing, DRC, LVS,
-electrical, static IR drop, clocks and power. `runs/signoff.csv` is that
+Run rel10 is the flow of commit 7f86136 laid out once: its stages up to the
+clock tree ran as scratch run v7 on 4 threads, and from global route on the
+body of `make signoff` ran on 12 threads in a worktree of 7f86136
+(`runs/r23_reservations_last.rst` says how). `signoff run --record` on its
+final database, in a clean clone of c0262db, gave `SIGNOFF OPEN` with 28
+checks passing, among them equivalence, gate-level simulation, routing, DRC,
+LVS, electrical, static IR drop, clocks and power. `runs/signoff.csv` is that
 record. One item is open on the pending list:
 
-- setup at SS, -42.4 ps on 270 of 9,207 endpoints (-3.54 ns), with hold met
-  at every corner in both modes (+8.7 ps at FF). Sign-off times 23,169
-  endpoints in both modes; the worst setup in `shift` is +1,034.8 ps.
+- setup at SS, -28.4 ps on 69 of 9,205 endpoints (-0.69 ns), with hold met
+  at every corner in both modes (+8.3 ps at FF). Sign-off times 23,163
+  endpoints in both modes; the worst setup in `shift` is +1,035.9 ps.
 
-This is better than run rel8's -57.5 ps on 294 endpoints and worse than the
--11.0 ps on 54 that run rel4 read before the result-slot holds. The worst
-path runs from a result-slot reservation through the queue's waiting terms
-and their reduction over the older entries of a port, the candidate mux and
-the grant, to the queue's broadcast-tag copy.
+This is better than runs rel9 (-42.4 ps on 270 endpoints) and rel8 (-57.5
+ps on 294), and worse than the -11.0 ps on 54 that run rel4 read before the
+result-slot holds, so the regression of issue 29 is smaller but not mended.
+58 of the 69 failing paths start at the shelf's head pointer, which has no
+clock gate, and run through the head word, its source compare with the
+broadcast tags, the select and the grant into the loop's registers. The
+head pointer's clock arrives 23.7 ps after the capturing registers' on
+average. The ungated branch passes six delay buffers of the tree builder
+below the root buffer, and the gated branches of the queue and the issue
+region pass their gate and four more, so launch and capture share only the
+root buffer, and the 5% derate on the unshared clock paths costs 30.6 ps a
+path; without that derate every endpoint would pass (worst +2.1 ps).
 
-CI (`.ci/run`, which calls `make ci`) passed in 1,775 s (30 minutes) in a
-clean clone of commit 7b5aeb8 under /work with an empty HOME, beside the
-scratch run v7, and in 1,571 s on commit 49c0bf2 beside run rel9. The commit
-after 7b5aeb8 changes documents only: the plan's and review row F16's
-sentences on the hold, run v7's global-route figure, and this paragraph.
+CI (`.ci/run`, which calls `make ci`) passed in 1,545 s (26 minutes) in a
+clean clone of commit 2410a85 under /work with an empty HOME, beside run
+rel10's global route. The commits after 2410a85 change the integration notes'
+generator, documents and run records.
 
 ## Targets
 
-Every figure below comes from run rel9 at commit 65e2fc7 on 12 threads
-(Status says how the run went), unless the row names another run.
+Every figure below comes from run rel10 (Status says how the run went),
+unless the row names another run.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| sustained issue rate | at least 3.6 | 4.000 (model 4.000); with branch-and-link micro-ops beside the multiplies the model gives 3.605 (`python3 model/gen_cases.py --linked-rate`) | signoff bench `+test=sustained`, run rel9 | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rel9 | met |
-| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered alone, in mid-traffic and in the first cycle after reset; load hits alone and in mid-traffic. The interface allows no load-hit tag in the first cycle after reset, since no load can have been granted after the fall, so none is driven there (table *Reset tests* in `doc/plan.rst`) | signoff bench and faults, run rel9 | met where the interface allows an access |
-| four-state reset | no control output unknown | pass | `scripts/reset_sim.sh`, run rel9 | met |
-| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -42.4 ps at SS (270 of 9,207 endpoints, -3.54 ns); hold met at every corner in both modes (+8.7 ps at FF, +23.0 at SS), with every register clocked in `shift`; -0.1 ps placed, -32.3 ps after the tree, -54.9 ps at global route after repair, -71.3 ps routed, -42.4 ps after the swap session. Run rel8: -57.5 ps; run rel4, before the result-slot holds: -11.0 ps on 54 endpoints | signoff slack, runs rel9, rel8 and rel4 | open |
-| logic cells | about 50,000 | 50,018 cells without buffers and ties (sign-off size check); 57,605 cells after synthesis | signoff size, run rel9 | met |
-| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.48% at the floorplan | `make check-floorplan` and signoff goals, run rel9 | met, frozen |
-| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rel9 | met |
-| scan | eight chains within 10%, shift through every chain | 8 chains of 495 or 496 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rel9 | met |
-| SLVT share | at most 32% of cells | 22.8% (14,740 of 64,576 cells in the final netlist) | `make check-shares`, run rel9 | met |
-| clock-gated flops | at least 90% | 91.3% (3,623 of 3,967) | `make check-shares`, run rel9 | met |
-| idle power | at most 15% of full load | 6.9% of standard-cell power (1.794 against 25.994 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 7.022 mW. The check fails on its bad case (the late shelf dump), as it should | `make idle-power`, run rel9 | met |
-| select-to-port slack per bank | every bank at least 0 | address 505.6 to 667.8 ps, data 634.9 to 686.2 ps; least slack port 0 bank 0, address path, 94.8 um from its IS2 register; every net on the 32 measured paths has parasitics (table in `doc/integration.rst`) | `make bank-slack`, run rel9 | met |
-| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | not measured on run rel9: `make clock-skew` stops on the split shelf gate `u_shelf_gate_p1`, whose piece of the tree drives twelve lower clock gates and no flop, since the script asks each gate for a branch of its own. On run rel8: loop groups 35.8 ps apart at SS and 24.4 ps at FF; 8 groups missed at SS and 31 at FF, up to 35.6 ps early. Port skew (25.4 ps) and clock slew (54.9 ps) pass at sign-off on run rel9 | `make clock-skew`, signoff clocks, runs rel9 and rel8 | open |
-| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built; the abstract passes the pin-order check, and fails on its bad copy; in `func` the rename inputs miss their budget by 4.9 ps of setup at SS (+6.1 ps on run rel8), and every other interface meets setup and hold at every corner in both modes; the interface tables, clock means, power and the views' sessions in `doc/integration.rst` are still runs rel8's and rel2's | `make views`, runs rel9, rel8 and rel2 | open |
-| static IR drop | 3% per rail at 1.5 mW per macro | 2.72% on VSS, the worse rail, from the feed points under the 14 bump pads | signoff ir, run rel9 | met |
-| routing, antenna, DRC, LVS | clean | detailed route with no marker; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rel9 | met |
-| signal slew and capacitance | 320 ps, Liberty capacitance | no pin over slew or capacitance at any corner | signoff electrical, run rel9 | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass; slack open on the pending list | `signoff run --record` on run rel9's final database | open |
+| sustained issue rate | at least 3.6 | 4.000 (model 4.000); with branch-and-link micro-ops beside the multiplies the model gives 3.605 (`python3 model/gen_cases.py --linked-rate`) | signoff bench `+test=sustained`, run rel10 | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% lines and branches; 30/30 and 18/20. The two control survivors (the reach terms of one window slot's and one queue entry's clock-gate enable stuck at 1) change no port or read; `make gate-enable` holds all 103 gate enables to the plan's gate table and fails on both, outside sign-off, whose testbench may not look inside the design | signoff bench, coverage, mutants and `make gate-enable`, run rel10 | met |
+| reset tests | each reset alone, in mid-traffic, and an access in the first cycle after it, at every port | `+test=reset`: seven resets; rename (group held on the bus through the reset), issue, flush and commit covered alone, in mid-traffic and in the first cycle after reset; load hits alone and in mid-traffic. The interface allows no load-hit tag in the first cycle after reset, since no load can have been granted after the fall, so none is driven there (table *Reset tests* in `doc/plan.rst`) | signoff bench and faults, run rel10 | met where the interface allows an access |
+| four-state reset | no control output unknown | pass | `scripts/reset_sim.sh`, run rel10 | met |
+| clock | 937.5 MHz at SS with 5% OCV and 32 ps | setup -28.4 ps at SS (69 of 9,205 endpoints, -0.69 ns); hold met at every corner in both modes (+8.3 ps at FF, +22.1 at SS), with every register clocked in `shift`; +1.0 ps placed, -21.9 ps after the tree, -47.9 ps at global route after repair, -57.7 ps routed, -28.4 ps after the swap session. Run rel9: -42.4 ps; run rel8: -57.5 ps; run rel4, before the result-slot holds: -11.0 ps on 54 endpoints | signoff slack, runs rel10, rel9, rel8 and rel4 | open |
+| logic cells | about 50,000 | 50,236 cells without buffers and ties (sign-off size check); 58,097 cells after synthesis | signoff size, run rel10 | met |
+| outline | 1.6:1 at 48%, fixed at freeze | core 176.364 x 110.160 um (1.601:1), die 20,685 um2, 48.88% at the floorplan | `make check-floorplan` and signoff goals, run rel10 | met, frozen |
+| pin sides | rename north, issue and load hits south, flush and commit west | every pin group on its edge, and the abstract's pins in the table's order | `make check-floorplan`, `make views-pins`, run rel10 | met |
+| scan | eight chains within 10%, shift through every chain | 8 chains of 495 or 496 flops; the shift simulation passes through all eight on the final netlist | `make check-floorplan`, `make scan-sim`, run rel10 | met |
+| SLVT share | at most 32% of cells | 22.2% (14,330 of 64,562 cells in the final netlist) | `make check-shares`, run rel10 | met |
+| clock-gated flops | at least 90% | 91.3% (3,623 of 3,967) | `make check-shares`, run rel10 | met |
+| idle power | at most 15% of full load | 6.7% of standard-cell power (1.687 against 25.147 mW at TT, `+test=idle` against `+test=sustained`), final netlist with extracted parasitics; the shelf-only window 6.682 mW. The check fails on its bad case (the late shelf dump), as it should | `make idle-power`, run rel10 | met |
+| select-to-port slack per bank | every bank at least 0 | address 504.2 to 669.1 ps, data 623.9 to 693.6 ps; least slack port 0 bank 3, address path, 68.7 um from its IS2 register; every net on the 32 measured paths has parasitics (table in `doc/integration.rst`) | `make bank-slack`, run rel10 | met |
+| clock budgets (own, `doc/plan.rst`, Clock budgets) | loop groups within 60 ps, each branch within 20 ps of the free branch | loop groups spread over 47.1 ps at SS and 31.3 ps at FF; 23 groups miss at SS and 49 at FF: the free branch spreads over 34.9 and 25.9 ps, and, over both corners, 67 gated branches (47 of them behind the macros' read and write gates) arrive more than 20 ps before it and three hazard-row branches more than 20 ps after it. Port skew (32.4 ps) and clock slew (32.1 ps) pass at sign-off | `make clock-skew`, signoff clocks, run rel10 | open |
+| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode | all built; the abstract passes the pin-order check, and fails on its bad copy; every interface meets setup and hold at every corner in both modes (the rename inputs +18.0 ps of setup at SS in `func`, -4.9 ps on run rel9); `doc/integration.rst` gives run rel10's clock arrival, interface slack, models, pin stretches, power and bank table (`scripts/integration_tables.py`, `scripts/bank_table.py`), and run rel2's views' session times | `make views`, runs rel10 and rel2 | met |
+| static IR drop | 3% per rail at 1.5 mW per macro | 2.73% on the worse rail, from the feed points under the 14 bump pads | signoff ir, run rel10 | met |
+| routing, antenna, DRC, LVS | clean | detailed route with no marker; sign-off routing, DRC and LVS pass every item; the kit has no antenna rules | signoff routing, drc, lvs, run rel10 | met |
+| signal slew and capacitance | 320 ps, Liberty capacitance | no pin over slew or capacitance at any corner | signoff electrical, run rel10 | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass; slack open on the pending list | `signoff run --record` on run rel10's final database | open |
 
 ## Open
 
-- Setup at SS: -42.4 ps on 270 endpoints (run rel9), against -57.5 ps on 294
-  on run rel8 and -11.0 ps on 54 before the result-slot holds (run rel4), so
-  the regression of issue 29 is smaller but not mended. The worst paths start
-  at a result-slot reservation and pass the queue's waiting terms and their
-  reduction over the older entries of a port before the candidate mux and the
-  grant (`runs/r22_slot_hold_terms.rst`). A form that takes the reservations
-  out of that reduction is proven equal and read -21.9 ps after the tree
-  stage against -32.3 ps, and -94.1 ps (-18.56 ns) at global route before
-  repair against -94.2 ps (-25.81 ns) (run v7, 4 threads, no whole run). The derate
-  on the unshared clock paths costs 33.3 ps a failing path. The earlier
-  attempts and their figures are in the pending row: the ECO repair round
-  (now off by default: on run rel9 it took setup from -42.4 to -59.5 ps), the
-  ECO's threshold-voltage rounds, `make eco-skew` (best -8.0 ps on 18
-  endpoints, run v3, flow of commit 42e1b36, outside `make signoff` and CI),
-  and clock gates moved up to the clock (`flow/clock_flatten.tcl`,
-  `CLOCK_GATE_FLATTEN`, off in the flow; judged at global route only, run w2).
+- Setup at SS: -28.4 ps on 69 endpoints (run rel10), against -42.4 ps on
+  270 on run rel9, -57.5 ps on 294 on run rel8 and -11.0 ps on 54 before the
+  result-slot holds (run rel4), so the regression of issue 29 is smaller but
+  not mended. 58 of the 69 paths start at the ungated shelf head pointer and
+  end in the loop's registers behind the queue's and the issue region's
+  gates; launch and capture share only the clock root, the launch arrives
+  23.7 ps late on average and the derate on the unshared paths costs 30.6 ps
+  a path (`runs/r23_reservations_last.rst`). Not tried: a tree whose ungated
+  and gated branches share their delay buffers above the split, or the head
+  pointer clocked from a point nearer the root (its data inputs keep 21.0 to
+  53.3 ps of setup, and its leaf buffer alone takes about 52 ps). The
+  selection of `make eco-skew`, run alone on rel10's swap database, finds
+  room at 25 of the 69 failing registers (the ports' tag registers, the
+  select's broadcast-tag copies and a few others); the queue's broadcast-tag
+  copies and valid bits, which miss most, launch paths that fail or keep
+  under 30 ps, so a later clock there moves the miss. It was not laid out.
+  The earlier attempts and their figures are in the pending row: the ECO
+  repair round (off by default: on run rel9 it took setup from -42.4 to
+  -59.5 ps), the ECO's threshold-voltage rounds, `make eco-skew` (best -8.0
+  ps on 18 endpoints, run v3, flow of commit 42e1b36, outside `make signoff`
+  and CI), and clock gates moved up to the clock (`flow/clock_flatten.tcl`,
+  `CLOCK_GATE_FLATTEN`, off in the flow; judged at global route only, run
+  w2).
 - Hold repair after the tree can stall on a scan hop (run rel8: 700 rounds at
   -13.1 ps on one `SI` pin, why not known); such hops now get a delay cell
   after the repair (`flow/hold_cells.tcl`), but only after the tree: the same
   mend at global route stopped on `EST-0104` in a trial session, so it is not
   in the flow there.
 - Release 1.0 is not made: the release bars admit no open item.
-- The own clock budgets: not measured on run rel9, since `make clock-skew`
-  asks every clock gate for a branch of its own and the split shelf gate
-  `u_shelf_gate_p1` drives only lower gates; on run rel8 8 groups missed at
-  SS and 31 at FF.
-- `doc/integration.rst` still gives run rel2's clock means, power, pin
-  positions and views' sessions, and run rel8's interface slack tables; its
-  scan chains and bank table are run rel9's.
-- The `func` budget of the rename inputs misses by 4.9 ps of setup at SS on
-  run rel9 (+6.1 ps on run rel8, +26.5 ps on run rel6).
+- The own clock budgets: 23 groups miss at SS and 49 at FF on run rel10,
+  most of them branches of the macros' read and write gates, which arrive
+  more than 20 ps before the free branch, and the free branch's own spread
+  (34.9 ps at SS against 20 ps). The loop groups meet their 60 ps.
+- `doc/integration.rst` still gives run rel2's time for `make views` and the
+  sessions' reading of the context SDC with OpenSTA (run ms); the rest is
+  run rel10's.
+- The views' model sessions, which drive the inputs with an ideal edge, give
+  -4.8 ps of hold at FF on run rel10; sign-off, with its input drivers, meets
+  hold there by 8.3 ps.
 - The ECO repair round fails with RSZ-0074 when run a second time on a
   database that an ECO route wrote (run v2); it is off by default, and runs
   once with `ECO_REPAIR=1`.
@@ -129,7 +144,7 @@ Every figure below comes from run rel9 at commit 65e2fc7 on 12 threads
 ## Integration
 
 Six copies sit in the application processor, one in each core. The notes in
-`doc/integration.rst` give the figures of runs rel9, rel8 and rel2, each named
+`doc/integration.rst` give the figures of runs rel10 and rel2, each named
 there; in short:
 
 | topic | what chip integration does |
@@ -162,7 +177,7 @@ test, and the outline does not move. Run `freeze-c446487` in
 `runs/runs.rst` placed this RTL at +0.3 ps worst slack with ideal clocks,
 every floorplan and scan check passing.
 
-Four changes have been made since. The first, commit `9a455a2`: the macro
+Five changes have been made since. The first, commit `9a455a2`: the macro
 write gates open on the micro-ops that the group holds for their bank, and
 the macros' write enable pins keep the exact write, because the exact
 enables missed the write gates by up to 143 ps after the first tree
@@ -180,6 +195,9 @@ register, off the path into the select. It has 58,218 cells after synthesis
 and fills the outline to 48.82%. Commit e3fa87a joins the holds to each
 micro-op's own result-slot terms, proven equal to 14d5053's queue and shelf;
 it has 57,605 cells after synthesis and fills the outline to 48.48%.
+Commit 7f86136 ANDs the port's reservations after the hold's reduction over
+the older ready entries, proven equal to e3fa87a's queue; it has 58,097
+cells after synthesis and fills the outline to 48.88%.
 
 ## Layout of the repository
 
@@ -213,7 +231,7 @@ outside the checkout.
 |---|---|
 | `make ci` | the test command: function checks, case files against the model, reset simulation, flow through global placement, floorplan check, early sign-off |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, to GDS; `make eco` swaps threshold voltages in rounds on the routed database before fill, and with `ECO_REPAIR=1` runs a round of buffers and sizing with its incremental route and swaps again (off by default since run rel9, `runs/r22_slot_hold_terms.rst`) (`runs/r10_eco.rst`, `runs/r16_clock_latency.rst`, `runs/r17_vt_rounds.rst`) |
-| `make eco-skew` | after `make eco`, one clock buffer before each failing register whose launched paths and hold have room, its ECO route and the swap session; then `make final` (not in `make signoff` or CI; last run on run v1's route with the flow of commit 42e1b36, run v3) |
+| `make eco-skew` | after `make eco`, one clock buffer before each failing register whose launched paths and hold have room, its ECO route and the swap session; then `make final` (not in `make signoff` or CI; last run on run v1's route with the flow of commit 42e1b36, run v3). It reads the ECO route's SPEF, which `make eco` writes only with `ECO_REPAIR=1`; after the default `make eco` it stops on the missing file (its selection alone ran on run rel10 with the swap session's SPEF, `5_2_route_eco.spef`) |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and context SDC by mode, and the abstract's pin-order check |
 | `make signoff` | rebuilds from an empty work folder to GDS, then runs `signoff`, the reset simulation, the views and the checks below |
 | `make scan-sim`, `make idle-power`, `make bank-slack`, `make clock-skew`, `make check-shares` | the project's own target checks on the final database |
