@@ -271,16 +271,28 @@ Further ideas read on rel10, not laid out
   branch, below ``clkbuf_2_2__f_clk_regs``; the leaf buffer takes 52 ps at
   SS. Their data inputs keep 21.0 to 53.3 ps of setup and their scan inputs
   14.8 to 47.6 ps of hold at FF, and the paths that they launch miss by 18.8
-  to 28.4 ps. Clocked by a buffer of their own off the level above, they
-  would gain the leaf's delay less the new buffer's on the paths that they
-  launch, and the paths that they launch to scan inputs would lose as much
-  hold. Not measured, not tried.
+  to 28.4 ps. Read in the same kind of session, with the twelve clock pins
+  joined to the net above their leaves, or to a ``BUFx2`` or ``BUFx4`` SLVT
+  buffer of their own off it (new nets without wire parasitics): setup
+  -25.2 ps on 56, 48 and 48 endpoints (-0.50, -0.45 and -0.45 ns), hold
+  unchanged (+1.2 ps at FF by this session's reading). The worst path then
+  ends at ``u_queue.valid_q[24]`` and does not start at the head pointer, so
+  the head's clock alone gains 3.2 ps on the worst path. Not laid out.
 - The free branch and the gated branches share only ``clkbuf_0_clk``: the
   free branch passes six ``delaybuf`` cells (77 to 82) below it, and the
   queue's gated branch two tree buffers, a ``delaybuf``, its gate, four more
-  ``delaybuf`` cells and its own tree. A tree
-  that puts the common delay above the split would cut the unshared length
-  that the derate charges (30.6 ps a path). Not tried.
+  ``delaybuf`` cells and its own tree. A tree that puts the
+  common delay above the split would cut the unshared length that the
+  derate charges (30.6 ps a path). Not tried.
+- The whole free branch earlier, read in an OpenROAD session on the swap
+  database with its SPEF, by joining ``clkbuf_regs_0_clk`` to the net above
+  the last one, two or three of those ``delaybuf`` cells (the joined net
+  then has no wire parasitics): setup -25.6 ps on 99 endpoints (-0.86 ns)
+  with one cell left out, -48.0 ps (182, -3.04 ns) and hold -12.3 ps at FF
+  with two, -69.9 ps with three, against -28.4 ps on 69 (-0.69 ns) as
+  routed. The paths from the gated registers into the free ones lose what
+  the head pointer's paths gain, so the branch as a whole is near its best
+  offset.
 
 Not done
 --------

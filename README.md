@@ -97,10 +97,13 @@ unless the row names another run.
   end in the loop's registers behind the queue's and the issue region's
   gates; launch and capture share only the clock root, the launch arrives
   23.7 ps late on average and the derate on the unshared paths costs 30.6 ps
-  a path (`runs/r23_reservations_last.rst`). Not tried: a tree whose ungated
-  and gated branches share their delay buffers above the split, or the head
-  pointer clocked from a point nearer the root (its data inputs keep 21.0 to
-  53.3 ps of setup, and its leaf buffer alone takes about 52 ps). The
+  a path (`runs/r23_reservations_last.rst`). Read on rel10's swap database
+  in an OpenROAD session, not laid out: the head pointer clocked from the
+  level above its leaves gives -25.2 ps, the worst path then starting
+  elsewhere in the loop, and the whole ungated branch one to three delay
+  buffers earlier gives -25.6, -48.0 and -69.9 ps, since the paths from the
+  gated registers into it lose what the head's paths gain. Not tried: a tree
+  whose ungated and gated branches share their delay above the split. The
   selection of `make eco-skew`, run alone on rel10's swap database, finds
   room at 25 of the 69 failing registers (the ports' tag registers, the
   select's broadcast-tag copies and a few others); the queue's broadcast-tag
