@@ -56,10 +56,10 @@ region pass their gate and four more, so launch and capture share only the
 root buffer, and the 5% derate on the unshared clock paths costs 30.6 ps a
 path; without that derate every endpoint would pass (worst +2.1 ps).
 
-CI (`.ci/run`, which calls `make ci`) passed in 1,545 s (26 minutes) in a
-clean clone of commit 2410a85 under /work with an empty HOME, beside run
-rel10's global route. The commits after 2410a85 change the integration notes'
-generator, documents and run records.
+CI (`.ci/run`, which calls `make ci`) passed in 1,115 s (19 minutes) in a
+clean clone of commit b5461be under /work with an empty HOME, and in 1,545 s
+on commit 2410a85 beside run rel10's global route. The commits after b5461be
+change the run record, the pending row's text and this file.
 
 ## Targets
 
