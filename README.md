@@ -48,18 +48,18 @@ ps on 294), and worse than the -11.0 ps on 54 that run rel4 read before the
 result-slot holds, so the regression of issue 29 is smaller but not mended.
 58 of the 69 failing paths start at the shelf's head pointer, which has no
 clock gate, and run through the head word, its source compare with the
-broadcast tags, the select and the grant into the loop's registers. The
-head pointer's clock arrives 23.7 ps after the capturing registers' on
+broadcast tags, the select and the grant into the loop's registers. On the
+failing paths the launch clock arrives 23.7 ps after the capture clock on
 average. The ungated branch passes six delay buffers of the tree builder
 below the root buffer, and the gated branches of the queue and the issue
 region pass their gate and four more, so launch and capture share only the
 root buffer, and the 5% derate on the unshared clock paths costs 30.6 ps a
 path; without that derate every endpoint would pass (worst +2.1 ps).
 
-CI (`.ci/run`, which calls `make ci`) passed in 1,115 s (19 minutes) in a
-clean clone of commit b5461be under /work with an empty HOME, and in 1,545 s
-on commit 2410a85 beside run rel10's global route. The commits after b5461be
-change the run record, the pending row's text and this file.
+CI (`.ci/run`, which calls `make ci`) passed in 1,043 s (17 minutes) in a
+clean clone of commit f71bd76 under /work with an empty HOME, in 1,115 s on
+commit b5461be, and in 1,545 s on commit 2410a85 beside run rel10's global
+route. The commit after f71bd76 changes two sentences of this file.
 
 ## Targets
 
@@ -96,7 +96,7 @@ unless the row names another run.
   not mended. 58 of the 69 paths start at the ungated shelf head pointer and
   end in the loop's registers behind the queue's and the issue region's
   gates; launch and capture share only the clock root, the launch arrives
-  23.7 ps late on average and the derate on the unshared paths costs 30.6 ps
+  23.7 ps after the capture on average and the derate on the unshared paths costs 30.6 ps
   a path (`runs/r23_reservations_last.rst`). Read on rel10's swap database
   in an OpenROAD session, not laid out: the head pointer clocked from the
   level above its leaves gives -25.2 ps, the worst path then starting
